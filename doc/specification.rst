@@ -584,7 +584,12 @@ placement with scan flops, lockup latches, port buffers and repair gives
 about 62,000. Every lane carries about 1,100 pipeline registers, and the
 MPM store's 3,584 bits cost two cells each, because an ASAP7 flop has only
 an inverted output. The planned size of the block is therefore about
-62,000 placed cells, not 50,000 (first synthesis record in runs/).
+62,000 placed cells before hold buffers and fill, not 50,000 (first
+synthesis record in runs/). The specification's limit on cells is a
+separate figure: a ceiling of 100,000 cells on the synthesized netlist,
+twice the estimate of 50,000, which stops runaway logic and is not a
+planned size. The outline fixed at RTL freeze is also a goal of the
+sign-off: a die area between 34,250 and 34,270 um2.
 
 The RTL is frozen at commit af8dc21, the last change to rtl/, and with it
 the outline: a die of 260.01 x 131.76 um (34,259 um2) and a core of

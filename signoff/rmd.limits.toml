@@ -1,7 +1,8 @@
 # rmd: the intra rough mode decision block, from its specification
 kind = "block"
 kit = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000 placed cells
+cells = 100000                  # ceiling on the synthesized netlist: twice the estimate of 50,000 placed cells;
+                                # the planned size itself is the specification's
 
 [limits]
 ir_drop_pct = 3.0               # static drop on each rail
@@ -92,3 +93,9 @@ max = 88
 figure = "bench_bus_latency_cycles"
 min = 2
 max = 2
+
+# Outline fixed at RTL freeze: die 260.01 x 131.76 um from 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 34250
+max = 34270

@@ -18,8 +18,9 @@ sign-off command reported them: the lock check had nothing to compare in
 that checkout and passed on its own in the development checkout; the DRC
 deck ran on a sample of 76 of the die's 378 windows; ASAP7 has no LVS deck,
 so wires were traced to pins; power and IR drop are estimates, because the
-SRAM views are typical only. `signoff/pending` keeps one row, for a locked
-limit that misstates the requirements (the cell count). The run recorded
+SRAM views are typical only. At that run `signoff/pending` kept one row,
+for the cell limit as then locked; the limit has since been reworded as a
+ceiling on the synthesized netlist and the row removed. The run recorded
 its figures in `runs/signoff.csv`. The RTL is frozen (see the
 specification). The tools that run each step are named in tools/README.rst.
 
