@@ -9,3 +9,7 @@ SCAN_SIM_CMD = poppy sim --threads 4 --top scan_shift_tb
 # $fatal, and the bench prints BENCH PASS only when it found no error.
 FOUR_STATE_FILES ?= tb/rmd_tb.f
 FOUR_STATE_CMD = poppy sim --threads 4 --seed 1 --top rmd_tb -f $(FOUR_STATE_FILES)
+
+# Ranker rate and the sustained run at picture width, outside the sign-off
+# bench. RANKER_PROBE compiles in the testbench's count of ranker inputs.
+PROBE_SIM_CMD = poppy sim --threads 4 --seed 1 --top rmd_tb -f tb/rmd_tb.f +define+RANKER_PROBE
