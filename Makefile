@@ -222,3 +222,25 @@ four-state:
 	$(FOUR_STATE_CMD) +test=reset_core > $(BUILD_DIR)/four_state.log 2>&1 || (tail -20 $(BUILD_DIR)/four_state.log; exit 1)
 	@grep -q '^BENCH PASS' $(BUILD_DIR)/four_state.log || (tail -20 $(BUILD_DIR)/four_state.log; echo "four-state: no BENCH PASS"; exit 1)
 	@tail -1 $(BUILD_DIR)/four_state.log
+
+# Costs into the ranker in consecutive cycles, from the workload run, and the
+# sustained rate of one 3840x128 picture, whose case the model writes into the
+# build folder. Neither is in the sign-off bench (verification, Ranker rate and
+# picture width).
+SUSTAINED_CASES := $(BUILD_DIR)/cases
+
+.PHONY: ranker-rate sustained
+ranker-rate:
+	@mkdir -p $(BUILD_DIR)
+	$(PROBE_SIM_CMD) +test=workload > $(BUILD_DIR)/ranker_rate.log 2>&1 || (tail -20 $(BUILD_DIR)/ranker_rate.log; exit 1)
+	@grep -q '^BENCH PASS' $(BUILD_DIR)/ranker_rate.log || (tail -20 $(BUILD_DIR)/ranker_rate.log; echo "ranker-rate: no BENCH PASS"; exit 1)
+	@grep '^ranker:' $(BUILD_DIR)/ranker_rate.log
+
+$(SUSTAINED_CASES)/sustained/meta.hex: tests/cases/gen_cases.py model/rmd_model.py
+	$(PYTHON) tests/cases/gen_cases.py --out $(SUSTAINED_CASES) sustained
+
+sustained: $(SUSTAINED_CASES)/sustained/meta.hex
+	@mkdir -p $(BUILD_DIR)
+	$(PROBE_SIM_CMD) +test=sustained +cases=$(SUSTAINED_CASES) > $(BUILD_DIR)/sustained.log 2>&1 || (tail -20 $(BUILD_DIR)/sustained.log; exit 1)
+	@grep -q '^BENCH PASS' $(BUILD_DIR)/sustained.log || (tail -20 $(BUILD_DIR)/sustained.log; echo "sustained: no BENCH PASS"; exit 1)
+	@grep -E '^(cycles per block|ranker):' $(BUILD_DIR)/sustained.log

@@ -667,6 +667,45 @@ module rmd_tb;
     bus_word = (bus_word + 4) % 16;
   end
 
+  // Costs reaching the ranker, one a cycle at most. Counting them reaches inside the design,
+  // which the sign-off bench must not do because it also runs on netlists, so the count is
+  // compiled only with RANKER_PROBE.
+  longint ranker_costs = 0;
+  longint ranker_back_to_back = 0;
+  int ranker_run = 0;
+  int ranker_run_longest = 0;
+
+`ifdef RANKER_PROBE
+  always @(posedge clk) begin
+    if ((|dut.u_mode_ranker.lane_satd_valid) === 1'b1) begin
+      ranker_costs++;
+      if (ranker_run > 0) ranker_back_to_back++;
+      ranker_run++;
+      if (ranker_run > ranker_run_longest) ranker_run_longest = ranker_run;
+    end else begin
+      ranker_run = 0;
+    end
+  end
+`endif
+
+  task automatic check_ranker_rate();
+    int least;
+    if (!$value$plusargs("ranker_least=%d", least)) least = 1;
+`ifdef RANKER_PROBE
+    $display("ranker: %0d costs, %0d in the cycle after another, longest run %0d cycles",
+             ranker_costs, ranker_back_to_back, ranker_run_longest);
+    $display("FIGURE ranker_back_to_back_cycles %0d", ranker_back_to_back);
+    $display("FIGURE ranker_longest_run_cycles %0d", ranker_run_longest);
+    if (ranker_back_to_back < least) begin
+      errors++;
+      $error("costs reached the ranker in consecutive cycles %0d times, expected at least %0d",
+             ranker_back_to_back, least);
+    end
+`else
+    $display("ranker input rate not measured: the bench was built without RANKER_PROBE");
+`endif
+  endtask
+
   // outputs must be known from the first reset on
   bit clk_outputs_checked = 1'b0;
   bit pclk_outputs_checked = 1'b0;
@@ -849,6 +888,8 @@ module rmd_tb;
       $display("FIGURE cycles_per_block %0.2f", picture_rate > overall_rate ? picture_rate : overall_rate);
     end
 
+    check_ranker_rate();
+
     // bus latency
     begin
       int data_latency;
@@ -877,6 +918,39 @@ module rmd_tb;
     if (record_total > 2 * TILE_BLOCKS && received == record_total)
       $display("%s: %0.2f cycles per block from record 32 to the last", name,
                cycles_per_block(32, record_total - 1));
+  endtask
+
+  // One picture at the use case's width, 60 tiles a row, from a case that is generated at run
+  // time into the folder that +cases= names.
+  localparam real CYCLES_PER_BLOCK_LIMIT = 88.0;
+
+  task automatic test_sustained();
+    int row_blocks;
+    real first_row_rate;
+    real second_row_rate;
+    real overall_rate;
+    real worst_rate;
+    watchdog_cycles = 900000;
+    ready_mode = READY_ALWAYS;
+    run_case("sustained", 0, 1'b0);
+
+    row_blocks = 60 * TILE_BLOCKS;
+    if (picture_count != 1 || record_total != 2 * row_blocks || received < record_total) begin
+      fail("the sustained case is not one picture of two full tile rows 60 tiles wide");
+    end else begin
+      first_row_rate = cycles_per_block(32, row_blocks - 1);
+      second_row_rate = cycles_per_block(row_blocks, record_total - 1);
+      overall_rate = cycles_per_block(32, record_total - 1);
+      $display("cycles per block: %0.2f in tile row 0, %0.2f in tile row 1, %0.2f from record 32 to the last",
+               first_row_rate, second_row_rate, overall_rate);
+      worst_rate = first_row_rate > second_row_rate ? first_row_rate : second_row_rate;
+      if (overall_rate > worst_rate) worst_rate = overall_rate;
+      $display("FIGURE sustained_cycles_per_block %0.2f", worst_rate);
+      if (worst_rate > CYCLES_PER_BLOCK_LIMIT)
+        fail($sformatf("%0.2f cycles per block at 3840 samples wide, over the limit of %0.1f", worst_rate,
+                       CYCLES_PER_BLOCK_LIMIT));
+    end
+    check_ranker_rate();
   endtask
 
   // One-tile pictures back to back at random spacing. A picture one block wide and three
@@ -1409,6 +1483,7 @@ module rmd_tb;
     case (test_name)
       "workload": test_workload();
       "b2b", "edges", "clamp", "wide": test_case(test_name);
+      "sustained": test_sustained();
       "single": begin
         test_case(test_name);
         test_spacing(picture_count);

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the testbench cases of tests/cases from the reference model."""
 
+import argparse
 import math
 import os
 import random
@@ -465,6 +466,22 @@ def case_wide():
     return [(wide_scene(4096, 72, 71), cfg, check_wide)]
 
 
+def check_sustained(samples, cfg, results):
+    tiles_x, tiles_y = m.tile_counts(cfg)
+    assert (tiles_x, tiles_y) == (60, 2)
+    assert len(results) == 7680
+    assert len({result.winner for result in results}) >= 40
+    assert sum(result.directions[0] != m.NO_DIRECTION for result in results) > 3000
+
+
+def case_sustained():
+    # the use case's width, two tile rows
+    width, height = 3840, 128
+    table = filter_table(0, 1, range(3, 7), range(31, 38), range(61, 65))
+    cfg = config(width, height, 20, 48, table)
+    return [(wide_scene(width, height, 91), cfg, check_sustained)]
+
+
 CASES = {
     "workload": case_workload,
     "b2b": case_b2b,
@@ -474,6 +491,12 @@ CASES = {
     "column": case_column,
     "reset": case_reset,
     "wide": case_wide,
+}
+
+# Too slow for every landing and too large to keep, so generated only when
+# named, into a folder outside tests/cases.
+RUN_TIME_CASES = {
+    "sustained": case_sustained,
 }
 
 
@@ -486,10 +509,10 @@ def write_hex(folder, name, lines):
             handle.write(line + "\n")
 
 
-def generate(name, build):
+def generate(name, build, root=HERE):
     start = time.time()
     pictures = build()
-    folder = os.path.join(HERE, name)
+    folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
 
     configs = []
@@ -526,9 +549,17 @@ def generate(name, build):
 
 
 def main():
-    names = sys.argv[1:] or list(CASES)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (default: every kept case)")
+    parser.add_argument("--out", help="folder to write the cases into (default: tests/cases)")
+    args = parser.parse_args()
+    names = args.names or list(CASES)
     for name in names:
-        generate(name, CASES[name])
+        if name in RUN_TIME_CASES and not args.out:
+            parser.error(f"case {name} is not kept in tests/cases: give --out")
+        if name not in CASES and name not in RUN_TIME_CASES:
+            parser.error(f"unknown case {name}")
+        generate(name, {**CASES, **RUN_TIME_CASES}[name], args.out or HERE)
 
 
 if __name__ == "__main__":
