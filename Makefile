@@ -168,21 +168,50 @@ utilization: $(RESULTS)/6_final.odb
 clocks: $(RESULTS)/6_final.odb
 	$(ROUTE_ORFS) run RUN_SCRIPT=scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks
 
-# Hand-off views for chip integration (integration notes, Hand-off views):
-# the abstract, the constraints, a Liberty view per corner, each written in
-# a session of its own, and copies of the GDS, netlist and parasitics.
-VIEWS := $(BUILD_DIR)/views
-.PHONY: views
-views: $(RESULTS)/6_final.odb
-	mkdir -p $(VIEWS)
-	$(ROUTE_ORFS) VIEWS_DIR=$(abspath $(VIEWS)) VIEW=lef run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_lef
-	$(ROUTE_ORFS) VIEWS_DIR=$(abspath $(VIEWS)) VIEW=sdc run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_sdc
-	$(ROUTE_ORFS) VIEWS_DIR=$(abspath $(VIEWS)) VIEW=lib CORNERS=slow run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_slow
-	$(ROUTE_ORFS) VIEWS_DIR=$(abspath $(VIEWS)) VIEW=lib CORNERS=fast run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_fast
-	cp $(RESULTS)/6_final.gds $(VIEWS)/rmd_top.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/rmd_top.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/rmd_top.spef
-	ls -l $(VIEWS)
+# Hand-off views for chip integration (integration notes, Hand-off views).
+# Each timing view is written in a session with its corner alone. The
+# parasitics are the sign-off run's extraction, so the views time as
+# sign-off did: make views follows make signoff. Before a sign-off run,
+# VIEW_SPEF_SLOW and VIEW_SPEF_FAST can name the flow's $(RESULTS)/6_final.spef.
+SIGNOFF_OUT    ?= build/signoff/rmd
+VIEWS_DIR      ?= $(BUILD_DIR)/views
+VIEW_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+VIEW_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+VIEW_SESSION = $(ROUTE_ORFS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) run RUN_SCRIPT=flow/views.tcl
+SPEF_SLOW = VIEW_SPEF=$(abspath $(VIEW_SPEF_SLOW))
+SPEF_FAST = VIEW_SPEF=$(abspath $(VIEW_SPEF_FAST))
+
+.PHONY: views views-check
+views: $(RESULTS)/6_final.odb $(VIEW_SPEF_SLOW) $(VIEW_SPEF_FAST)
+	mkdir -p $(VIEWS_DIR)
+	$(VIEW_SESSION) VIEW=lef CORNERS=slow RUN_LOG_NAME_STEM=views_lef
+	$(VIEW_SESSION) VIEW=sdc MODE=func CORNERS=slow $(SPEF_SLOW) RUN_LOG_NAME_STEM=views_func_slow
+	$(VIEW_SESSION) VIEW=sdc MODE=func CORNERS=fast $(SPEF_FAST) RUN_LOG_NAME_STEM=views_func_fast
+	$(VIEW_SESSION) VIEW=sdc MODE=shift CORNERS=slow $(SPEF_SLOW) RUN_LOG_NAME_STEM=views_shift_slow
+	$(VIEW_SESSION) VIEW=sdc MODE=shift CORNERS=fast $(SPEF_FAST) RUN_LOG_NAME_STEM=views_shift_fast
+	$(VIEW_SESSION) VIEW=lib CORNERS=slow $(SPEF_SLOW) RUN_LOG_NAME_STEM=views_lib_slow
+	$(VIEW_SESSION) VIEW=lib CORNERS=fast $(SPEF_FAST) RUN_LOG_NAME_STEM=views_lib_fast
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/rmd_top.gds
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/rmd_top.v
+	cp $(VIEW_SPEF_SLOW) $(VIEWS_DIR)/rmd_top_slow.spef
+	cp $(VIEW_SPEF_FAST) $(VIEWS_DIR)/rmd_top_fast.spef
+	ls -l $(VIEWS_DIR)
+
+# Read-back of the views: the abstract and both timing views in OpenROAD,
+# the netlist with the slow parasitics and constraints timed at SS against
+# the sign-off run's worst setup slack, then the slow view against the block
+# on the paths between a port and the other clock's registers
+VIEWS_CHECK_DIR ?= $(BUILD_DIR)/views_check
+VIEW_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEWS_CHECK_DIR) TIMING_LIBS="$(SCAN_LIBS) $(SRAM_LIBS)"
+views-check:
+	mkdir -p $(VIEWS_CHECK_DIR)
+	env $(VIEW_CHECK_ENV) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+	  openroad -no_splash -exit scripts/read_back_views.tcl > $(VIEWS_CHECK_DIR)/read_back.log 2>&1 \
+	  || (tail -20 $(VIEWS_CHECK_DIR)/read_back.log; exit 1)
+	grep -E "^(Worst|Crossing|LEF|Liberty|VIEWS)" $(VIEWS_CHECK_DIR)/read_back.log
+	env $(VIEW_CHECK_ENV) sta -no_splash -exit scripts/view_crossings.tcl > $(VIEWS_CHECK_DIR)/crossings.log 2>&1 \
+	  || (tail -20 $(VIEWS_CHECK_DIR)/crossings.log; exit 1)
+	grep -E "^(Crossing|VIEW)" $(VIEWS_CHECK_DIR)/crossings.log
 
 # A picture of the final layout, without the supply wires, for the run record
 picture: $(RESULTS)/6_final.odb
