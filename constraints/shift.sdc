@@ -15,13 +15,11 @@ set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [get_clocks pclk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports pclk]
 
-# Shift path selected
-# The case is set on the scan flops' SE pins, not on the scan_en port. OpenSTA
-# passes no clock edge through an ICG whose SE is held at 1, which would leave
-# every flop behind a clock gate unclocked; the gates' SE pins stay free and
-# the gates pass the clock as they do in operation.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && lib_pin_name == SE"]
+# scan_en is left free, and timed as an input on the tester clock below. A
+# case of 1 on it, or on the clock gates' SE pins, would stop every clock at
+# the gates, because OpenSTA passes no clock edge through an ICG whose SE is
+# held at 1. The scan flops then time their D paths beside their SI paths,
+# and the SE pins and the gates' test enables get setup and hold from scan_en.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

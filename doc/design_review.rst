@@ -126,7 +126,8 @@ Second review
      - medium
      - The shift SDC holds the scan enable on the flops' enable pins
        only and leaves the gates' test pins free, so every scan flop is
-       clocked.
+       clocked. Since the closure review (K4 below) no case is set in
+       shift at all: ``scan_en`` is a timed input on the tester clock.
      - shift-mode timing in the first whole sign-off run (runs/004:
        every scan flop timed, hold +3.0 ps at FF)
    * - S3

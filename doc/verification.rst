@@ -13,9 +13,10 @@ write the RTL, and compares every record with the model's.
 Testbench runs
 ==============
 
-All runs are in ``design.json`` and run in Verilator through the sign-off
-command and in the four-state simulator. Together they take about 15 s of
-simulation.
+The runs in the table below are in ``design.json`` and run in Verilator
+through the sign-off command and in the four-state simulator. Together they
+take about 15 s of simulation. Two more runs, described under "Ranker rate
+and picture width" below, have make targets of their own.
 
 ================ ===========================================================
 Run              What it shows
@@ -51,6 +52,61 @@ wide             a 4096x72 picture: every line-buffer word and the MPM
 
 Figures from the workload run: 88 cycles per block sustained, bus latency
 2 cycles.
+
+The sign-off command also takes the activity for its power check from the
+workload run. The sign-off configuration names no run for power, so the
+command uses the bench run named ``workload`` and runs ``+test=workload`` on
+the final netlist over its whole length (92,990 ns in run 007).
+
+Ranker rate and picture width
+=============================
+
+Two runs of the same testbench stay out of the sign-off bench. The first
+needs a signal inside the design, which a bench that also runs on netlists
+must not read. The second is long for gate-level simulation, which the
+sign-off command repeats on two netlists from four start states. The
+``wide`` run took about 350 s each time there in run 007, and this one is
+1.7 times as long. Both targets run the four-state simulator (see ``tools/``)
+and fail unless the run ends with ``BENCH PASS``.
+
+``make ranker-rate`` runs the workload with ``RANKER_PROBE`` defined. The
+testbench then counts the cycles in which a lane result reaches the ranker
+(any bit of ``u_mode_ranker.lane_satd_valid``) and the cycles in which one
+arrives right after another, so that the insert loop compares and shifts in
+consecutive cycles. The run fails with ``$error`` when no cost follows
+another, or when fewer do than ``+ranker_least=N`` asks for. Lanes 0 to 2
+start a round one cycle apart, so three costs arrive back to back and the
+fourth cycle is idle. The last round has two modes, so a block gives 43
+costs that follow another.
+
+``make sustained`` sends one 3840x128 picture (the use case's width, two
+tile rows of 60 tiles, 7,680 blocks) with no gaps and checks every record.
+The reference model writes its case into the build folder, which
+takes about 35 s and 1.5 MB, so it is not kept in ``tests/cases``. Cycles
+per block are measured from the record times as in the workload run, over
+each tile row and from record 32 to the last, and the run fails if the
+worst of the three exceeds 88.
+
+================================= ============ ==========================
+Figure                            Result       Run
+================================= ============ ==========================
+costs into the ranker             66,560       ranker-rate (1,024 blocks)
+costs right after another         44,032       ranker-rate (43 a block)
+longest run of consecutive costs  3 cycles     ranker-rate
+cycles per block, tile row 0      88.00        sustained
+cycles per block, tile row 1      88.00        sustained
+cycles per block, record 32 on    88.00        sustained
+================================= ============ ==========================
+
+At 3840 samples wide the block therefore keeps the specification's 88
+cycles per block, against the 128.6 that 4K60 allows. The sustained run
+counts the ranker's input too (499,200 costs, 330,240 right after another,
+longest run 3).
+
+Each check was seen to fail once. The ranker check failed with
+``+ranker_least=44033``. The sustained run failed with its limit lowered to
+87.5 in a copy of the testbench, with one bit of one expected record
+flipped in a copy of the case, and without the case folder.
 
 Mutants and coverage
 ====================
@@ -117,6 +173,48 @@ from the final database and the flow's extracted parasitics, without the
 OCV derates. On run 005's layout clk read 239 to 305 ps at SS (skew 66 ps)
 and 139 to 179 ps at FF. It failed, as it should, with the skew limit
 lowered to 30 ps.
+
+``make exceptions`` lists every exception and case value of each sign-off
+mode, as the timer holds them after reading the mode's SDC on the final
+netlist, and fails if any of them reaches a pin of the mode ranker. A path
+exception reaches the ranker when it names a ranker pin, cell or net, or
+when the paths that its own ``-from``, ``-through`` and ``-to`` select
+include one through a ranker pin. A disabled arc reaches it when it names
+a ranker cell or pin or the library cell of one. A case value reaches it
+when it makes a ranker pin constant that the tie cells alone do not. The
+one case value allowed there is 0 on a scan enable pin (SE of a scan flop
+or clock gate, from ``scan_en`` in ``func``). On a scan flop it selects
+the D input through which the insert loop enters the flop, so the loop
+keeps its one-cycle setup and hold checks and only the SI checks of the
+shift path are dropped. On run 007's layout
+``func`` reads the two crossing bounds, the two hold cuts on the crossings
+and the case on ``scan_en`` (which puts 0 on the 708 ranker flops' SE
+pins), and ``shift`` reads none, and neither reaches the ranker. It
+failed, as it should, on copies of ``func.sdc`` with a false path to one
+list register, a maximum delay through a repair inverter outside the
+ranker that drives its compare, a setup false path from clk to clk, and
+``scan_en`` held at 1. It passed on a copy with a multicycle path from
+``paddr[2]``, which reaches no ranker pin.
+
+``make ranker-loop`` times the insert loop on the final layout in
+``func`` at SS, with the sign-off command's extracted parasitics: the
+worst setup path from the list registers (``list_key``) and the insert
+selects (``insert_*``) back to them, with its cells and slack, and the
+worst path between each pair of the two groups. It fails if the slack is
+negative or if no such path is timed. On run 007's layout the worst path
+ran from ``list_key[7][0]`` through the 27-bit key compare and the insert
+select into ``insert_new[2][7]`` with 69.9 ps of slack, and the list's own
+update from the selects had 679.5 ps. It failed, as it should, with the
+clk period set to 900 ps (-30.1 ps).
+
+``make scan-enable`` times ``scan_en`` in ``shift`` at SS, with the
+sign-off parasitics, to every scan flop's SE pin and every clock gate's
+test enable, setup and hold, and fails on a negative slack or a group of
+pins that no path reaches. On run 007's layout the scan flops had 6,013 ps
+of setup and 82.9 ps of hold slack, and the clock gates 6,095 ps and
+194.5 ps (at FF, by hand, 52.0 ps and 113.4 ps of hold). It failed, as it
+should, with the earlier shift constraints that held the flops' SE pins at
+1, which left those pins untimed.
 
 ``make check-sources`` regenerates the grid's feed points from the
 floorplan and the bump lattice (specification, Power) and fails if
