@@ -89,7 +89,7 @@ module gradient_unit (
   logic        read_valid [2];
   logic [15:0] write_value [2];
   logic        clear_all;
-  logic [15:0] bin_value [62];
+  logic [15:0] bin_value [64];
 
   // bins written in the previous cycle
   logic [5:0]  update_bin [2];
@@ -334,6 +334,12 @@ module gradient_unit (
 
     assign bin_value[i] = count;
   end
+
+  // The six-bit read index can also address 62 and 63, so those read as
+  // zero. An undefined read past the last bin could not be checked for
+  // equivalence.
+  assign bin_value[62] = 16'd0;
+  assign bin_value[63] = 16'd0;
 
   // written bins
   always_ff @(posedge clk) begin

@@ -70,7 +70,7 @@ module prediction_lane #(
   logic window_v_high;
   logic [3:0][4:0] window_index;
   logic [3:0][4:0] window_fraction;
-  logic [263:0] window_line;
+  logic [287:0] window_line;
   logic [3:0][4:0][7:0] window_samples;
 
   // interpolation stage
@@ -216,8 +216,11 @@ module prediction_lane #(
     window_fraction <= control_fraction;
   end
 
-  // reference windows
-  assign window_line = window_smooth ? ref_smooth : ref_raw;
+  // Reference windows. The five-bit index can start a window up to three
+  // samples past the end of the line, so the line is padded with zeros. An
+  // undefined read there could not be checked for equivalence.
+  assign window_line[263:0] = window_smooth ? ref_smooth : ref_raw;
+  assign window_line[287:264] = '0;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
