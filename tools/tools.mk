@@ -10,6 +10,14 @@ SYNTH_CMD = gatesyn tools/synth.tcl
 # Place and route: the layout flow runs laypnr in place of openroad.
 export OPENROAD_EXE := $(shell command -v laypnr)
 
+# laypnr's hold repair pads ends that meet the margin only narrowly, for
+# coupling (RSZ-9495). The flow's margins already cover the difference to
+# sign-off's extraction (run 007: at most 5.8 ps at FF), so every hold repair
+# stops at the margin. The hook passes the option to the repair after global
+# routing, which the flow's own script runs.
+export HOLD_REPAIR_ARGS := -hold_missed_only
+export PRE_GLOBAL_ROUTE_TCL := tools/grt_hold.tcl
+
 # Equivalence of the last netlist of the placement flow with the RTL
 #
 # eqcheck refuses paths through a symbolic link and inputs in its working
