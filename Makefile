@@ -137,7 +137,7 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final
 # own checks on the final layout. Each own check runs even if the one before
 # failed, and any failure fails the target. SIGNOFF_ARGS=--record writes
 # runs/signoff.csv.
-OWN_CHECKS := scan-sim slvt-share four-state utilization clocks
+OWN_CHECKS := scan-sim slvt-share four-state utilization clocks ranker-exceptions ranker-loop scan-enable
 signoff: $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-sources
 	@status=0; \
@@ -273,3 +273,28 @@ sustained: $(SUSTAINED_CASES)/sustained/meta.hex
 	$(PROBE_SIM_CMD) +test=sustained +cases=$(SUSTAINED_CASES) > $(BUILD_DIR)/sustained.log 2>&1 || (tail -20 $(BUILD_DIR)/sustained.log; exit 1)
 	@grep -q '^BENCH PASS' $(BUILD_DIR)/sustained.log || (tail -20 $(BUILD_DIR)/sustained.log; echo "sustained: no BENCH PASS"; exit 1)
 	@grep -E '^(cycles per block|ranker):' $(BUILD_DIR)/sustained.log
+
+# Hold buffers by class and unit, and the scan links by clock relation, of
+# the final layout or of HOLD_STAGE (4_cts)
+HOLD_STAGE ?= 6_final
+.PHONY: hold-buffers
+hold-buffers: $(RESULTS)/$(HOLD_STAGE).odb
+	$(ROUTE_ORFS) HOLD_STAGE=$(HOLD_STAGE) run RUN_SCRIPT=scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers
+
+# The sign-off constraints and parasitics on the final layout: no exception
+# or case value on the ranker in either mode, the ranker's insert loop in
+# operation, and scan_en to every test enable in scan shift
+SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+RANKER_LOOP := u_mode_ranker/list_key* u_mode_ranker/insert_*
+.PHONY: ranker-exceptions ranker-loop scan-enable
+ranker-exceptions: $(RESULTS)/6_final.odb
+	@status=0; for mode in func shift; do \
+	  $(ROUTE_ORFS) EXCEPTION_SDC=constraints/$$mode.sdc run RUN_SCRIPT=scripts/check_exceptions.tcl \
+	    RUN_LOG_NAME_STEM=check_exceptions_$$mode || status=1; \
+	done; exit $$status
+ranker-loop: $(RESULTS)/6_final.odb
+	$(ROUTE_ORFS) SIGNOFF_SPEF=$(abspath $(SIGNOFF_SPEF)) RANKER_LOOP="$(RANKER_LOOP)" \
+	  run RUN_SCRIPT=scripts/ranker_loop.tcl RUN_LOG_NAME_STEM=ranker_loop
+scan-enable: $(RESULTS)/6_final.odb
+	$(ROUTE_ORFS) SIGNOFF_SPEF=$(abspath $(SIGNOFF_SPEF)) run RUN_SCRIPT=scripts/scan_enable_paths.tcl \
+	  RUN_LOG_NAME_STEM=scan_enable_paths

@@ -242,3 +242,149 @@ before the RTL was integrated.
      - low
      - It is ignored and the beat is stored, like any other beat.
      - not covered by a testbench run yet
+
+Review of the closure plans
+===========================
+
+The region plan (specification, Regions) and the clock tree plan
+(specification, Clock trees) were reviewed before they were built, by a
+reviewer who had only the requirements and the specification, with the
+figures of the signed-off run 007. Each case was worked with numbers from
+run 007's layout and a static timing run of its final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With the scheduler west of three lanes shared out at equal fill,
+       lane 2 starts at x 208.6 um while the scheduler's context
+       registers stand at x 122 or less. The worst context-to-lane-2 path
+       had +36 ps in run 007 over 53.7 um (15 adder stages follow), and
+       86.6 um costs about 33 ps more.
+     - high
+     - The scheduler stands between lane 0 and lane 1, so lane 2 begins
+       next to lane 1, about 41 um from the scheduler's region.
+     - runs/008 (the group's worst setup path after routing) and the
+       sign-off run
+   * - P2
+     - The plan kept back 18 ps for routing, as the tree builder
+       estimated, but routing widened run 007's tree from 14.9 to 60 ps
+       of spread. A 30 ps bound could then end near the 80 ps limit.
+     - medium
+     - The builder's bound is 20 ps. Each run record gives the spread as
+       built and at sign-off.
+     - ``make clocks`` in runs/008 and the sign-off run
+   * - P3
+     - The MPM store's region is 61.5% full at the floorplan and ended at
+       77% with 4,211 hold buffers (3,589 on scan links), and the new leaf
+       limit adds leaf buffers there.
+     - medium
+     - The scan chains are ordered along the tree's leaves before hold
+       repair, which removes most of the MPM store's scan hold buffers.
+       The floorplan check bounds every region's fill at placement.
+     - ``make hold-buffers`` in runs/008 and the sign-off run
+   * - P4
+     - The rank 1 fence went from 46% at the floorplan to 82% at the end,
+       with 1,061 hold and 21 leaf buffers, since the bus inputs have 0 ps
+       of minimum input delay.
+     - medium
+     - The fences are sized at 40% (rank 1 is 14.6 um wide, against
+       10.2 um). The input budget is the specification's and stays.
+     - runs/008 (placement legal, fill of the fence)
+   * - P5
+     - Moving a large gate does not cure its early clock: a lane's gate
+       drives 45 to 52 leaves through levels of its own, and the clock
+       reached lane 0's gate at 155.7 ps against 260 to 299 ps at lane 2's
+       registers.
+     - low
+     - The specification now says that the move serves the small gates.
+       Copying the large gates was not taken, because the copies would
+       need their own proof in equivalence.
+     - no run needed
+   * - P6
+     - The line buffer's read pins lie below the band (y 46 to 83 um) and
+       face the ranker's region, so the read bus crosses the ranker's
+       corner.
+     - low
+     - Fetch takes a 10 um strip in front of those pins, and the ranker's
+       region starts east of it.
+     - runs/008 (congestion map)
+   * - P7
+     - The APB pins were placed over the old apb region, and the record
+       pins stand under the ranker's column beside the record buffer.
+     - low
+     - Both are found from the regions by query, so they follow the new
+       regions. The specification now gives every pin group's place.
+     - the floorplan check in CI (pin sides and layers)
+
+Closure of the signed-off layout
+================================
+
+A reading of run 007's layout as a production block, before hand-off,
+found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The regions kept a fourth lane's room although LANES is 3: about
+       65 x 90 um at the east end held only filler, the regions were
+       packed near 58%, and global routing overflowed by 8,739 tracks
+       along the macro pin edges and over fetch and the gradient unit.
+     - medium
+     - Regions for three lanes over the whole core (specification,
+       Regions), and a placement density of 0.52. The floorplan check
+       requires 95% of the core covered and no region over 65%.
+     - runs/008 and the sign-off run
+   * - K2
+     - 10,586 hold buffers, 14% of the placed cells. 6,727 sat on scan
+       links, 89% of them between flops behind different clock gates, and
+       the ECO padded 1,050 ends that already met its margin.
+     - medium
+     - Each chain is ordered along the tree after it is built, every hold
+       repair stops at its margin, and the ECO's margin (6 ps) is the
+       largest difference measured between the flow's extraction and
+       sign-off's.
+     - ``make hold-buffers`` in runs/008 and the sign-off run
+   * - K3
+     - The clk tree was the builder's default: 327 ps of insertion at SS
+       against the 350 ps limit.
+     - medium
+     - A planned tree (specification, Clock trees).
+     - ``make clocks`` in runs/008 and the sign-off run
+   * - K4
+     - Func sign-off holds ``scan_en`` at 0 and shift sign-off held every
+       SE pin at 1, so the ``scan_en`` network had no setup or hold check
+       in either mode.
+     - medium
+     - The shift SDC sets no case. ``scan_en`` is timed on the tester
+       clock into every SE pin and every clock gate's test enable.
+     - shift-mode timing in the sign-off run, and ``make scan-enable``
+   * - K5
+     - The gradient unit's bin read and the lane's window read could pass
+       the end of their arrays from an index that no path from reset
+       gives, so equivalence took the x there as don't-care.
+     - low
+     - Both arrays are padded with zeros (RTL change d52eb7d).
+       Equivalence with x in the reference left free then passed on the
+       synthesized netlist, where it was inconclusive before.
+     - the equivalence check in CI, and the bench
+   * - K6
+     - The locked limit on cells read as a planned size of 100,000.
+     - low
+     - The limits now call it a ceiling on the synthesized netlist, and
+       the specification gives the planned size. The pending row is
+       removed.
+     - the lock check of the sign-off run

@@ -493,6 +493,44 @@ registers around them. Port budgets count from the mean arrival at the
 registers (integration notes, Clocks and resets), so the chip balances its
 own registers against that mean latency.
 
+The clk tree is planned from its sink map. Of its 14,626 sinks, 11,100
+sit behind 154 clock gates: one for each lane (1,063 to 1,225 flops in a
+column the lane's height), one for the scheduler's context (1,139), 64 for
+the MPM store's groups (56 each), 64 in the gradient unit (62 histogram
+bins of 16 flops and two row stores), and 22 in fetch and the reference
+builder (64 flops or fewer each, one of 264 and two of about 130). The tree is built as
+follows, and the reasons go with each choice.
+
+* Clock gates stand at the centre of their sinks. Before the tree is
+  built, each gate moves to the mean position of the registers it clocks
+  (legalized next to it). Placement leaves a gate by its enable logic,
+  up to 46 um from its registers (the gradient unit's row gates). The
+  move helps the small gates. A gate of a lane or of the scheduler's
+  context drives 45 to 52 leaves through two or three levels of its own,
+  so the clock reaches it early (155.7 ps at lane 0's gate in run 007,
+  against 260 to 299 ps at lane 2's registers) wherever it stands.
+* The root buffer is a BUFx16f, and the tree and leaf buffers are the
+  SLVT BUFx4, BUFx8 and BUFx12. The port lies at the centre of the north
+  edge, and the builder buffers the way from the pin to the root, which it
+  places at the sinks' centre of gravity. SLVT buffers cut the insertion
+  delay, and with it the share of the 5% OCV derate that falls on the
+  branches below the common path. About 1,000 buffers add about 1.5
+  points to the SLVT share, against a limit of 32%.
+* Leaf clusters hold at most 24 sinks within 20 um. Run 007 let leaves
+  drive up to 64 pins (most drove 27 to 29). Smaller and tighter clusters
+  keep the leaf slew and the skew inside a leaf low, and the scan chains
+  are ordered along the leaves after the tree (Scan), so a tight leaf also
+  shortens the hold paths between consecutive scan flops.
+* Clock nets are routed on M4 to M7. The upper half of the tree's levels
+  gets the builder's non-default rule (double spacing), and the leaves
+  none, since their nets are short.
+* The skew bound given to the builder is 20 ps. Routing widened the spread
+  of the built tree by 45 ps in run 007 (286.6 to 301.5 ps as built, 267
+  to 327 ps at sign-off), and the limit after routing is 80 ps. Each run
+  record gives the spread as built and at sign-off.
+* The pclk tree (311 sinks) is built the same way and delayed at its root
+  to the mean arrival of clk, as above.
+
 Reset lengths
 -------------
 
@@ -553,7 +591,11 @@ Scan
 ====
 
 Every flop is replaced by a scan flop after the floorplan and stitched by
-location into 16 chains whose lengths differ by at most one. The pclk flops
+location into 16 chains whose lengths differ by at most one. Once the clock
+tree is built, and before hold is repaired, each chain is ordered again so
+that consecutive flops share a leaf buffer of the tree wherever its flops
+allow. A chain keeps its
+flops, ports and length, and only its order changes. The pclk flops
 sit at the head of one chain behind a lockup latch, and no chain ends on
 the first stage of a synchronizer. In shift mode ``scan_en`` is 1 and both
 clocks carry the 100 MHz tester clock. Each clock gate has its test enable
@@ -591,10 +633,18 @@ twice the estimate of 50,000, which stops runaway logic and is not a
 planned size. The outline fixed at RTL freeze is also a goal of the
 sign-off: a die area between 34,250 and 34,270 um2.
 
-The RTL is frozen at commit af8dc21, the last change to rtl/, and with it
-the outline: a die of 260.01 x 131.76 um (34,259 um2) and a core of
-257.31 x 129.06 um. Every RTL change from here needs its reason from a
-report, a review or a failing test.
+The RTL was frozen at commit af8dc21, and with it the outline: a die of
+260.01 x 131.76 um (34,259 um2) and a core of 257.31 x 129.06 um. Every
+RTL change from there needs its reason from a report, a review or a failing
+test. One change followed, at commit d52eb7d, the last change to rtl/: a
+review of the signed-off layout found that the gradient unit's bin read and
+the prediction lane's window read could index past the end of their arrays
+when their index registers hold a value that no path from reset gives
+(after power-up or a scan load). Simulation gives x there, and equivalence
+took that x as don't-care, so the netlist's value was unproven. Both arrays
+are now padded with zeros, and every defined result is unchanged (bench,
+coverage and mutants as before; 56,390 cells at synthesis against 56,462).
+The outline stays as frozen.
 
 The three 256x128 macros sit flush with the north and west core
 edges: the two tile buffers face each other across a channel of about 12 um
@@ -609,10 +659,79 @@ The bus crosses west to east on M6 in a north band of about 42 um, with its
 544 pins a side on M6 tracks in that band (34.8 um at one pin a track).
 Rank 1 sits in a fenced column east of the line buffer and rank 2 in a
 fenced column at the east edge, which keeps the bus flops and tracks out of
-the lanes and the ranker. The lanes lie side by side in the south-east,
-each as one compact region, with room for a fourth lane at the east end.
-Signal routing uses M1 to M7. The power grid has M1 and M2 rails and its
-mesh on M8 and M9 (Power).
+the lanes and the ranker. Signal routing uses M1 to M7. The power grid has
+M1 and M2 rails and its mesh on M8 and M9 (Power).
+
+Regions
+-------
+
+Each unit is placed in a region of its own, and the regions follow the data
+flow. Block fetch reads the line buffer's read pins, which face east below
+the band (y 46 to 83 um), and the tile buffers through the channel, and
+hands the block and its context to the lane scheduler (about 650 nets).
+The scheduler's context registers feed every lane directly: about 680 nets
+go to lane 0, and each lane takes about 800 more through the logic between
+the units. The lanes send one cost each to the ranker (12 nets a lane), and
+the ranker sends its list to the record queue, which writes the record
+buffer, and its winners to the MPM store. The regions, west to east:
+
+===================== ================================= =========================
+Region                Units                             Place
+===================== ================================= =========================
+rank1, rank2          bus ranks (fences)                band, by the line buffer
+                                                        and at the east edge
+fetch                 block fetch, reference builder    band, east of rank 1, and
+                                                        a 10 um strip in front of
+                                                        the line buffer's read
+                                                        pins
+apb                   APB registers, configuration      band, east of fetch
+                      synchronizer
+gradient              gradient unit                     band, east of apb
+ingest                tile ingest                       channel between the tile
+                                                        buffers
+mpm                   MPM store                         under the macro row
+ranker                mode ranker, record queue         over the record buffer
+lane0, lane1, lane2   prediction lanes                  full height, side by side
+                                                        to the east edge
+scheduler             lane scheduler                    full height, between
+                                                        lane 0 and lane 1
+===================== ================================= =========================
+
+The scheduler stands between lane 0 and lane 1, so that no lane is more
+than one lane's width from the context registers. Its paths into lane 2
+run through 15 adder stages of the interpolation, and had +36 ps in run
+007 with the scheduler west of all three lanes.
+
+The regions cover the whole core outside the macros and the fences. The
+band regions share the band between the fences, and the ranker, scheduler
+and lanes share the width below the band, each in proportion to its cells'
+area at the floorplan. All of them therefore have about the same fill, 35
+to 36% of their area at the floorplan, which is about the core's own cell
+density outside the macros (37.5%). The MPM store and ingest keep the room
+that the macros leave them (61.5% and 12%). The fences are sized at 40%,
+which leaves room for the port and hold buffers that their flops take
+(rank 1 ended at 82% in run 007 when sized at 58%). A region only bounds its
+unit: the placer's target density (0.52) spreads the cells evenly over the
+core instead of packing them at 62% and leaving room empty. The floorplan
+check holds the regions to this: together with the macros they cover at
+least 95% of the core, and no region holds more than 65% of its area in
+cells.
+
+The plan first kept the east end of the core free for a fourth lane, which
+left about 18% of the core holding only filler and packed the regions at
+about 58% (runs/002). A derivative with four lanes gets a floorplan of its
+own.
+
+Pins
+----
+
+The bus pins lie on M6 in the band, west and east. The source pins lie on
+the north edge over the tile buffers, clk and rst_n at the centre of the
+north edge, and the APB pins on the north edge over the apb region. The
+record pins lie on the south edge under the ranker's column, beside the
+record buffer, and the scan pins on the south edge on either side of them.
+Every pin position is found from the regions by query, so the pins follow
+the regions.
 
 Utilization is the area of the standard cells, without tap, fill and
 decap cells, plus the four macros' area, over the core's area. The

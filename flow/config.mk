@@ -31,7 +31,11 @@ export CORE_ASPECT             = 2
 export BUS_BAND_HEIGHT         = 42
 export MACRO_HALO              = 2
 export TILE_CHANNEL_WIDTH      = 12
-export REGION_FILL             = 0.58
+# Fill of the bus rank fences at the floorplan, which leaves room for their
+# hold and port buffers; the unit regions share the rest of the core
+export REGION_FILL             = 0.40
+# Width of fetch's strip in front of the line buffer's read pins
+export READ_STRIP_WIDTH        = 10
 export REGION_FILL_LIMIT       = 0.65
 export MACRO_PLACE_HALO        = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_ROWS_HALO_X       = $(MACRO_HALO)
@@ -69,7 +73,9 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
-export PLACE_DENSITY          = 0.62
+# Just above the cells' share of the core outside the macros, so that they
+# spread over the whole core
+export PLACE_DENSITY          = 0.52
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = flow/region_members.tcl
 export POST_DETAIL_PLACE_TCL  = flow/place_repair.tcl

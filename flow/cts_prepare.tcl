@@ -29,3 +29,29 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+
+# Each clock gate moves to the centre of the registers it clocks. Placement
+# leaves a gate by its enable logic, up to 46 um from its registers, and the
+# tree then reaches the gate early and its registers late.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [master_of $inst]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0} continue
+  set master [$inst getMaster]
+  $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] [expr {$sum_y / $count - [$master getHeight] / 2}]
+  incr moved
+}
+detailed_placement
+puts "Clock gates moved to the centre of their registers: $moved"

@@ -34,7 +34,10 @@ proc inverters_to_port {net port} {
 # of the nearest register that is clocked through buffers alone, so the macro
 # is clocked with its neighbours. The pin loads as much as 50 flops: on a
 # leaf net the flops beside it missed the clock slew limit and the port skew,
-# and behind a buffer on that leaf the macro was clocked 95 ps late.
+# and behind a buffer on that leaf the macro was clocked 95 ps late. Behind
+# an LVT BUFx4 the macros were still 12 to 20 ps later than the latest
+# register (a trial of run 008), so the buffer is the tree's strongest SLVT
+# cell.
 set flops {}
 foreach inst [$block getInsts] {
   if {[is_flop $inst]} {
@@ -68,7 +71,7 @@ foreach entry $::sram_clock_pins {
   }
   $iterm connect $branch
   set outward [expr {$x < [lindex [centre $inst] 0] ? -2.5 : 2.5}]
-  insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx4_ASAP7_75t_L \
+  insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx12_ASAP7_75t_SL \
     -location [list [expr {[microns $x] + $outward}] [microns $y]] -buffer_name sram_clock -net_name sram_clock
   puts [format "SRAM %s clock beside the leaves of %s, %.1f um from its register" $name [$branch getName] \
     [microns [lindex $candidate 0]]]
@@ -101,6 +104,8 @@ while {$clk_arrival - [mean_clock_arrival pclk slow] > 12.0 && $delay_count < 24
 puts [format "pclk delayed by %d buffers: mean arrival clk %.1f ps, pclk %.1f ps" $delay_count \
   $clk_arrival [mean_clock_arrival pclk slow]]
 
+source flow/scan_reorder.tcl
+
 # Repair keeps a tenth of the slew limit in hand for the detailed routes.
 # Long nets over the SRAM row (the bus inputs) ended over the limit without it.
 set_max_transition 288 [current_design]
@@ -112,7 +117,8 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
-repair_timing_helper
+# Hold is repaired to the margin and no further (tools/ gives the option).
+repair_timing_helper {*}[hold_repair_args]
 
 detailed_placement
 check_placement

@@ -49,6 +49,32 @@ proc slew_violations {} {
 
 hold_summary "Routed"
 
+# A port whose net meets logic without a buffer gets one beside its pin.
+# Placement adds a buffer at every port, and later setup repair may take one
+# out or move logic onto the port's net (paddr[2] and pwdata[10] in a trial
+# of run 008).
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} continue
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    set logic [lmap inst $cells {
+      expr {[is_repeater $inst] || [is_flop $inst] || [[$inst getMaster] isBlock] ? [continue] : $inst}
+    }]
+    if {[llength $logic] == 0} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax])}]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list [microns $x] [microns $y]] \
+      -buffer_name port_buffer_$count -net_name port_net_$count
+    puts "Port [$bterm getName] met [llength $logic] logic cells without a buffer: port_buffer_$count added"
+    incr count
+  }
+  return $count
+}
+
 # One round: repair with the placed cells locked, then route again the nets
 # of every new, resized or moved cell, and extract.
 proc eco_round {round} {
@@ -64,11 +90,17 @@ proc eco_round {round} {
   }
 
   global_route -start_incremental
+  if {$round == 1} {
+    buffer_bare_ports
+  }
   # Slew first: on their extracted wires some long nets are slower than the
   # repair before routing estimated (a trial of run 006 ended with four pins
   # at 334 ps against the 320 ps limit at SS).
   repair_design -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again -verbose
+  # Ends that meet the margin get no padding (tools/ gives the option). The
+  # margin already covers the difference to sign-off's extraction, and the
+  # padding took 914 buffers in run 007 with no end under the margin.
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[hold_repair_args] -skip_cell_moves -skip_placing_again -verbose
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -1,12 +1,12 @@
 # Unit regions and the fenced bus columns
 #
-# The north band carries the bus over the macros and over fetch, reference
-# builder, gradient unit and the APB side, with the two bus ranks in fenced
-# columns at its ends. Below the band the scheduler, ranker and record queue
-# stand over the record buffer, the lanes lie side by side to the east with
-# room for a fourth at the east end, and the MPM store lies under the macros.
-# Each region is sized from its cells' area at REGION_FILL, and the room left
-# over holds the logic between the units and the layout's buffers.
+# The north band carries the bus over the macros and over fetch, the APB side
+# and the gradient unit, with the two bus ranks in fenced columns at its ends.
+# Below the band the ranker and record queue stand over the record buffer, and
+# the scheduler and the three lanes follow eastwards to the core's edge, in
+# the order that the data takes. The MPM store lies under the macros. The
+# band's regions share the band, and those below it share the width below
+# it, each in proportion to its cells' area, so that all have the same fill.
 
 source flow/util.tcl
 
@@ -85,10 +85,6 @@ proc width_for {insts height step} {
   upvar fill fill
   expr {int(ceil([cell_area $insts] / $fill / $height / $step)) * $step}
 }
-proc height_for {insts width step} {
-  upvar fill fill
-  expr {int(ceil([cell_area $insts] / $fill / $width / $step)) * $step}
-}
 
 # Macros by their masters
 set row_macros {}
@@ -137,19 +133,35 @@ set width [expr {[width_for $rank2 $band_height $site_width] + $buffer_width}]
 set rank2_x [expr {[$core xMax] - $width}]
 make_region rank2 [list [list $rank2_x $band_y0 [$core xMax] [$core yMax]]] $rank2 EXCLUSIVE
 
-# North band, west to east from the line buffer, where fetch takes its rows
-foreach {name patterns} {
+# North band, west to east from the line buffer: fetch by the macro pins,
+# the APB side under the APB pins, the gradient unit. The line buffer's read
+# pins lie below the band, so fetch also takes a strip in front of them.
+set band_units {
   fetch    {u_block_fetch u_reference_builder}
-  gradient {u_gradient_unit}
   apb      {u_apb_regs u_config_sync}
-} {
-  set cells [unit_cells $patterns]
-  set width [width_for $cells $band_height $site_width]
-  make_region $name [list [list $band_x $band_y0 [expr {$band_x + $width}] [$core yMax]]] $cells
-  set band_x [expr {$band_x + $width}]
+  gradient {u_gradient_unit}
 }
-if {$band_x > $rank2_x} {
-  error "The north band needs [microns [expr {$band_x - $rank2_x}]] um more width"
+set band_area 0.0
+foreach {name patterns} $band_units {
+  set band_cells($name) [unit_cells $patterns]
+  set band_area [expr {$band_area + [cell_area $band_cells($name)]}]
+}
+set strip_x0 [on_grid [expr {$row_x1 + $halo}] [$core xMin] $site_width]
+set strip_x1 [expr {$strip_x0 + [on_grid [dbu $::env(READ_STRIP_WIDTH)] 0 $site_width]}]
+set strip_y0 [on_grid [expr {[$record_box yMax] + $halo}] [$core yMin] $row_height]
+set strip_area [expr {double($strip_x1 - $strip_x0) * ($band_y0 - $strip_y0)}]
+set band_room [expr {double($rank2_x - $band_x) * $band_height + $strip_area}]
+foreach {name patterns} $band_units {
+  set boxes {}
+  set room [expr {$band_room * [cell_area $band_cells($name)] / $band_area}]
+  if {$name eq "fetch"} {
+    lappend boxes [list $strip_x0 $strip_y0 $strip_x1 $band_y0]
+    set room [expr {$room - $strip_area}]
+  }
+  set width [expr {$name eq "gradient" ? $rank2_x - $band_x :
+    int($room / $band_height / $site_width) * $site_width}]
+  make_region $name [linsert $boxes 0 [list $band_x $band_y0 [expr {$band_x + $width}] [$core yMax]]] $band_cells($name)
+  set band_x [expr {$band_x + $width}]
 }
 
 # Ingest in the channel between the tile buffers
@@ -158,42 +170,49 @@ set tile1_x0 [lindex $row_boxes 1 0]
 make_region ingest [list [list [on_grid [expr {$tile0_x1 + $halo}] [$core xMin] $site_width] $row_y0 \
   [on_grid [expr {$tile1_x0 - $halo}] [$core xMin] $site_width] [$core yMax]]] [unit_cells {u_tile_ingest}]
 
-# MPM store right under the macro row, down towards the south edge as far as
-# its area needs
-set cells [unit_cells {u_mpm_store}]
+# MPM store in the room under the macro row
 set width [expr {[on_grid [expr {$row_x1 + $halo}] [$core xMin] $site_width] - [$core xMin]}]
 set top [grid_down [expr {$row_y0 - $halo}] [$core yMin] $row_height]
-set bottom [expr {max([$core yMin], $top - [height_for $cells $width $row_height])}]
-make_region mpm [list [list [$core xMin] $bottom [expr {[$core xMin] + $width}] $top]] $cells
+make_region mpm [list [list [$core xMin] [$core yMin] [expr {[$core xMin] + $width}] $top]] [unit_cells {u_mpm_store}]
 
-# Scheduler, ranker and record queue over the record buffer
-set cells [unit_cells {u_lane_scheduler u_mode_ranker u_record_queue}]
-set column_x0 [on_grid [expr {[$record_box xMin] - $halo}] [$core xMin] $site_width]
-set column_y0 [on_grid [expr {[$record_box yMax] + $halo}] [$core yMin] $row_height]
-set width [width_for $cells [expr {$band_y0 - $column_y0}] $site_width]
-set width [expr {max($width, [$record_box xMax] + $halo - $column_x0)}]
-set column_x1 [expr {$column_x0 + $width}]
-make_region ranker [list [list $column_x0 $column_y0 $column_x1 $band_y0]] $cells
-
-# Lanes side by side from the ranker eastwards, each as compact as its area
-# allows. The room left at the east end must hold a fourth lane, the most that
-# the plan accepts.
-set lane_x $column_x1
-set lane_height [expr {$band_y0 - [$core yMin]}]
+# Ranker and record queue over the record buffer, east of fetch's strip.
+# The scheduler stands between lane 0 and lane 1, because its context
+# registers feed every lane directly, and lane 2 is then one lane away from
+# it. One fill, the one that makes them share the width exactly, sets every
+# width, and the ranker's column reaches at least the record buffer's east
+# side.
+set column_x0 $strip_x1
+set column_y0 $strip_y0
+set column_height [expr {$band_y0 - $column_y0}]
+set full_height [expr {$band_y0 - [$core yMin]}]
+set ranker_cells [unit_cells {u_mode_ranker u_record_queue}]
 set lane_cells [dict create]
 foreach inst [unit_cells {gen_lane*}] {
   dict lappend lane_cells [unit_of $inst] $inst
 }
 set lanes [lsort -dictionary [dict keys $lane_cells]]
-foreach lane $lanes {
-  set cells [dict get $lane_cells $lane]
-  set width [width_for $cells $lane_height $site_width]
-  regexp {\[([0-9]+)\]} $lane - index
-  make_region lane$index [list [list $lane_x [$core yMin] [expr {$lane_x + $width}] $band_y0]] $cells
-  set lane_x [expr {$lane_x + $width}]
+set columns [list [lindex $lanes 0] u_lane_scheduler {*}[lrange $lanes 1 end]]
+dict set lane_cells u_lane_scheduler [unit_cells {u_lane_scheduler}]
+set full_area 0.0
+foreach unit $columns {
+  set full_area [expr {$full_area + [cell_area [dict get $lane_cells $unit]]}]
 }
-set room [expr {[$core xMax] - $lane_x}]
-puts [format "Room east of the lanes: %.1f um for a lane of %.1f um" [microns $room] [microns $width]]
-if {[llength $lanes] < 4 && $room < $width} {
-  error "No room for a fourth lane"
+set fill [expr {([cell_area $ranker_cells] / $column_height + $full_area / $full_height) / double([$core xMax] - $column_x0)}]
+set width [expr {max([width_for $ranker_cells $column_height $site_width], \
+  [on_grid [expr {[$record_box xMax] + $halo}] [$core xMin] $site_width] - $column_x0)}]
+set column_x1 [expr {$column_x0 + $width}]
+make_region ranker [list [list $column_x0 $column_y0 $column_x1 $band_y0]] $ranker_cells
+set fill [expr {$full_area / $full_height / double([$core xMax] - $column_x1)}]
+
+set x $column_x1
+foreach unit $columns {
+  set cells [dict get $lane_cells $unit]
+  set width [expr {$unit eq [lindex $columns end] ? [$core xMax] - $x : [width_for $cells $full_height $site_width]}]
+  if {[regexp {\[([0-9]+)\]} $unit - index]} {
+    set name lane$index
+  } else {
+    set name scheduler
+  }
+  make_region $name [list [list $x [$core yMin] [expr {$x + $width}] $band_y0]] $cells
+  set x [expr {$x + $width}]
 }

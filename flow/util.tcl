@@ -112,3 +112,11 @@ proc cell_area {insts} {
   }
   return $area
 }
+
+# Extra options of the place-and-route tool for hold repair, set in tools/
+proc hold_repair_args {} {
+  if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    return $::env(HOLD_REPAIR_ARGS)
+  }
+  return {}
+}

@@ -9,6 +9,8 @@ set target_aspect 2.0
 set target_halo 2.0
 set target_band 42.0
 set target_chains 16
+set target_region_cover 95.0
+set target_region_fill 0.65
 set target_signal_layer M7
 set supply_layers {M8 M9}
 
@@ -119,6 +121,47 @@ foreach inst [$block getInsts] {
         fail "cell [name_of $inst] lies within the halo of [name_of $macro]"
       }
     }
+  }
+}
+
+# Regions: with the macros they cover the core, and none is over its fill
+# limit. A grid of 1 um points is enough to measure the cover.
+set covered 0
+set points 0
+set boxes [lmap inst $macros { $inst getBBox }]
+foreach region [$block getRegions] {
+  lappend boxes {*}[$region getBoundaries]
+}
+set step [expr {[$block getDbUnitsPerMicron]}]
+for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+  for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+    incr points
+    foreach box $boxes {
+      if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} {
+        incr covered
+        break
+      }
+    }
+  }
+}
+set cover [expr {100.0 * $covered / $points}]
+if {$cover < $target_region_cover} {
+  fail [format "regions and macros cover %.1f%% of the core, not %.0f%%" $cover $target_region_cover]
+}
+foreach region [$block getRegions] {
+  set region_area 0.0
+  foreach box [$region getBoundaries] {
+    set region_area [expr {$region_area + [um [$box getDX]] * [um [$box getDY]]}]
+  }
+  set cells_area 0.0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      set cells_area [expr {$cells_area + [area_of [$inst getMaster]]}]
+    }
+  }
+  if {$cells_area > $target_region_fill * $region_area} {
+    fail [format "region %s holds %.0f%% of its area in cells, over %.0f%%" [$region getName] \
+      [expr {100.0 * $cells_area / $region_area}] [expr {100.0 * $target_region_fill}]]
   }
 }
 
@@ -417,5 +460,5 @@ if {[llength $failures]} {
   }
   exit 1
 }
-puts [format "Floorplan check passed: utilization %.1f%%, core %.1f x %.1f um, %d chains of %d to %d flops" \
-  $utilization $core_width $core_height [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
+puts [format "Floorplan check passed: utilization %.1f%%, core %.1f x %.1f um, regions cover %.1f%%, %d chains of %d to %d flops" \
+  $utilization $core_width $core_height $cover [llength $lengths] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
