@@ -16,6 +16,7 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 005 c5a69a8 sign-off       +47.0     0        -8.2      none     0       17,108     005-signoff-recorded.rst
 006 37b90f1 GDS (e)        +30.8 (f) 0        +9.9 (f)  none     not run 17,171     006-grid-and-hold-trials.rst
 007 210b480 sign-off       +44.9     0        +9.7      none     0       17,197     007-signoff-bump-feed.rst
+008 b06f0cc GDS (g)        +57.1     0        +5.4      3,371    not run 16,736     008-closure-trials.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -31,3 +32,7 @@ Notes:
   command (ir, slack, electrical, routing, placement); the last trial used
   the scripts committed at 37b90f1, save for comments.
 * (f) the flow's own figures on its extraction, after the ECO stage.
+* (g) trial layouts in a scratch worktree with the scripts committed at
+  b06f0cc, judged by the sign-off checks slack, electrical and routing;
+  the overflow is the global router's, in tracks, before detailed routing
+  (run 007: 8,739).
