@@ -35,9 +35,16 @@ proc clock_port {net} {
   return ""
 }
 
-# Flops and ports within a few gates before a pin
+# Flops and ports within a few gates before a pin. Buffers and inverters do
+# not count as gates: global placement buffers the reset trees, and a
+# synchronizer whose first stage takes the other domain's reset through such
+# a tree was once taken for a single flop and ended up feeding the lockup
+# latch.
 proc sources_of {net depth} {
   set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
   foreach bterm [$net getBTerms] {
     lappend found [$bterm getName]
   }
@@ -48,6 +55,8 @@ proc sources_of {net depth} {
   set inst [$driver getInst]
   if {[is_flop $inst] || [[$inst getMaster] isBlock]} {
     lappend found $inst
+  } elseif {[is_repeater $inst]} {
+    lappend found {*}[sources_of [input_net $inst] $depth]
   } elseif {$depth > 0} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
