@@ -17,6 +17,7 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 006 37b90f1 GDS (e)        +30.8 (f) 0        +9.9 (f)  none     not run 17,171     006-grid-and-hold-trials.rst
 007 210b480 sign-off       +44.9     0        +9.7      none     0       17,197     007-signoff-bump-feed.rst
 008 b06f0cc GDS (g)        +57.1     0        +5.4      3,371    not run 16,736     008-closure-trials.rst
+009 b06f0cc sign-off (h)   passed    passed   passed    none     not run not run    009-signoff-crossings.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -36,3 +37,5 @@ Notes:
   b06f0cc, judged by the sign-off checks slack, electrical and routing;
   the overflow is the global router's, in tracks, before detailed routing
   (run 007: 8,739).
+* (h) stopped after the crossings check failed; slack and electrical had
+  passed, and no figures were recorded.
