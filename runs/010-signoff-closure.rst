@@ -144,7 +144,7 @@ utilization, final                 51.8%                   50.1%
 SLVT share                         3.85%                   9.22%
 power, sustained workload          57.0 mW                 58.7 mW (estimate)
 DRC markers judged                 0                       0
-mutants, all and control           93.3%, 85%             93.3%, 85%
+mutants, all and control           93.3%, 85%              93.3%, 85%
 coverage, lines and branches       100%, 99.8%             100%, 99.8%
 die                                260.01 x 131.76 um      260.01 x 131.76 um
 ================================== ======================= =======================
