@@ -627,7 +627,8 @@ about 62,000. Every lane carries about 1,100 pipeline registers, and the
 MPM store's 3,584 bits cost two cells each, because an ASAP7 flop has only
 an inverted output. The planned size of the block is therefore about
 62,000 placed cells before hold buffers and fill, not 50,000 (first
-synthesis record in runs/). The specification's limit on cells is a
+synthesis record in runs/). With the clock tree and about 2,500 hold
+buffers the signed-off layout has about 66,400 placed cells (run 010). The specification's limit on cells is a
 separate figure: a ceiling of 100,000 cells on the synthesized netlist,
 twice the estimate of 50,000, which stops runaway logic and is not a
 planned size. The outline fixed at RTL freeze is also a goal of the
