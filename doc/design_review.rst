@@ -270,8 +270,7 @@ run 007's layout and a static timing run of its final netlist.
      - high
      - The scheduler stands between lane 0 and lane 1, so lane 2 begins
        next to lane 1, about 41 um from the scheduler's region.
-     - runs/008 (the group's worst setup path after routing) and the
-       sign-off run
+     - runs/008 (the group's worst setup path after routing) and runs/010
    * - P2
      - The plan kept back 18 ps for routing, as the tree builder
        estimated, but routing widened run 007's tree from 14.9 to 60 ps
@@ -279,7 +278,7 @@ run 007's layout and a static timing run of its final netlist.
      - medium
      - The builder's bound is 20 ps. Each run record gives the spread as
        built and at sign-off.
-     - ``make clocks`` in runs/008 and the sign-off run
+     - ``make clocks`` in runs/008 and runs/010
    * - P3
      - The MPM store's region is 61.5% full at the floorplan and ended at
        77% with 4,211 hold buffers (3,589 on scan links), and the new leaf
@@ -288,7 +287,7 @@ run 007's layout and a static timing run of its final netlist.
      - The scan chains are ordered along the tree's leaves before hold
        repair, which removes most of the MPM store's scan hold buffers.
        The floorplan check bounds every region's fill at placement.
-     - ``make hold-buffers`` in runs/008 and the sign-off run
+     - ``make hold-buffers`` in runs/008 and runs/010
    * - P4
      - The rank 1 fence went from 46% at the floorplan to 82% at the end,
        with 1,061 hold and 21 leaf buffers, since the bus inputs have 0 ps
@@ -347,7 +346,7 @@ found the cases below.
      - Regions for three lanes over the whole core (specification,
        Regions), and a placement density of 0.52. The floorplan check
        requires 95% of the core covered and no region over 65%.
-     - runs/008 and the sign-off run
+     - runs/008 and runs/010
    * - K2
      - 10,586 hold buffers, 14% of the placed cells. 6,727 sat on scan
        links, 89% of them between flops behind different clock gates, and
@@ -357,13 +356,13 @@ found the cases below.
        repair stops at its margin, and the ECO's margin (6 ps) is the
        largest difference measured between the flow's extraction and
        sign-off's.
-     - ``make hold-buffers`` in runs/008 and the sign-off run
+     - ``make hold-buffers`` in runs/008 and runs/010
    * - K3
      - The clk tree was the builder's default: 327 ps of insertion at SS
        against the 350 ps limit.
      - medium
      - A planned tree (specification, Clock trees).
-     - ``make clocks`` in runs/008 and the sign-off run
+     - ``make clocks`` in runs/008 and runs/010
    * - K4
      - Func sign-off holds ``scan_en`` at 0 and shift sign-off held every
        SE pin at 1, so the ``scan_en`` network had no setup or hold check
@@ -371,7 +370,7 @@ found the cases below.
      - medium
      - The shift SDC sets no case. ``scan_en`` is timed on the tester
        clock into every SE pin and every clock gate's test enable.
-     - shift-mode timing in the sign-off run, and ``make scan-enable``
+     - shift-mode timing and ``make scan-enable`` in runs/010
    * - K5
      - The gradient unit's bin read and the lane's window read could pass
        the end of their arrays from an index that no path from reset
@@ -387,4 +386,4 @@ found the cases below.
      - The limits now call it a ceiling on the synthesized netlist, and
        the specification gives the planned size. The pending row is
        removed.
-     - the lock check of the sign-off run
+     - the lock check of runs/010
