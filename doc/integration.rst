@@ -9,7 +9,7 @@ through M9 straps. This page gives what the chip needs to place, connect,
 clock, power and program it. The ports and registers are in the interface
 description, "rmd_top interface".
 
-Every figure below comes from run 007, the signed-off layout, and each
+Every figure below comes from run 010, the signed-off layout, and each
 table says so. Figures that rest on the SRAMs' typical-only views are estimates.
 
 Pins
@@ -18,7 +18,7 @@ Pins
 Pins sit on the edges that face their partners. The bus pins are on M6,
 one a track, at the same heights on both sides, so the motion search's bus
 can pass straight over the chip's floorplan. Every other signal pin is on
-M5. Positions are pin centres from the block's origin (run 007 abstract).
+M5. Positions are pin centres from the block's origin (run 010 abstract).
 
 ================================ ====== ===== ======================
 Pins                             Edge   Layer Position (um)
@@ -29,12 +29,12 @@ Pins                             Edge   Layer Position (um)
 ``bus_out_data[511:0]``          east   M6    y 91.92 to 129.74
 ``src_data``, ``src_sof``        north  M5    x 17.92 to 30.20
 ``src_valid``, ``src_ready``     north  M5    x 46.62 and 46.72
-``clk``                          north  M5    x 125.05
-``rst_n``                        north  M5    x 134.94
-``pclk``, ``presetn``, APB       north  M5    x 173.24 to 183.32
-``scan_in``, ``scan_out``        south  M5    x 61.98 to 197.15
-``scan_en``                      south  M5    x 63.52
-``rec_data``, ``rec_valid``,     south  M5    x 101.44 to 107.77
+``rst_n``                        north  M5    x 125.05
+``clk``                          north  M5    x 129.28
+``pclk``, ``presetn``, APB       north  M5    x 145.79 to 160.48
+``scan_in``, ``scan_out``        south  M5    x 71.96 to 121.50
+``scan_en``                      south  M5    x 73.50
+``rec_data``, ``rec_valid``,     south  M5    x 95.00 to 110.27
 ``rec_ready``, ``rec_last``
 ================================ ====== ===== ======================
 
@@ -46,22 +46,29 @@ its own tree from its port. The pclk tree's root is delayed to the mean
 arrival of clk, so the two trees end at about the same latency. We measured
 the insertion delay from each clock port to the registers on the final
 layout, with the port driven by a BUFx4 and without the OCV derates (run
-007):
+010):
 
 ====== ====== ============ ============ ============= ============
 Clock  Corner Earliest     Latest       Mean, budgets Limit
 ====== ====== ============ ============ ============= ============
-clk    SS     267.0 ps     327.0 ps     284.5 ps      350 ps
-pclk   SS     280.2 ps     304.1 ps     290.8 ps      350 ps
-clk    FF     154.4 ps     185.3 ps     165.3 ps      250 ps
-pclk   FF     157.0 ps     170.5 ps     163.0 ps      250 ps
+clk    SS     226.3 ps     258.0 ps     242.8 ps      350 ps
+pclk   SS     236.5 ps     257.7 ps     246.5 ps      350 ps
+clk    FF     139.6 ps     162.7 ps     153.0 ps      250 ps
+pclk   FF     135.7 ps     151.9 ps     145.4 ps      250 ps
 ====== ====== ============ ============ ============= ============
 
-The chip should balance the registers that talk to the block against the
-mean, which is what the port budgets count from. The Liberty views carry the insertion delay as clock tree path
-arcs, measured from an ideal edge at the pin, so they read about 25 ps
-lower than the table at SS and 9 ps lower at FF (clk 242.3 to 300.1 ps at
-SS and 145.7 to 176.3 ps at FF).
+The skew is 31.7 ps for clk and 21.2 ps for pclk at SS, and 23.1 ps and
+16.2 ps at FF. The chip should balance the registers that talk to the
+block against the mean, which is what the port budgets count from. The
+means are those of the written constraints, and sign-off's own
+measurement agrees within 0.1 ps (242.9 ps for clk at SS).
+
+The Liberty views carry the insertion delay as clock tree path arcs,
+measured from an ideal edge at the pin, so they leave out the BUFx4 and
+read lower than the table. The difference is about 22 ps for clk and 6 ps
+for pclk at SS, and 8 ps and 3 ps at FF, because the clk pin loads the
+driver with 12.1 fF and the pclk pin with 0.7 fF. The rising arcs of clk
+span 204.7 to 235.0 ps at SS and 132.2 to 154.4 ps at FF.
 
 Port budgets
 ============
@@ -72,32 +79,32 @@ constraints carry each budget as a plain delay on the clock edge at the
 port. An input delay is the budget plus the mean arrival, and an output
 delay is the budget less the mean arrival. Minimum delays are the mean
 arrival for inputs and its negative for outputs. For example, ``bus_in_data``
-has 450 ps outside, so its maximum input delay is 450 + 284.5 = 734.5 ps at
+has 450 ps outside, so its maximum input delay is 450 + 242.8 = 692.8 ps at
 SS.
 
 ============================= ====== ========= ============= ============= =======
 Ports                         Clock  Budget    Delay, SS     Delay, FF     Shift
 ============================= ====== ========= ============= ============= =======
-``src_valid``, ``src_sof``,   clk    400 ps    684.5 ps      565.3 ps      3 ns
+``src_valid``, ``src_sof``,   clk    400 ps    642.8 ps      553.0 ps      3 ns
 ``src_data`` (in)
-``src_ready`` (out)           clk    400 ps    115.5 ps      234.7 ps      3 ns
-``rec_ready`` (in)            clk    500 ps    784.5 ps      665.3 ps      3 ns
-``rec_valid``, ``rec_last``,  clk    500 ps    215.5 ps      334.7 ps      3 ns
+``src_ready`` (out)           clk    400 ps    157.2 ps      247.0 ps      3 ns
+``rec_ready`` (in)            clk    500 ps    742.8 ps      653.0 ps      3 ns
+``rec_valid``, ``rec_last``,  clk    500 ps    257.2 ps      347.0 ps      3 ns
 ``rec_data`` (out)
-``bus_in_*`` (in)             clk    450 ps    734.5 ps      615.3 ps      3 ns
-``bus_out_*`` (out)           clk    450 ps    165.5 ps      284.7 ps      3 ns
-``rst_n``, ``scan_en``,       clk    300 ps    584.5 ps      465.3 ps      3 ns
+``bus_in_*`` (in)             clk    450 ps    692.8 ps      603.0 ps      3 ns
+``bus_out_*`` (out)           clk    450 ps    207.2 ps      297.0 ps      3 ns
+``rst_n``, ``scan_en``,       clk    300 ps    542.8 ps      453.0 ps      3 ns
 ``scan_in`` (in)
-``scan_out`` (out)            clk    300 ps    15.5 ps       134.7 ps      3 ns
-APB inputs                    pclk   4 ns      4290.8 ps     4163.0 ps     3 ns
-APB outputs                   pclk   4 ns      3709.2 ps     3837.0 ps     3 ns
-``presetn`` (in)              pclk   3 ns      3290.8 ps     3163.0 ps     3 ns
+``scan_out`` (out)            clk    300 ps    57.2 ps       147.0 ps      3 ns
+APB inputs                    pclk   4 ns      4246.5 ps     4145.4 ps     3 ns
+APB outputs                   pclk   4 ns      3753.5 ps     3854.6 ps     3 ns
+``presetn`` (in)              pclk   3 ns      3246.5 ps     3145.4 ps     3 ns
 ============================= ====== ========= ============= ============= =======
 
-The delays are those of the functional constraints in run 007. In scan
-shift every port has 3 ns (30% of the 10 ns tester period) outside, and
-the shift constraints resolve it the same way (3284.5 ps for an input on
-clk at SS).
+The delays are those of the functional constraints written from run 010's
+database. In scan shift every port has 3 ns (30% of the 10 ns tester
+period) outside, and the shift constraints resolve it the same way
+(3242.8 ps for an input on clk at SS).
 
 Resets
 ======
@@ -115,24 +122,37 @@ Scan
 ====
 
 Every flop of the block is a scan flop on one of 16 chains, stitched by
-location.
+location. Once the clock tree is built, each chain is ordered again along
+the tree's leaves, so the order of the flops in a chain follows the clock
+tree and not the placement alone. A chain keeps its ports, flops and
+length (specification, Scan). Test patterns must therefore be generated
+from the final netlist, ``rmd_top.v`` of the views.
 
 =============== ==========================================================
 Item            Value
 =============== ==========================================================
 Chains          16, ``scan_in[i]`` to ``scan_out[i]``
-Length          933 or 934 flops (run 007)
-Lockup latch    ``scan_lockup_14``, a latch on pclk in chain 14, after the
-                pclk flops at the head of that chain and before its clk
-                flops
+Length          933 or 934 flops (run 010)
+Lockup latch    ``scan_lockup_9``, a latch on pclk in chain 9, after the
+                310 pclk flops at the head of that chain and before its
+                clk flops
 Shift mode      ``scan_en`` at 1, one 100 MHz tester clock on both ``clk``
                 and ``pclk`` in phase
 Clock gates     test enable on ``scan_en``, so they pass the clock in shift
 =============== ==========================================================
 
 A chain therefore needs 934 shift cycles to load. The shift simulation of
-run 007 passed a pattern through every chain of the final netlist in 1,932
+run 010 passed a pattern through every chain of the final netlist in 1,932
 cycles.
+
+The shift constraints set no case on ``scan_en``. It is timed as an input
+on the tester clock with its 3 ns shift budget (Port budgets), and its paths
+to the 14,936 scan flop SE pins and the 160 clock gates' test enables get
+setup and hold checks. In run 010 the worst of them had 6,269.4 ps of
+setup slack and 154.2 ps of hold slack at SS. The chip's own shift timing
+should treat ``scan_en`` the same way and not hold it at 1 by a case
+value. With such a case OpenSTA passes no clock edge through the clock
+gates, and every register behind a gate drops out of the analysis.
 
 Power
 =====
@@ -150,14 +170,14 @@ pads down. The drop in the bumps, the pads and the chip's grid adds to it,
 so the chip's own budget must leave room for both.
 
 ======================================== =====================
-Figure (run 007)                         Value
+Figure (run 010)                         Value
 ======================================== =====================
-static drop, VDD                         2.31% (16.2 mV)
-static drop, VSS                         1.78%
-power at the sustained workload          57.0 mW (estimate)
+static drop, VDD                         2.27% (15.9 mV)
+static drop, VSS                         1.80% (12.6 mV)
+power at the sustained workload          58.7 mW (estimate)
 of which the four SRAMs                  30.4 mW (estimate)
-of which the clock network               4.5 mW
-of which leakage                         0.6 mW
+of which the clock network               5.2 mW
+of which leakage                         0.7 mW
 ======================================== =====================
 
 The SRAMs' power is their Liberty figure plus the specification's 5 mW for
@@ -186,7 +206,10 @@ sign-off run, ``VIEW_SPEF_SLOW`` and ``VIEW_SPEF_FAST`` can name the
 flow's own extraction instead. Each timing view and each set of
 constraints is written in a session that holds only its own corner,
 because with both corners loaded the fast view takes the slow corner's
-clock-to-output delays.
+clock-to-output delays. The views below were built by ``make views`` from
+run 010's database and sign-off parasitics. The release, run 011, rebuilds
+the same netlist and layout from sources that differ only in their
+documentation.
 
 ============================ ==================================================
 View                         Content
@@ -213,15 +236,16 @@ on the clock port would be counted into every arc. They hold the
 functional mode only, with ``scan_en`` at 0. Scan shift at the chip is
 timed from the netlist, the parasitics and the shift constraints.
 
-``make views-check`` reads the views back. The views of the run 007
+``make views-check`` reads the views back. The views of the run 010
 database passed:
 
 ========================================= ======================================
-Check                                     Result (run 007 database)
+Check                                     Result (run 010 database)
 ========================================= ======================================
 abstract read with the kit's LEF          260.01 x 131.76 um, 1,406 pins
+                                          (1,404 ports and the two supplies)
 both Liberty views read                   no error, 1,415 pins each
-worst setup slack, func at SS, netlist,   44.9 ps, against 44.9 ps at sign-off
+worst setup slack, func at SS, netlist,   50.9 ps, against 50.9 ps at sign-off
 SPEF and written constraints
 ========================================= ======================================
 
@@ -231,55 +255,59 @@ parasitics, libraries and derates are sign-off's own. Where the worst path
 starts or ends at a port, the tolerance grows by 5% of the mean arrival plus
 5 ps. Sign-off places a budget on the late arrival of the register nearest
 the mean, which carries the 5% derate, while the written constraints place
-it on the mean, 18.6 ps earlier at SS. Sign-off therefore reads input
+it on the mean, 17.0 ps earlier at SS. Sign-off therefore reads input
 paths that much tighter and output paths that much looser than the written
-constraints do (``scan_in[14]`` 219.4 ps against 238.1 ps, ``rec_data[0]``
-258.5 ps against 239.9 ps).
+constraints do (``scan_in[9]`` 332.1 ps against 349.1 ps, ``rec_data[0]``
+261.5 ps against 244.5 ps). In run 010 the worst path lies inside the
+block, between two registers of lane 0, so the 2 ps tolerance applied.
 
 Where the views differ from the block
 -------------------------------------
 
 The timing views cannot carry the block's exceptions between the clocks
 (the set_max_delay of one clk period without clock latency, and the false
-path for hold). Only one port arc crosses between the clocks. ``scan_in[14]``
-is timed on clk and feeds the pclk flops at the head of chain 14, so the
-views give it setup and hold arcs on ``pclk``. We timed that arc in the
-block and through the slow view, with the view as the only cell of a
-netlist under the same constraints (run 007 database, SS):
+path for hold). Only one port arc crosses between the clocks. ``scan_in[9]``
+is timed on clk and feeds ``u_rst_apb/meta``, the first of the pclk flops
+at the head of chain 9, so the views give it setup and hold arcs on
+``pclk``. ``make views-check`` times that arc in the block and through the
+slow view, with the view as the only cell of a netlist under the same
+constraints (run 010 database, SS):
 
 ======================================== ============ ========== ==========
 Reading                                  Block        Slow view  Difference
 ======================================== ============ ========== ==========
-setup, the block's exceptions applied    238.1 ps     508.2 ps   +270.1 ps
+setup, the block's exceptions applied    349.1 ps     582.7 ps   +233.6 ps
 at the view's pins
-setup, no exception between the clocks   238.1 ps     209.2 ps   -28.9 ps
-hold, no exception between the clocks    not checked  85.0 ps
+setup, no exception between the clocks   349.1 ps     283.5 ps   -65.6 ps
+hold, no exception between the clocks    not checked  38.2 ps
 ======================================== ============ ========== ==========
 
 The view's setup arc has the pclk insertion delay taken off already. A
 set_max_delay without clock latency at the chip then leaves that delay out
-a second time, and the arc reads 270.1 ps looser than in the block. The
+a second time, and the arc reads 233.6 ps looser than in the block. The
 chip must not apply the block's clock-to-clock exceptions to the view's
-pins. Timed without them, the arc is 28.9 ps tighter than in the block,
-since it carries the 300 ps setup uncertainty of pclk, and it also gets a
+pins. Timed without them, the arc is 65.6 ps tighter than in the block,
+since it carries the 300 ps setup uncertainty of pclk, which the pclk
+insertion delay inside the arc only partly offsets. The arc also gets a
 hold check that the block does not have. Every other arc of the views
 stays within one clock, where the block has no exception.
 
 Limits of the sign-off
 ======================
 
-Run 007 passed every check of the sign-off command. These parts of it
+Run 010 passed every check of the sign-off command. These parts of it
 stand on less than the whole design or on estimates:
 
 * The DRC deck ran on a sample of 76 of the die's 378 windows. A
-  further 61,453 markers lie in 15 rules that the kit's stock blocks break
+  further 51,431 markers lie in 14 rules that the kit's stock blocks break
   as well, and were not judged.
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 * The SRAMs have typical-only views, so every path through them carries a
   10% derate at both corners, and their timing, the power and the IR drop
   are estimates.
-* The equivalence of the final netlist with the RTL rests 1,728 of 46,284
-  compare points on 20,000 random cycles. The formal proof of the placed
-  netlist covers the whole design.
+* The equivalence of the final netlist with the RTL rests 1,702 of 46,284
+  compare points on 64 random runs of 20,000 cycles. The formal proof of
+  the placed netlist against the synthesized netlist covers the whole
+  design.
 * No chip-level timing has been run with these views.
