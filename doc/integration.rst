@@ -207,9 +207,10 @@ flow's own extraction instead. Each timing view and each set of
 constraints is written in a session that holds only its own corner,
 because with both corners loaded the fast view takes the slow corner's
 clock-to-output delays. The views below were built by ``make views`` from
-run 010's database and sign-off parasitics. The release, run 011, rebuilds
-the same netlist and layout from sources that differ only in their
-documentation.
+the release database (run 011) and its sign-off parasitics. Run 011 rebuilt
+the netlist and layout of run 010 exactly (the same DEF and netlist), and
+its abstract, timing views, constraints and netlist are the same files as
+those built from run 010.
 
 ============================ ==================================================
 View                         Content
@@ -236,11 +237,11 @@ on the clock port would be counted into every arc. They hold the
 functional mode only, with ``scan_en`` at 0. Scan shift at the chip is
 timed from the netlist, the parasitics and the shift constraints.
 
-``make views-check`` reads the views back. The views of the run 010
-database passed:
+``make views-check`` reads the views back. The views of the release
+database passed (run 011; the run 010 views gave the same figures):
 
 ========================================= ======================================
-Check                                     Result (run 010 database)
+Check                                     Result (run 011 database)
 ========================================= ======================================
 abstract read with the kit's LEF          260.01 x 131.76 um, 1,406 pins
                                           (1,404 ports and the two supplies)

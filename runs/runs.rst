@@ -19,6 +19,7 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 008 b06f0cc GDS (g)        +57.1     0        +5.4      3,371    not run 16,736     008-closure-trials.rst
 009 b06f0cc sign-off (h)   passed    passed   passed    none     not run not run    009-signoff-crossings.rst
 010 c835aea sign-off       +50.9     0        +6.8      none     0       16,641     010-signoff-closure.rst
+011 be4d5b6 release        +50.9     0        +6.8      none     0       16,641     011-release-1.0.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:

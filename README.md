@@ -9,41 +9,56 @@ stream, records leave on a 64-bit stream, and a 544-bit bus for the motion
 search passes through with two register stages. The block is flat, on
 ASAP7 at 1.0 GHz, with four SRAM macros.
 
-![routed layout](runs/img/final_007.png)
+![routed layout](runs/img/final_011.png)
 
-The last whole sign-off run (runs/007: `make signoff` from a clean checkout
-of commit 210b480) ended **SIGNOFF PASS**, with 27 checks passed and the
-project's own checks passed on the final layout. Its limits, as the
-sign-off command reported them: the lock check had nothing to compare in
-that checkout and passed on its own in the development checkout; the DRC
-deck ran on a sample of 76 of the die's 378 windows; ASAP7 has no LVS deck,
-so wires were traced to pins; power and IR drop are estimates, because the
-SRAM views are typical only. At that run `signoff/pending` kept one row,
-for the cell limit as then locked; the limit has since been reworded as a
-ceiling on the synthesized netlist and the row removed. The run recorded
-its figures in `runs/signoff.csv`. The RTL is frozen (see the
-specification). The tools that run each step are named in tools/README.rst.
+This is release 1.0 of the block. The release run (runs/011: `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit be4d5b6) ended
+**SIGNOFF PASS** under the release bars, with nothing open and every
+project check passing, and its figures matched those recorded by the
+sign-off run 010 (commit c835aea, `runs/signoff.csv`). The table below
+comes from those two runs, which built the same netlist and layout. The RTL
+is frozen (see the specification), and the tools that run each step are
+named in tools/README.rst.
 
 ## Targets and results
 
-Figures from the sign-off run 007 unless a row says otherwise.
+Figures from the release run 011 and the recorded sign-off run 010 unless
+a row says otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, both modes, SS, FF and TT | no violation | +44.9 ps worst (func, SS) | runs/007 |
-| Hold, both modes, SS, FF and TT | no violation | +9.7 ps worst (FF, both modes) | runs/007 |
-| Ranker insert loop | one cycle, no exception | met with no exception (+50.4 ps after placement) | runs/002 |
-| Cycles per block, sustained | at most 88 | 88 | testbench run `workload` |
+| Setup, both modes, SS, FF and TT | no violation | +50.9 ps worst (func, SS, inside the lanes) | runs/010, runs/011 |
+| Hold, both modes, SS, FF and TT | no violation | +6.8 ps worst (FF, both modes) | runs/010, runs/011 |
+| Ranker insert loop | one cycle, no exception | +117.8 ps on the routed layout (func, SS, sign-off parasitics), no exception or case on it | `make ranker-loop`, `make ranker-exceptions` in runs/010 |
+| Cycles per block, sustained | at most 88 | 88 (workload, 256x128); 88.00 at 3840x128 (60 tiles a row) | testbench runs `workload` and `make sustained` |
 | Bus latency | exactly 2 cycles | 2 | testbench run `workload` |
-| Static IR drop per rail | 3% | VDD 2.31%, VSS 1.78%, fed at the bump lattice of the specification (estimate) | runs/007 |
-| SLVT share of cells | at most 32% | 3.85% (2,869 of 74,436 cells) | `make slvt-share` in runs/007 |
-| Placed cells | about 50,000 planned | 74,436 (planned size corrected to about 62,000 before fill and hold buffers) | runs/007 |
-| Utilization | 47% at the floorplan, at most 60% final | 47.0%, 51.8% final; core 257.31 x 129.06 um | `make utilization` in runs/007 |
-| Clock insertion and skew | clk and pclk at most 350 ps (SS) and 250 ps (FF), skew at most 80 ps | clk 267 to 327 ps (SS), skew 60 ps; 154 to 185 ps (FF), skew 31 ps | `make clocks` in runs/007 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers (sampled windows), LVS by tracing | runs/007 |
-| Mutants caught | 85% and 70% | 93.3% and 85% | runs/007 |
-| Coverage | 90% lines and branches | 100% and 99.8% | runs/007 |
-| Power, sustained workload | | 57.0 mW (estimate: SRAM views are typical only) | runs/007 |
+| Static IR drop per rail | 3% | VDD 2.27%, VSS 1.80%, fed at the bump lattice of the specification (estimate) | runs/010 |
+| SLVT share of cells | at most 32% | 9.22% (6,121 of 66,380 cells; the clock tree is SLVT) | `make slvt-share` in runs/010 |
+| Placed cells | about 50,000 planned | 66,380, of them 2,511 hold buffers (planned size corrected to about 62,000 before hold buffers and fill) | runs/010 |
+| Utilization | 47% at the floorplan, at most 60% final | 47.0%, 50.1% final; core 257.31 x 129.06 um, die 260.01 x 131.76 um | `make utilization` in runs/010 |
+| Clock insertion and skew | at most 350 ps (SS) and 250 ps (FF), skew at most 80 ps | clk 226 to 258 ps (SS), skew 32 ps; 140 to 163 ps (FF), skew 23 ps; pclk skew 21 and 16 ps | `make clocks` in runs/010 |
+| Scan enable in shift | timed, no violation | setup +6,343.8 ps, hold +154.2 ps to the SE pins; +309.2 ps hold to the clock gates | `make scan-enable` in runs/010 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 judged DRC markers (234 of the die's 378 windows checked clean over the release run and four more draws), LVS by tracing | runs/011 |
+| Mutants caught | 85% and 70% | 93.3% and 85% | runs/010 |
+| Coverage | 90% lines and branches | 100% and 99.8% | runs/010 |
+| Power, sustained workload | | 58.7 mW (estimate: SRAM views are typical only) | runs/010 |
+
+## What is closed and what is open
+
+Closed: every check of the sign-off command and every project check, the
+floorplan over the whole core, the planned clock tree, hold repair at its
+cause, the scan enable timed in shift mode, and the hand-off views, which
+were built from the release database and read back (integration notes).
+
+Open, as limits of the sign-off rather than misses: the DRC deck runs on
+sampled windows, and 144 of the die's 378 windows have not been checked.
+The rtl check rests part of its compare points on random cycles, while
+equivalence of the placed netlist is proved in CI. ASAP7 has no LVS deck,
+so wires are traced to pins. Power and IR drop are estimates, since the
+SRAM views are typical only. No chip-level timing has used the hand-off
+views yet. The router leaves one marker inside the abstracts of two
+abutting macros, which the sign-off routing check does not count
+(runs/008).
 
 ## Layout of the repository
 
@@ -57,9 +72,9 @@ Figures from the sign-off run 007 unless a row says otherwise.
 | constraints/ | SDC per mode (func, shift) and the flow's SDC |
 | flow/ | floorplan, macro, pin, region, power-grid, scan, clock-tree, ECO and hand-off view scripts for OpenROAD-flow-scripts |
 | tools/ | tool-specific scripts, the make include, and which tool runs each step |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| signoff/ | sign-off configuration, locked limits, feed points of the grid (a pending list when anything is open) |
 | runs/ | table of runs and a record of each run that decided something |
-| scripts/ | the project's own checks (floorplan and scan targets, utilization, clock trees, feed points, congestion map) and the CI script |
+| scripts/ | the project's own checks (floorplan and scan targets, utilization, clock trees, hold buffers, ranker exceptions and loop, scan enable paths, view read-back, feed points, congestion map) and the CI script |
 
 ## Use
 
@@ -76,8 +91,11 @@ only its SIGNOFF PASS signs the design off.
 | `make place` | floorplan and placement into build/rmd/flow |
 | `make report-place` | worst paths by unit, region fill, congestion and a picture |
 | `make final` | clock tree, routing with the hold and slew ECO, fill and GDS into build/rmd/flow |
-| `make signoff` | every stage from synthesis to GDS, the feed-point check, the sign-off command, then the scan shift simulation, SLVT share, four-state run, utilization and clock tree checks on the final layout (`SIGNOFF_ARGS=--record` records the figures) |
-| `make views` | hand-off views for chip integration into build/rmd/views (integration notes) |
+| `make signoff` | every stage from synthesis to GDS, the feed-point check, the sign-off command, then the project's own checks on the final layout: scan shift simulation, SLVT share, four-state run, utilization, clock trees, exceptions on the ranker, the ranker loop and the scan enable paths (`SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` applies the release bars) |
+| `make views` | hand-off views for chip integration into build/rmd/views, after `make signoff` (integration notes) |
+| `make views-check` | reads every view back and times the netlist, parasitics and constraints against the sign-off run |
+| `make hold-buffers` | hold buffers of the final layout by class and unit, and the scan links by clock relation |
+| `make ranker-rate`, `make sustained` | the ranker's input rate in the workload run, and one 3840x128 picture at full rate |
 | `make sources` | the grid's feed points under the chip's bumps, into signoff/sources.toml |
 | `make picture` | a picture of the final layout |
 | `python3 model/test_model.py` | model unit tests |
