@@ -102,6 +102,15 @@ access to an address that is not in the table, or a write to a read-only
 register, completes with ``pslverr`` high, has no effect and reads zero.
 Bits not listed read zero and ignore writes.
 
+From release 1.1 (release 1.0 with ECO 1) STATUS takes writes: every
+write to STATUS completes with ``pslverr`` low, whatever its data. Bit 2
+written as 1 clears SOF_ERROR (specification, "Status and its clear");
+bit 2 written as 0, and every other bit, is ignored, so BUSY, CONFIGURED
+and PICTURES stay read-only. The read data of a write are zero. In
+release 1.0 a write to STATUS completed with ``pslverr`` high and no
+effect. ID stays read-only: a write to it completes with ``pslverr``
+high.
+
 Registers
 =========
 
@@ -114,8 +123,10 @@ Address Name      Bits  Access Reset     Meaning
 0x008   STATUS    0     RO     1         BUSY: a commit is not yet delivered
 0x008   STATUS    1     RO     0         CONFIGURED: the core holds a
                                          configuration
-0x008   STATUS    2     RO     0         SOF_ERROR: beats were discarded or
-                                         a src_sof ignored since core reset
+0x008   STATUS    2     RW1C   0         SOF_ERROR: beats were discarded or
+                                         a src_sof ignored since the core
+                                         reset or the last clear; write 1
+                                         to clear (release 1.1)
 0x008   STATUS    31:16 RO     0         PICTURES: pictures whose last record
                                          has left since the core reset,
                                          modulo 65,536
@@ -132,7 +143,10 @@ Reads of CTRL return zero. BUSY reads 1 after an APB reset, because the
 reset values are committed automatically. The STATUS fields from the core
 domain (CONFIGURED, SOF_ERROR, PICTURES) cross by handshake and are at
 most 10 pclk cycles old. After an APB reset they read zero until the first
-status transfer, within 10 pclk cycles.
+status transfer, within 10 pclk cycles. A clear of SOF_ERROR reaches the
+core at the third or fourth clk edge after the write's access phase, so a
+STATUS read whose access phase is 11 pclk cycles or more after the write
+returns SOF_ERROR as cleared, unless a new discard has set it again.
 
 Where requests meet
 ===================
@@ -154,6 +168,55 @@ Commit and ``src_sof`` close together
   between it gets either, always whole, and the same for every block of
   the picture. Software that needs given settings for a picture commits
   and waits for BUSY = 0 before sending it.
+
+Clear of SOF_ERROR and a new discard in the same cycle
+  The clear acts at one clk edge, the third after the pclk edge of the
+  write's access phase (the fourth with a late synchronizer). A beat
+  discarded or a ``src_sof`` ignored at that edge sets SOF_ERROR, since
+  setting wins; one at an earlier edge is cleared with it, and one at a
+  later edge sets the flag again. No discard after the clear has taken
+  effect goes unreported.
+
+Clear during a commit's transfer, and commit during a clear
+  The two use separate paths and do not interact. The clear changes only
+  SOF_ERROR and carries no register value, so uncommitted writes stay on
+  the APB side and the pending configuration is untouched. A commit made
+  while a clear is on its way, or a clear made while a commit's snapshot
+  is in transfer, each completes as it would alone: STATUS.BUSY follows
+  the commit only, and the clear acts within four clk edges.
+
+Second clear before the first has taken effect
+  Two APB writes are at least two pclk cycles apart, and a clear acts in
+  the core within four clk edges, less than one pclk cycle, so the first
+  has always acted in the core before the second's access phase. Each
+  clear then acts in turn, and STATUS shows the result of the later one
+  from 11 pclk cycles after it. A second clear while STATUS still shows
+  the flag from before the first (up to 11 pclk cycles) acts as well, and
+  so also clears a discard made between the two, which software has not
+  seen.
+
+Clear during a core reset
+  STATUS reads SOF_ERROR as zero from two pclk edges after the core's
+  synchronized reset falls until the first status transfer after the
+  release. A clear whose pulse falls inside the reset is lost, with no
+  effect, since the reset clears the flag. One still on its way when the
+  reset ends acts at edge 4 or 5 of the release, long before the first
+  beat can be accepted, so no discard after the reset is lost.
+
+Clear during an APB reset
+  No access completes while ``pready`` is low, so no clear starts. A
+  clear written just before the reset, up to an access that completes at
+  the edge at which the reset takes effect, still reaches the core, since
+  its pulse is set at that edge. The APB reset never clears the core's
+  SOF_ERROR: STATUS reads zero until the first status transfer after the
+  reset and then the core's flag. That first transfer can carry a
+  snapshot taken before the reset, so a clear made just before it shows
+  in STATUS from 11 pclk cycles after edge 2 of the release.
+
+Both resets together
+  The core reset clears SOF_ERROR and the APB reset stops any new clear;
+  a clear in flight acts or is lost as under each reset alone. The flag
+  reads zero after both until ingest discards a beat again.
 
 Pictures back to back
   Each picture is processed, ranked and recorded with its own snapshot,
@@ -180,4 +243,7 @@ First cycle after a reset
   when the APB side is running. ``rec_valid`` is low. An APB access whose
   setup phase is in the first pclk cycle after ``presetn`` rises sees
   ``pready`` low until the APB side leaves reset (edge 2 of the release)
-  and then completes normally.
+  and then completes normally. If that access is a write of 1 to STATUS
+  bit 2, it clears SOF_ERROR like any other. After a core reset the first
+  STATUS read returns SOF_ERROR as zero, and a write of 1 to it completes
+  with ``pslverr`` low and leaves it zero.

@@ -366,6 +366,79 @@ the same settings even when a later commit has already replaced the
 pending copy. To apply new settings to a picture, commit and wait for
 STATUS.BUSY to clear before sending its first beat.
 
+Status and its clear
+--------------------
+
+STATUS carries BUSY and CONFIGURED of the configuration crossing, and
+SOF_ERROR and PICTURES from the core domain, which return to the APB side
+as a held snapshot under the status handshake. SOF_ERROR is set in ingest
+by a discarded beat or an ignored ``src_sof`` (interface, "Source
+stream"), and the core reset clears it.
+
+Release 1.1 (release 1.0 with ECO 1) makes SOF_ERROR write-1-to-clear, so
+that software can clear it between pictures without a core reset:
+
+* A write to STATUS with bit 2 set sends a clear to the core. A write with
+  bit 2 clear sends nothing. Every write to STATUS completes with
+  ``pslverr`` low and changes no other bit, and its read data are zero, as
+  before.
+* The clear crosses on its own path, apart from the configuration: a pclk
+  register ``clear_request`` is high for exactly the one pclk cycle after
+  the write's access phase, a two-flop synchronizer (``sync_cell``) takes
+  it into clk, and a clk register ``clear_request_seen`` finds its rising
+  edge. In the cycle of that edge ingest clears SOF_ERROR.
+  ``clear_request`` is reset by the APB reset and clocked by pclk without
+  a gate, and the synchronizer and ``clear_request_seen`` are reset by the
+  core reset and clocked by clk without a gate. The four flops are scan
+  flops like every other: ``clear_request`` joins the pclk flops ahead of
+  the lockup latch, and the three clk flops join three of the chains that
+  had one flop fewer, so the 16 chains stay within one flop of each other
+  (Scan). Nothing of the
+  configuration registers, committed or not, moves with it, and no other
+  register of ingest or of a picture in progress changes.
+* Latency. Counting clk edges from the pclk edge of the write's access
+  phase, the synchronizer's first stage takes the request at the first clk
+  edge (the second, if that edge falls within the flop's setup window or
+  the stage resolves late), its second stage at the next edge, and the
+  flag is cleared at the edge after that: the clear takes effect at the
+  third clk edge after the access phase, or at the fourth. That is less
+  than one pclk cycle (a late phase can add one more clk edge, still well
+  inside it). The STATUS fields from the core domain are at most 10 pclk
+  cycles old, so a STATUS read whose access phase comes 11 pclk cycles or
+  more after the write's returns SOF_ERROR as cleared, unless a new
+  discard has set it again. A read before that may still return the flag
+  from before the clear. If an APB reset falls between, the first status
+  transfer after it can carry a snapshot taken before the reset, so the
+  11 pclk cycles then count from edge 2 of the reset's release. While the
+  core is seen in reset, and until its first status transfer after the
+  release, STATUS reads SOF_ERROR and PICTURES as zero.
+* Software reads STATUS, handles what it finds, and then clears. A beat
+  discarded between that read and the clear's effect is cleared with the
+  rest without having been seen, which is the usual hazard of a
+  write-1-to-clear flag, so software that must see every discard clears
+  only between pictures, when no beats are sent.
+* A beat discarded, or a ``src_sof`` ignored, at the clk edge at which
+  the clear takes effect or later sets SOF_ERROR again; one transferred at
+  an earlier edge is cleared. Ingest takes the beat at the same edge as the
+  port transfer, so at the ports a beat transferred at the third clk edge
+  after the write's access phase or later sets the flag, and one
+  transferred before it is cleared (with a late synchronizer, the fourth
+  edge decides). At a shared edge setting wins.
+* The pulse lasts one pclk cycle, ten clk cycles, and two writes are at
+  least two pclk cycles apart, so the synchronizer sees every pulse and
+  its low gap apart, and each write acts once. This holds while two pclk
+  cycles span at least four clk cycles. The latency figures above need
+  more, one pclk cycle of at least five clk cycles, and the block's clocks
+  give ten. In scan shift both clocks run at 10 ns and the clear has no
+  defined function.
+* Paths from ``clear_request`` to the synchronizer are crossing paths
+  between the clocks, bounded to one clk period like the others.
+
+The RTL, model and testbench of release 1.0 are unchanged in ``rtl/``,
+``model/`` and ``tb/``. ECO 1 is a patch in ``eco/`` that the build applies
+to a copy of them, and the layout of release 1.1 is the release 1.0
+layout changed by a scripted ECO (verification, "ECO 1").
+
 Block pipeline
 ==============
 
@@ -454,7 +527,9 @@ pclk    10 ns                port ``pclk``     ``apb_regs`` and the pclk
 
 The clocks are asynchronous. The configuration crosses as a held snapshot
 qualified by a request and acknowledge, each through a two-flop
-synchronizer, and the status returns the same way. The snapshot registers
+synchronizer, and the status returns the same way. From release 1.1 a
+clear of STATUS.SOF_ERROR crosses as a one-pclk-cycle pulse through a
+two-flop synchronizer (Status and its clear). The snapshot registers
 are loaded on the edge on which the request rises and hold still until
 after the acknowledge falls, and the receiver takes them at least two of
 its own cycles later, so it always captures a whole snapshot. Crossing paths are
@@ -570,6 +645,14 @@ A reset of one domain alone
   the previous snapshot up to three pclk edges later.
 * After that, ingest accepts and discards beats until one with
   ``src_sof``, which starts a picture. Discarded beats set STATUS.SOF_ERROR.
+* A clear of SOF_ERROR (release 1.1) whose pulse falls wholly inside the
+  reset is lost, which changes nothing, since the reset clears the flag.
+  One that is still high at edge 2 of the release, the first edge at
+  which the synchronizer takes data again, acts at edge 4 or 5. The
+  configuration must arrive again before any beat is accepted, which
+  takes a round trip through the configuration handshake, many edges
+  later, and at a shared edge setting would win, so no discard after the
+  reset is lost.
 * The APB registers keep their values, and a commit made during the core's
   reset is delivered when it ends.
 * The bus sideband ranks clear to zero at edge 2, and the data ranks go on
@@ -585,6 +668,11 @@ A reset of one domain alone
   matches the registers. STATUS.BUSY reads 1 from the end of the reset
   until that snapshot has been delivered. Pictures already started keep
   their own snapshot.
+* No APB access completes during the reset (``pready`` is low), so no
+  clear of SOF_ERROR starts in it. A clear pulse already under way lasts
+  its one pclk cycle all the same and acts in the core. The reset itself
+  never clears the core's SOF_ERROR, which STATUS reads again from the
+  first status transfer after the reset.
 * Source, records and bus go on undisturbed.
 
 Scan
