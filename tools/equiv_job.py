@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Writes the eqcheck job for the placed netlist against the RTL reference.
 
-Arguments: the reference's findings file, the thread count and the Liberty
-files. Where the findings name values that the RTL leaves open, an x of the
-reference may take any value (golden_x: dont_care), as gatesyn's ref help asks.
+Arguments: the reference's findings file, the x treatment (free or
+dont_care), the thread count and the Liberty files. Under free the netlist
+must agree whatever an x of the reference holds. Under dont_care, and only
+where the findings name values that the RTL leaves open, an x of the
+reference may take any value.
 """
 import sys
 
@@ -11,10 +13,15 @@ OPEN_VALUES = {"x", "undriven", "full_case", "parallel_case"}
 
 
 def main():
-    findings, threads, libs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    findings, golden_x, threads, libs = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+    if golden_x not in ("free", "dont_care"):
+        sys.exit("x treatment must be free or dont_care, not %s" % golden_x)
+
     with open(findings) as handle:
         kinds = {line.split()[0] for line in handle if line.strip()}
-    golden_x = "dont_care" if kinds & OPEN_VALUES else "free"
+    if not kinds & OPEN_VALUES:
+        golden_x = "free"
+
     quoted = ", ".join("'%s'" % lib for lib in libs)
     print("input_paths:")
     print("  - ['in/ref.v', 'in/ref.v.boxes']")

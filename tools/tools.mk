@@ -3,6 +3,7 @@
 SYNTH_THREADS ?= 4
 PNR_THREADS   ?= 8
 EQUIV_THREADS ?= 4
+EQUIV_X       ?= free
 
 # Synthesis
 SYNTH_CMD = gatesyn tools/synth.tcl
@@ -24,6 +25,10 @@ export PRE_GLOBAL_ROUTE_TCL := tools/grt_hold.tcl
 # folder, so the job runs in the real folder behind build/ with its inputs in
 # in/. The scan outputs exist only once the chains are stitched, so they leave
 # both designs, and scan_en is held at 0.
+#
+# An x of the reference is left free (EQUIV_X=free), so the netlist must agree
+# whatever value it holds. EQUIV_X=dont_care gives the weaker job, in which an
+# x may take any value that serves, where the findings name open values.
 EQUIV_DIR  := $(BUILD_DIR)/equiv
 EQUIV_LIBS  = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) $(SRAM_LIBS)
@@ -37,6 +42,6 @@ equiv: $(RESULTS)/3_place.odb
 	gatesyn ref --top rmd_top $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	python3 tools/equiv_job.py $(EQUIV_DIR)/in/findings.txt $(EQUIV_THREADS) $(EQUIV_LIBS) > $(EQUIV_DIR)/job.yaml
+	python3 tools/equiv_job.py $(EQUIV_DIR)/in/findings.txt $(EQUIV_X) $(EQUIV_THREADS) $(EQUIV_LIBS) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
 	tail -1 $(EQUIV_DIR)/run.log
