@@ -387,3 +387,130 @@ found the cases below.
        the specification gives the planned size. The pending row is
        removed.
      - the lock check of runs/010
+
+Review of the ECO 1 plan
+========================
+
+The plan for ECO 1 (STATUS.SOF_ERROR write-1-to-clear) was written into the
+specification ("Status and its clear") and the interface ("Where requests
+meet") before any RTL, and reviewed by a reviewer with no part in it, who
+had only those two documents. Every case was worked edge by edge. The
+specification and interface as committed hold the fixes. The directed runs
+are ``+test=sof_clear`` and ``+test=sof_clear_resets`` of the patched
+testbench (run together in the sign-off bench as ``+test=sof_clear_all``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - During and just after a core reset, the plan did not say what STATUS
+       shows, so a read could be taken to return the snapshot from before
+       the reset (SOF_ERROR 1).
+     - high
+     - The specification states that SOF_ERROR and PICTURES read zero while
+       the core is seen in reset and until its first status transfer after
+       the release (the design forces them to zero from the synchronized
+       core reset, as in release 1.0).
+     - ``sof_clear_resets``: STATUS read during a long ``rst_n``, and the
+       first read after each release.
+   * - E2
+     - The first status transfer after an APB reset can carry a snapshot
+       taken before the reset and before a clear written just ahead of it,
+       so a read 11 pclk cycles after the clear could return 1.
+     - high
+     - The 11 pclk cycles count from edge 2 of the APB reset's release when
+       the reset falls between (specification and interface).
+     - ``sof_clear_resets``: clear from two cycles before to four after
+       ``presetn`` falls, flag read after the release.
+   * - E3
+     - The edges at which an access still completes around an APB reset
+       were not pinned down, so a clear at reset edge 1 might be lost.
+     - medium
+     - The interface states that a write completing at the edge at which
+       the reset takes effect still sends its clear, whose pulse is set at
+       that edge.
+     - ``sof_clear_resets``: accesses at edge 1 of ``presetn`` complete
+       and clear, later ones wait.
+   * - E4
+     - The clear-against-discard boundary was given inside ingest, not at
+       the ports.
+     - medium
+     - Given at the ports: a beat transferred at the third clk edge after
+       the write's access phase or later sets the flag, one before it is
+       cleared (the fourth edge decides with a late synchronizer).
+     - ``sof_clear``: one discard at edge 2, 3, 4 or 5, six rounds at
+       random clock phases; edge 2 cleared, edges 3 to 5 set.
+   * - E5
+     - The edge count of a clear that spans the core reset's release was
+       off by one, and the first accepted beat was understated.
+     - medium
+     - The clear acts at edge 4 or 5 of the release; the first beat comes
+       only after the configuration round trip.
+     - ``sof_clear_resets``: ``rst_n`` released 1 to 12 clk edges after a
+       clear, with and without a discard held from the release. The edge
+       itself cannot be seen at the ports.
+   * - E6
+     - A clear also erases a discard that software has not yet seen, for
+       example between its read and its clear, or between two clears.
+     - medium
+     - Stated as the usual hazard of a write-1-to-clear flag, with the
+       advice to clear between pictures.
+     - Documented; ``sof_clear`` checks the second clear.
+   * - E7
+     - The 10 and 11 pclk figures had no derivation.
+     - medium
+     - The reviewer's count gives 9.6 pclk of age and a need of 10.5, so
+       11 pclk stands; the specification ties it to the status age.
+     - ``sof_clear``: reads every 2 pclk cycles after a clear; none at 11
+       or more cycles showed the flag (measured first clear at 12, with
+       reads at 10 and 12).
+   * - E8
+     - The stated clock ratio (two pclk cycles over four clk cycles) was
+       weaker than the latency figures need, and the clear in scan shift
+       was undefined.
+     - medium
+     - The specification asks for a pclk cycle of at least five clk cycles
+       for the figures (the block has ten) and says the clear has no
+       function in scan shift.
+     - Not a run: the bench runs the specified clocks only.
+   * - E9
+     - The plan did not say where the four new flops join the scan chains.
+     - medium
+     - Stated: the pclk flop joins the pclk flops ahead of the lockup
+       latch, the clk flops three short chains, so the chains stay within
+       one flop.
+     - The layout ECO's chain report and the scan shift check on the ECO
+       layout.
+   * - E10
+     - Reset, clock and gating of the clear's flops were not stated; a
+       gated pulse register could stay high and lose a later clear.
+     - medium
+     - Stated: ``clear_request`` is ungated and reset by the APB reset,
+       the synchronizer and edge detector ungated and reset by the core
+       reset.
+     - ``sof_clear``: back-to-back clears two pclk cycles apart both act.
+   * - E11
+     - The two documents word the source of CONFIGURED differently.
+     - low
+     - Left as it is: both describe the same synchronized level.
+     - Not a run.
+   * - E12
+     - In a phase corner the crossing can put the clear on the fifth clk
+       edge.
+     - low
+     - The specification notes that a late phase can add one edge, still
+       well inside one pclk cycle.
+     - Not a run: simulation has no metastability.
+   * - E13
+     - "The flag reads zero after both resets" fails when beats are
+       discarded after them.
+     - low
+     - Reworded: zero until ingest discards a beat again.
+     - ``sof_clear_resets``: both resets at their minimum lengths with a
+       clear at offsets -2 to +1.
