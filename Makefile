@@ -134,9 +134,9 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final
 	$(ROUTE_ORFS) do-gds
 
 # Every level from synthesis to GDS, the sign-off command, and the project's
-# own checks on the final layout. Each own check runs even if the one before
-# failed, and any failure fails the target. SIGNOFF_ARGS=--record writes
-# runs/signoff.csv.
+# own checks on the final layout, then the same for ECO 1 (eco/eco1.mk). Each
+# own check runs even if the one before failed, and any failure fails the
+# target. SIGNOFF_ARGS=--record writes runs/signoff.csv.
 OWN_CHECKS := scan-sim slvt-share four-state utilization clocks ranker-exceptions ranker-loop scan-enable
 signoff: $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-sources
@@ -145,6 +145,7 @@ signoff: $(RESULTS)/6_final.odb
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Feed points of the grid under the chip's bumps (specification, Power),
@@ -230,6 +231,7 @@ report-final: $(RESULTS)/6_final.odb
 # testbench's core reset run from unknown state. The first two read the
 # placed design unless CHECK_STAGE names a later one (6_final).
 include tools/sim.mk
+include eco/eco1.mk
 
 CHECK_STAGE ?= 3_place
 SCAN_NETLIST ?= $(RESULTS)/$(CHECK_STAGE).odb.v

@@ -1,0 +1,115 @@
+# ECO 1 (release 1.1): STATUS.SOF_ERROR write-1-to-clear, as a patch on the
+# release 1.0 sources and a scripted change of the release 1.0 layout.
+# Included by the Makefile. The sources in rtl/, tb/ and model/ stay those of
+# release 1.0; the patch is applied to a copy in the ECO's build folder.
+
+ECO_DIR     ?= build/eco1
+ECO_PATCH   := eco/eco1.patch
+ECO_SRC     := $(ECO_DIR)/src
+ECO_DESIGN  := $(ECO_DIR)/design.json
+ECO_SYNTH   := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH)/rmd_top.v
+ECO_STAMPS  := $(ECO_DIR)/stamps
+
+.PHONY: eco-sources eco-synth
+
+# Patched copy of the sources, its file list for the testbench and the
+# design description that the ECO's sign-off configuration reads
+$(ECO_STAMPS)/sources: $(ECO_PATCH) design.json tb/rmd_tb.f $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv model/*.py) FORCE
+	$(content_stamp)
+
+eco-sources: $(ECO_DESIGN)
+$(ECO_DESIGN): $(ECO_STAMPS)/sources eco/eco1_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	$(PYTHON) eco/eco1_design.py --source $(ECO_SRC) --out $@ --tb-list $(ECO_SRC)/rmd_tb.f
+
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# Synthesis of the patched RTL, with the script and constraints of release 1.0
+$(ECO_STAMPS)/synth: $(ECO_DESIGN) tools/synth.tcl constraints/flow.sdc constraints/common.sdc FORCE
+	@mkdir -p $(dir $@)
+	@cat $(ECO_RTL_FILES) $(filter-out FORCE $(ECO_DESIGN),$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_STAMPS)/synth
+	@mkdir -p $(ECO_SYNTH)
+	env RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=constraints/flow.sdc LIB_DIR=$(PLATFORM_DIR)/lib/NLDM \
+	  MACRO_LIBS="$(SRAM_LIBS)" OUT_DIR=$(ECO_SYNTH) THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH_CMD) > $(ECO_SYNTH)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH)/synth.log; exit 1)
+
+# The next-state logic of the new and changed registers, for the layout ECO
+ECO_BASE    := $(WORK)/results/asap7/rmd/base
+ECO_RESULTS := $(WORK)/results/asap7/rmd/eco1
+ECO_CONES   := $(ECO_DIR)/cones.tcl
+ECO_CHANGED := u_tile_ingest/sof_error$$_DFFE_PP_ u_apb_regs/pslverr$$_SDFF_PP0_
+
+$(ECO_CONES): $(ECO_NETLIST) $(ECO_BASE)/6_final.odb eco/eco1_cones.py
+	$(ROUTE_ORFS) 6_final.odb.v
+	$(PYTHON) eco/eco1_cones.py $(ECO_NETLIST) $(ECO_BASE)/6_final.odb.v --changed $(foreach r,$(ECO_CHANGED),'$(r)') -o $@
+
+# The layout ECO on the release 1.0 database, then the flow's final report
+# and GDS for the ECO's variant
+$(ECO_STAMPS)/layout: $(ECO_CONES) $(ECO_BASE)/6_final.odb eco/eco1_layout.tcl FORCE
+	$(content_stamp)
+
+.PHONY: eco-layout eco-final
+eco-layout: $(ECO_RESULTS)/5_route.odb
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/layout
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ROUTE_ORFS) FLOW_VARIANT=eco1 ECO_CONES=$(abspath $(ECO_CONES)) run RUN_SCRIPT=eco/eco1_layout.tcl RUN_LOG_NAME_STEM=5_eco1
+
+eco-final: $(ECO_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(ROUTE_ORFS) FLOW_VARIANT=eco1 do-finish
+	$(ROUTE_ORFS) FLOW_VARIANT=eco1 do-gds
+
+# Sign-off of the ECO and the project's own checks on its layout, each run
+# even if one before failed
+ECO_SIGNOFF_CONFIG := signoff/rmd_eco1.toml
+ECO_SIGNOFF_OUT    := build/signoff/rmd-eco1
+ECO_SPEF           := $(abspath $(ECO_SIGNOFF_OUT))/parasitics/SS.spef
+ECO_ORFS            = $(ROUTE_ORFS) FLOW_VARIANT=eco1
+ECO_OWN_CHECKS     := eco-scan-sim eco-slvt-share eco-four-state eco-utilization eco-clocks \
+	eco-ranker-exceptions eco-ranker-loop eco-scan-enable
+
+.PHONY: eco-signoff eco-own-checks $(ECO_OWN_CHECKS)
+eco-signoff: $(ECO_RESULTS)/6_final.odb
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+eco-own-checks:
+	@status=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED on the ECO layout"; status=1; }; \
+	done; \
+	exit $$status
+
+eco-scan-sim:
+	$(PYTHON) scripts/scan_shift.py $(ECO_RESULTS)/6_final.v --work $(ECO_DIR)/scan_sim --simulator "$(SCAN_SIM_CMD)" \
+	  --liberty $(SCAN_LIBS) --sources rtl/macros/fakeram_256x128.sv rtl/macros/fakeram7_64x256.sv
+eco-slvt-share:
+	$(PYTHON) scripts/slvt_share.py $(ECO_RESULTS)/6_final.def
+eco-four-state: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory four-state BUILD_DIR=$(ECO_DIR) FOUR_STATE_FILES=$(ECO_SRC)/rmd_tb.f
+eco-utilization:
+	$(ORFS) 2_floorplan.odb.def
+	$(ECO_ORFS) FLOORPLAN_DEF=$(ECO_BASE)/2_floorplan.odb.def FINAL_DEF=$(ECO_RESULTS)/6_final.def \
+	  run RUN_SCRIPT=scripts/check_utilization.tcl RUN_LOG_NAME_STEM=check_utilization
+eco-clocks:
+	$(ECO_ORFS) run RUN_SCRIPT=scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks
+eco-ranker-exceptions:
+	@status=0; for mode in func shift; do \
+	  $(ECO_ORFS) EXCEPTION_SDC=constraints/$$mode.sdc run RUN_SCRIPT=scripts/check_exceptions.tcl \
+	    RUN_LOG_NAME_STEM=check_exceptions_$$mode || status=1; \
+	done; exit $$status
+eco-ranker-loop:
+	$(ECO_ORFS) SIGNOFF_SPEF=$(ECO_SPEF) RANKER_LOOP="$(RANKER_LOOP)" run RUN_SCRIPT=scripts/ranker_loop.tcl RUN_LOG_NAME_STEM=ranker_loop
+eco-scan-enable:
+	$(ECO_ORFS) SIGNOFF_SPEF=$(ECO_SPEF) run RUN_SCRIPT=scripts/scan_enable_paths.tcl RUN_LOG_NAME_STEM=scan_enable_paths
