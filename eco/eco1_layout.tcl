@@ -1,0 +1,637 @@
+# ECO 1 on the release 1.0 routed database: the clear of STATUS.SOF_ERROR.
+#
+# The next-state logic of the new and changed registers comes from the
+# patched RTL's synthesized netlist (ECO_CONES, written by eco1_cones.py).
+# Every cell of release 1.0 stays where it is. New cells go into the space
+# of fillers next to their connections, the new flops hang on the nearest
+# leaf of their clock's tree and join the scan chains so that the 16 chains
+# stay within one flop of each other, and only the touched nets are routed
+# again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+source flow/util.tcl
+source $::env(ECO_CONES)
+
+# The router follows every change from here on.
+global_route -start_incremental
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set added {}
+set removed {}
+set rewired {}
+set touched [dict create]
+
+proc db_name {name} {
+  string map {/ \\/} $name
+}
+
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
+
+proc forget {net} {
+  global touched
+  dict unset touched [$net getName]
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  touch $net
+  return $net
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    touch [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+proc distance {inst x y} {
+  lassign [centre $inst] cx cy
+  expr {abs($cx - $x) + abs($cy - $y)}
+}
+
+# Instances by name, as the RTL and the netlists write them
+set by_name [dict create]
+foreach inst [$block getInsts] {
+  dict set by_name [plain_name $inst] $inst
+}
+
+proc find_inst {name} {
+  global by_name
+  if {![dict exists $by_name $name]} {
+    error "no instance $name in the layout"
+  }
+  dict get $by_name $name
+}
+
+# Nets of the layout that carry the cone's leaves
+proc port_net {name direction} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$direction eq "input"} {
+    foreach iterm [$net getITerms] {
+      if {[is_repeater [$iterm getInst]] && ![string match INV* [master_of [$iterm getInst]]]} {
+        return [output_net [$iterm getInst]]
+      }
+    }
+    return $net
+  }
+  set driver [driver_of $net]
+  if {$driver ne "" && [is_repeater [$driver getInst]] && ![string match INV* [master_of [$driver getInst]]]} {
+    return [input_net [$driver getInst]]
+  }
+  return $net
+}
+
+# New flops first: their outputs are leaves of the others' cones
+set cone_net [dict create]
+set new_flops {}
+foreach entry $eco_new_registers {
+  lassign $entry name master d_net qn_net clock
+  regsub {^DFFHQN(x[0-9]+_ASAP7_75t_.*)$} $master {SDFH\1} scan_master
+  set inst [odb::dbInst_create $block [$db findMaster $scan_master] [db_name $name]]
+  lappend added $inst
+  lappend new_flops [list $inst $clock]
+  dict set by_name $name $inst
+  if {$qn_net ne ""} {
+    set net [new_net eco1_[llength [dict keys $cone_net]]_qn]
+    connect $inst QN $net
+    dict set cone_net $qn_net $net
+  }
+}
+
+foreach entry $eco_leaves {
+  lassign $entry net kind source pin
+  if {[dict exists $cone_net $net]} continue
+  switch $kind {
+    register {
+      set inst [find_inst $source]
+      set layout_net [[$inst findITerm $pin] getNet]
+      if {$layout_net eq "NULL"} {
+        set layout_net [new_net eco1_leaf_[dict size $cone_net]]
+        connect $inst $pin $layout_net
+      }
+    }
+    port {
+      set layout_net [port_net $source input]
+    }
+    output {
+      set layout_net [port_net $source output]
+    }
+  }
+  dict set cone_net $net $layout_net
+}
+
+proc cone_net_of {name} {
+  global cone_net
+  if {![dict exists $cone_net $name]} {
+    dict set cone_net $name [new_net eco1_n[dict size $cone_net]]
+  }
+  dict get $cone_net $name
+}
+
+set count 0
+foreach entry $eco_cone_cells {
+  lassign $entry name master connections
+  set inst [odb::dbInst_create $block [$db findMaster $master] eco1_cell_$count]
+  puts [format "Added %-18s %-24s from %s" eco1_cell_$count $master $name]
+  incr count
+  lappend added $inst
+  foreach {pin net} $connections {
+    connect $inst $pin [cone_net_of $net]
+  }
+}
+
+# Old next-state logic of the changed registers leaves once nothing reads it
+proc sweep {net} {
+  global removed
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads} continue
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      forget $net
+      odb::dbNet_destroy $net
+      continue
+    }
+    set inst [$driver getInst]
+    if {[is_flop $inst] || [[$inst getMaster] isBlock] || [string match ICG* [master_of $inst]]} continue
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    puts [format "Removed %-30s %s" [$inst getName] [master_of $inst]]
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    forget $net
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+      touch $input
+      lappend queue $input
+    }
+  }
+}
+
+foreach entry $eco_new_registers {
+  lassign $entry name master d_net qn_net clock
+  connect [find_inst $name] D [cone_net_of $d_net]
+}
+
+foreach entry $eco_changed_registers {
+  lassign $entry name d_net
+  set inst [find_inst $name]
+  set old [[$inst findITerm D] getNet]
+  connect $inst D [cone_net_of $d_net]
+  lappend rewired [$inst getName]
+  puts "Rewired [$inst getName] D from [$old getName]"
+  sweep $old
+}
+
+# Places: each new cell at the mean of the cells it connects to, new cells
+# taking the places found so far, a few passes
+proc neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] in {scan_en}} continue
+    if {[llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend found [$other getInst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend found [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $found
+}
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed $inst 1
+}
+foreach inst $added {
+  dict unset placed $inst
+}
+set core [$block getCoreArea]
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $added {
+    set xs {}
+    set ys {}
+    foreach other [neighbours $inst] {
+      if {[llength $other] == 2} {
+        lassign $other x y
+      } elseif {[dict exists $placed $other]} {
+        lassign [centre $other] x y
+      } else {
+        continue
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] == 0} continue
+    set x [expr {min(max(int([tcl::mathop::+ {*}$xs] / [llength $xs]), [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(int([tcl::mathop::+ {*}$ys] / [llength $ys]), [$core yMin]), [$core yMax] - [row_height])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set placed $inst 1
+  }
+}
+
+# Clock and scan enable: the nearest flop of the same clock whose clock pin
+# hangs on the tree without a gate gives the leaf net
+proc ungated {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $port}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_repeater [$driver getInst]]} {
+      return 0
+    }
+    set net [input_net [$driver getInst]]
+  }
+  return 0
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [master_of $inst]] && [lsearch -exact $added $inst] < 0} {
+    lappend scan_flops $inst
+  }
+}
+
+foreach entry $new_flops {
+  lassign $entry inst clock
+  lassign [centre $inst] x y
+  set best ""
+  set ranked [lsort -real -index 0 [lmap flop $scan_flops {list [distance $flop $x $y] $flop}]]
+  foreach flop [lmap pair $ranked {lindex $pair 1}] {
+    if {[ungated [[$flop findITerm CLK] getNet] $clock]} {
+      set best $flop
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "no $clock leaf for [$inst getName]"
+  }
+  connect $inst CLK [[$best findITerm CLK] getNet]
+  connect $inst SE [[$best findITerm SE] getNet]
+  puts "Clocked [$inst getName] from [[[$best findITerm CLK] getNet] getName] (beside [$best getName])"
+}
+
+# Scan chains as they stand: each element with the net at its scan input
+proc clock_of {inst} {
+  global clock_cache
+  if {[info exists clock_cache($inst)]} {
+    return $clock_cache($inst)
+  }
+  set clock_cache($inst) [clock_port_of $inst]
+}
+
+proc clock_port_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [master_of $cell]]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[is_repeater $cell]} {
+      set net [input_net $cell]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc scan_loads {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* [master_of $inst]] && $pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[string match DLL* [master_of $inst]] && $pin eq "D"} {
+      lappend found [list latch $inst]
+    } elseif {[is_repeater $inst] && [$iterm isInputSignal]} {
+      lappend found {*}[scan_loads [output_net $inst]]
+    }
+  }
+  return $found
+}
+
+proc trace_chain {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+  set chain {}
+  while 1 {
+    set found [scan_loads $net]
+    if {[llength $found] != 1} {
+      error "chain $index breaks after [llength $chain] elements ([llength $found] scan loads)"
+    }
+    lassign [lindex $found 0] kind item
+    if {$kind eq "port"} {
+      return $chain
+    }
+    lappend chain $item
+    set net [[$item findITerm [expr {$kind eq "flop" ? "QN" : "Q"}]] getNet]
+  }
+}
+
+proc chain_flops {chain} {
+  llength [lmap item $chain {expr {[string match SDFH* [master_of $item]] ? $item : [continue]}}]
+}
+
+proc is_first_stage {inst} {
+  string match {*/meta$*} [plain_name $inst]
+}
+
+proc chains_now {} {
+  set result {}
+  for {set index 0} {$index < 16} {incr index} {
+    lappend result [trace_chain $index]
+  }
+  return $result
+}
+
+set chains [chains_now]
+set lengths [lmap chain $chains {chain_flops $chain}]
+puts "Scan chains before: $lengths"
+
+# Link P -> S of a chain that a flop of the given clock may join between
+proc best_link {chain clock x y} {
+  set best ""
+  set best_cost 1e18
+  for {set i 0} {$i < [llength $chain] - 1} {incr i} {
+    set p [lindex $chain $i]
+    set s [lindex $chain [expr {$i + 1}]]
+    if {![string match SDFH* [master_of $p]] || ![string match SDFH* [master_of $s]]} continue
+    if {[is_first_stage $p]} continue
+    if {[clock_of $p] ne $clock || [clock_of $s] ne $clock} continue
+    set cost [expr {[distance $p $x $y] + [distance $s $x $y]}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $p $s]
+    }
+  }
+  list $best $best_cost
+}
+
+proc link_in {flop successor} {
+  set iterm [$successor findITerm SI]
+  set net [$iterm getNet]
+  touch $net
+  $iterm disconnect
+  connect $flop SI $net
+  set out [[$flop findITerm QN] getNet]
+  if {$out eq "NULL"} {
+    set out [new_net eco1_scan_[[$flop getName] hash]]
+    connect $flop QN $out
+  }
+  connect $successor SI $out
+}
+
+proc link_out {flop predecessor successor} {
+  set in [[$flop findITerm SI] getNet]
+  set old [[$successor findITerm SI] getNet]
+  connect $successor SI $in
+  [$flop findITerm SI] disconnect
+  touch $old
+  sweep $old
+}
+
+set pclk_flops {}
+set clk_pair {}
+set clk_single {}
+foreach entry $new_flops {
+  lassign $entry inst clock
+  if {$clock eq "pclk"} {
+    lappend pclk_flops $inst
+  } elseif {[is_first_stage $inst]} {
+    set clk_pair [linsert $clk_pair 0 $inst]
+  } elseif {[string match {*/u_sync_clear_request/q$*} [plain_name $inst]]} {
+    lappend clk_pair $inst
+  } else {
+    lappend clk_single $inst
+  }
+}
+
+set shortest [tcl::mathfunc::min {*}$lengths]
+proc short_chains {exclude} {
+  global lengths shortest
+  set found {}
+  for {set i 0} {$i < 16} {incr i} {
+    if {[lindex $lengths $i] == $shortest && $i ni $exclude} {
+      lappend found $i
+    }
+  }
+  return $found
+}
+
+proc join_chain {flops index clock} {
+  global chains lengths
+  lassign [centre [lindex $flops 0]] x y
+  lassign [best_link [lindex $chains $index] $clock $x $y] link cost
+  if {$link eq ""} {
+    error "chain $index has no $clock link"
+  }
+  lassign $link p s
+  foreach flop $flops {
+    link_in $flop $s
+  }
+  puts "Scan: [join [lmap f $flops {$f getName}] {, }] into chain $index between [$p getName] and [$s getName]"
+  lset lengths $index [expr {[lindex $lengths $index] + [llength $flops]}]
+}
+
+# The pclk flop joins the chain that holds the pclk flops.
+set used {}
+foreach flop $pclk_flops {
+  set host -1
+  for {set i 0} {$i < 16} {incr i} {
+    if {[lsearch -glob [lmap item [lindex $chains $i] {clock_of $item}] pclk] >= 0} {
+      set host $i
+      break
+    }
+  }
+  join_chain [list $flop] $host pclk
+  lappend used $host
+}
+
+# The synchronizer's two stages go in one short chain, one after the other,
+# and the edge detector into another.
+proc nearest_short_chain {flops exclude} {
+  global chains
+  lassign [centre [lindex $flops 0]] x y
+  set best -1
+  set best_cost 1e18
+  foreach index [short_chains $exclude] {
+    lassign [best_link [lindex $chains $index] clk $x $y] link cost
+    if {$link ne "" && $cost < $best_cost} {
+      set best $index
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set pair_chain [nearest_short_chain $clk_pair $used]
+join_chain $clk_pair $pair_chain clk
+lappend used $pair_chain
+foreach flop $clk_single {
+  set index [nearest_short_chain [list $flop] $used]
+  join_chain [list $flop] $index clk
+  lappend used $index
+}
+
+# The pair made its chain two longer: its flop nearest to another short chain
+# moves there.
+set chains [chains_now]
+set best ""
+set best_cost 1e18
+set pair_list [lindex $chains $pair_chain]
+for {set i 1} {$i < [llength $pair_list] - 1} {incr i} {
+  set flop [lindex $pair_list $i]
+  set p [lindex $pair_list [expr {$i - 1}]]
+  set s [lindex $pair_list [expr {$i + 1}]]
+  if {[lsearch -exact $added $flop] >= 0 || [lsearch -exact $added $p] >= 0 || [lsearch -exact $added $s] >= 0} continue
+  if {![string match SDFH* [master_of $p]] || ![string match SDFH* [master_of $s]]} continue
+  if {[is_first_stage $flop] || [is_first_stage $p] || [clock_of $flop] ne "clk" || [clock_of $p] ne "clk" || [clock_of $s] ne "clk"} continue
+  if {$i % 8 != 0} continue
+  lassign [centre $flop] x y
+  foreach index [short_chains $used] {
+    lassign [best_link [lindex $chains $index] clk $x $y] link cost
+    if {$link ne "" && $cost < $best_cost} {
+      set best [list $flop $p $s $index]
+      set best_cost $cost
+    }
+  }
+}
+if {$best eq ""} {
+  error "no flop of chain $pair_chain can move"
+}
+lassign $best flop p s index
+link_out $flop $p $s
+lset lengths $pair_chain [expr {[lindex $lengths $pair_chain] - 1}]
+puts "Scan: [$flop getName] leaves chain $pair_chain"
+join_chain [list $flop] $index clk
+
+set chains [chains_now]
+set lengths [lmap chain $chains {chain_flops $chain}]
+puts "Scan chains after: $lengths"
+if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  error "scan chains differ by more than one flop"
+}
+
+# Legal places: the fillers around the new cells make room, every other cell
+# is locked, and the gaps are filled again.
+set margin 0
+set fillers {}
+foreach inst $added {
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {![string match FILLER* [$other getName]]} continue
+    set obox [$other getBBox]
+    if {[$obox xMax] < [$box xMin] - $margin || [$obox xMin] > [$box xMax] + $margin} continue
+    if {[$obox yMax] < [$box yMin] - $margin || [$obox yMin] > [$box yMax] + $margin} continue
+    dict set fillers [$other getName] $other
+  }
+}
+foreach {name inst} $fillers {
+  lappend removed $name
+  odb::dbInst_destroy $inst
+}
+puts "Removed [dict size $fillers] fillers around the new cells"
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set before [dict create]
+foreach inst $added {
+  dict set before [$inst getName] [$inst getLocation]
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts [format "Placed %-45s %-22s at %8.3f %8.3f" [$inst getName] [master_of $inst] [microns $x] [microns $y]]
+}
+
+# Only the touched nets are routed again.
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+set rerouted 0
+foreach net [dict values $touched] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO 1: [llength $added] cells added, [llength $removed] removed ([dict size $fillers] of them fillers), [llength $rewired] registers rewired, $rerouted nets routed again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "ECO 1 left unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
