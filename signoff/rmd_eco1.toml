@@ -21,8 +21,13 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "$start/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_config_sync/clear_request*", "u_config_sync/u_sync_clear_request/*"]
-reason = "ECO 1 adds four flops (the clear's pclk pulse, its two-flop synchronizer and the edge detector); the cells of the two changed registers' old next-state logic are removed, and fillers make room for the new cells"
+except = [
+  "u_config_sync*clear_request*",
+  "u_tile_ingest*_0488_", "u_tile_ingest*_0359_", "u_apb_regs*_304_",
+  "rebuffer19875", "rebuffer2154", "rebuffer6326",
+  "FILLER*",
+]
+reason = "ECO 1 adds four flops (the clear's pclk pulse, its two-flop synchronizer and the edge detector) to the clock tree; six cells of the old next-state logic of sof_error and pslverr are left without loads and removed; fillers around the new cells give way and the gaps are filled again"
 
 # Size of the change, from the patch before the ECO runs: four flops and
 # the next-state logic of six registers
