@@ -229,3 +229,111 @@ the synthesized and the final netlists. CI runs the scan shift, SLVT and
 four-state targets on the placed design; it does not route, so the
 utilization of the final layout and the clock trees are measured only by
 ``make signoff``.
+
+Equivalence
+===========
+
+CI proves the last netlist of its placement flow (the placed and stitched
+netlist) equal to the RTL with ``make equiv``, as the last step of
+``make ci-place``. The reference is the RTL elaborated without optimization.
+Both clocks are listed, ``scan_en`` is held at 0, and the scan outputs are
+left out of both designs, because the RTL ties them low (specification,
+Scan). The macros are compared at their pins. The check may pair registers
+freely, and every power-up state of the netlist must act as some power-up
+state of the RTL.
+
+An x in the reference is left free. The netlist must then agree with the
+RTL whatever value the x holds, so a pass says that no x of the RTL reaches
+a register, a macro pin or an output. The weaker job, in which an x may take
+whatever value makes the two agree, is still there as
+``make equiv EQUIV_X=dont_care`` for comparison, and is not run in CI.
+
+The reference lists two kinds of x. Both are in logic that the check shows
+can never be seen:
+
+* The default of a priority chain in a clocked block with no final
+  ``else``, such as the status handshake in the configuration crossing,
+  the tile start in block fetch, the period counter of the lane scheduler
+  and the occupancy counters and skid register of the record queue. When
+  no branch is taken the register holds its value, so the x is never
+  loaded.
+* Indexed part-selects whose index is wider than its vector, such as the
+  MPM store's queue read, the lane scheduler's original-sample feed, the
+  lanes' window and edge reads and the gradient unit's column read. Every
+  index that the logic can form stays inside the vector. The two reads
+  that could leave it (the gradient unit's bin read and the lane's window
+  read) are padded with zeros since commit d52eb7d.
+
+Runs on the same placed design (synthesis through placement in 88 s on four
+threads), each with four threads:
+
+======================================= ================ ======== =======
+Run                                     Result           Time     Memory
+======================================= ================ ======== =======
+placed netlist, x may take any value    equivalent       26 s     n/a
+placed netlist, x left free (CI)        equivalent       16 s     1.4 GB
+synthesized netlist, x left free        equivalent       18 s     1.4 GB
+placed netlist, one AND2 made an OR2    not equivalent   65 s     1.4 GB
+======================================= ================ ======== =======
+
+The times of the first row include writing the reference, and the others
+are the check alone. The job that CI runs has a budget of 1,800 s. On the
+bad netlist the check exited with a failure and named 1,852 points that
+differ, the first at a tile buffer address pin
+(``u_tile_buffer0.u_macro.addr_in[1]``).
+
+The check covers the placed netlist only. The routed netlist is checked by
+the sign-off command.
+
+ECO 1
+=====
+
+ECO 1 makes STATUS.SOF_ERROR write-1-to-clear (specification, "Status and
+its clear"). The sources of release 1.0 in ``rtl/``, ``tb/`` and ``model/``
+are not changed. ``eco/eco1.patch`` holds the RTL and testbench change,
+and ``make eco-sources`` applies it to a copy in ``build/eco1/src`` and
+writes the design description that the ECO's sign-off configuration
+(``signoff/rmd_eco1.toml``) reads. The model needs no change, since the
+bench keeps the status registers' expectations itself.
+
+The patched bench changes the APB test (a write to STATUS completes
+without error and reads zero) and adds two directed runs, which the
+sign-off bench runs together as ``+test=sof_clear_all``:
+
+==================== ==========================================================
+Run                  Cases
+==================== ==========================================================
+``sof_clear``        writes that must not clear (bit 2 written 0, other bits,
+                     ID, CTRL); a clear against one discarded beat at clk edge
+                     2, 3, 4 or 5 after the access phase, six rounds at random
+                     clock phases; the STATUS age after a clear, read every
+                     2 pclk cycles; two clears 2 pclk cycles apart and a second
+                     clear while STATUS still reads 1; a clear after
+                     uncommitted register writes, a commit during a clear and
+                     a clear during a commit's transfer, checked against the
+                     records; clears during a picture's beats and records
+``sof_clear_resets`` a clear inside a long ``rst_n``; ``rst_n`` released 1 to 12
+                     clk edges after a clear, with and without a discard; a
+                     clear from two cycles before to four after ``presetn``
+                     falls; the flag kept over ``presetn`` alone; both resets
+                     at their minimum lengths with a clear in flight; the
+                     first access after each reset
+==================== ==========================================================
+
+Both runs passed in Verilator and in the four-state simulator. The clear
+took effect at clk edge 3 in every trial (``bench_clear_latency_clk_edges``
+3), and no STATUS read 11 pclk cycles or more after a clear showed the flag
+from before it. The first read that showed the clear came 12 pclk cycles
+after the write in the worst trial, with reads 2 cycles apart, so the
+figure ``bench_clear_status_pclk_cycles`` is 12 at that resolution. Each
+new check was seen to fail on a broken copy of the RTL, with the four-state
+simulator and ``sof_clear``: a clear that wins over a discard in the same
+cycle, a clear that never fires, ``pslverr`` still high on STATUS writes,
+and a clear one clk edge late. No broken copy was run against
+``sof_clear_resets``, and none under Verilator, so those have no observed
+failure yet.
+
+``signoff run signoff/rmd_eco1.toml --only lock,design,bench`` passed on
+the patched sources (bench 16 of 16 items), and CI runs it on every
+landing. Coverage and mutants of the patched sources run only in the full
+sign-off of the ECO (runs/ record the result).
