@@ -90,7 +90,22 @@ proc port_net {name direction} {
         return [output_net [$iterm getInst]]
       }
     }
-    return $net
+    # A port behind an inverter gets a second one, so that no logic sits on
+    # the port's own net (src_sof and src_valid).
+    foreach iterm [$net getITerms] {
+      set inverter [$iterm getInst]
+      if {[string match INV* [master_of $inverter]]} {
+        global added
+        set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster INVx1_ASAP7_75t_L] eco1_port_[regsub -all {\W} $name _]]
+        lappend added $cell
+        connect $cell A [output_net $inverter]
+        set out [new_net eco1_port_[regsub -all {\W} $name _]_net]
+        connect $cell Y $out
+        puts "Added [$cell getName] INVx1_ASAP7_75t_L behind [$inverter getName] on port $name"
+        return $out
+      }
+    }
+    error "port $name drives no buffer or inverter"
   }
   set driver [driver_of $net]
   if {$driver ne "" && [is_repeater [$driver getInst]] && ![string match INV* [master_of [$driver getInst]]]} {
@@ -266,6 +281,45 @@ for {set pass 0} {$pass < 4} {incr pass} {
     dict set placed $inst 1
   }
 }
+
+# Legal places: the fillers around the new cells make room, every other cell
+# is locked, and the gaps are filled again.
+set margin [dbu 1.0]
+set fillers {}
+foreach inst $added {
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {![string match FILLER* [$other getName]]} continue
+    set obox [$other getBBox]
+    if {[$obox xMax] < [$box xMin] - $margin || [$obox xMin] > [$box xMax] + $margin} continue
+    if {[$obox yMax] < [$box yMin] - $margin || [$obox yMin] > [$box yMax] + $margin} continue
+    dict set fillers [$other getName] $other
+  }
+}
+foreach {name inst} $fillers {
+  lappend removed $name
+  odb::dbInst_destroy $inst
+}
+puts "Removed [dict size $fillers] fillers around the new cells"
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set before [dict create]
+foreach inst $added {
+  dict set before [$inst getName] [$inst getLocation]
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 
 # Clock and scan enable: the nearest flop of the same clock whose clock pin
 # hangs on the tree without a gate gives the leaf net
@@ -561,45 +615,6 @@ puts "Scan chains after: $lengths"
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   error "scan chains differ by more than one flop"
 }
-
-# Legal places: the fillers around the new cells make room, every other cell
-# is locked, and the gaps are filled again.
-set margin 0
-set fillers {}
-foreach inst $added {
-  set box [$inst getBBox]
-  foreach other [$block getInsts] {
-    if {![string match FILLER* [$other getName]]} continue
-    set obox [$other getBBox]
-    if {[$obox xMax] < [$box xMin] - $margin || [$obox xMin] > [$box xMax] + $margin} continue
-    if {[$obox yMax] < [$box yMin] - $margin || [$obox yMin] > [$box yMax] + $margin} continue
-    dict set fillers [$other getName] $other
-  }
-}
-foreach {name inst} $fillers {
-  lappend removed $name
-  odb::dbInst_destroy $inst
-}
-puts "Removed [dict size $fillers] fillers around the new cells"
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set before [dict create]
-foreach inst $added {
-  dict set before [$inst getName] [$inst getLocation]
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
 
 foreach inst $added {
   lassign [$inst getLocation] x y
