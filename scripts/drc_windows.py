@@ -4,7 +4,8 @@
 Each argument is the output folder of a sign-off run that included the drc
 check. A window counts when its run's drc check passed. The die is cut into
 windows of at most 10 um a side, as many as cover it, and each window layout
-is placed by the median centre of its layers.
+is placed by the median centre of its layers. With --list each window is
+printed as its column and row.
 """
 
 import glob
@@ -56,15 +57,19 @@ def windows_of(run):
 
 
 def main():
-    if len(sys.argv) < 2:
-        sys.exit("usage: drc_windows.py RUN_FOLDER ...")
+    runs = [arg for arg in sys.argv[1:] if arg != "--list"]
+    if not runs:
+        sys.exit("usage: drc_windows.py [--list] RUN_FOLDER ...")
     union = set()
-    for run in sys.argv[1:]:
+    for run in runs:
         found = windows_of(run)
         new = found - union
         union |= found
         print(f"{run}: {len(found)} windows, {len(new)} not seen before")
     print(f"distinct windows checked clean: {len(union)}")
+    if "--list" in sys.argv:
+        for column, row in sorted(union):
+            print(f"window {column} {row}")
 
 
 if __name__ == "__main__":

@@ -16,8 +16,8 @@ gds = "$build/6_final.gds"
 
 # The ECO starts from the release 1.0 layout and keeps its pins, outline,
 # clock tree and placement. The new flops join the clock tree, and the cells
-# that the patch removes and the fillers that made room for new cells leave
-# the placement.
+# that the patch leaves without loads leave the placement. Fillers that give
+# way to new cells are not counted.
 [frozen]
 start = "$start/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -25,9 +25,8 @@ except = [
   "u_config_sync*clear_request*",
   "u_tile_ingest*_0488_", "u_tile_ingest*_0359_", "u_apb_regs*_304_",
   "rebuffer19875", "rebuffer2154", "rebuffer6326",
-  "FILLER*",
 ]
-reason = "ECO 1 adds four flops (the clear's pclk pulse, its two-flop synchronizer and the edge detector) to the clock tree; six cells of the old next-state logic of sof_error and pslverr are left without loads and removed; fillers around the new cells give way and the gaps are filled again"
+reason = "ECO 1 adds four flops (the clear's pclk pulse, its two-flop synchronizer and the edge detector) to the clock tree; six cells of the old next-state logic of sof_error and pslverr are left without loads and removed"
 
 # Size of the change, from the patch before the ECO runs: four flops and
 # the next-state logic of six registers
