@@ -196,6 +196,28 @@ For a sequence of pictures, steps 1 to 3 for picture P+1 can run while
 P is still streaming. Settings committed after P's ``src_sof`` never reach
 P.
 
+Release 1.1 (ECO 1)
+===================
+
+Release 1.1 is release 1.0 with ECO 1, which makes STATUS.SOF_ERROR
+write-1-to-clear (interface, "Registers"). For the chip:
+
+* Ports, pins and their places are unchanged. The ECO adds no port, and
+  the sign-off command holds pins, pin order and outline to those of
+  release 1.0.
+* A write to STATUS now completes with ``pslverr`` low, where release 1.0
+  gave an error. Software that relied on that error must change. Writing
+  1 to bit 2 clears SOF_ERROR, and the clear shows in STATUS from 11 pclk
+  cycles after the write.
+* Step 4 of the programming sequence may be preceded by a write of
+  0x4 to STATUS, so that SOF_ERROR afterwards reports only that picture.
+* The ECO adds 45 cells and four flops, among them a two-flop synchronizer
+  from pclk to clk. The new crossing path is bounded like the others, so
+  the chip's constraints need nothing new.
+* The timing views of release 1.1 come from the ECO layout and its
+  sign-off parasitics (``make eco-views``); the run that built them is
+  named in the run record of ECO 1.
+
 Hand-off views
 ==============
 

@@ -113,3 +113,22 @@ eco-ranker-loop:
 	$(ECO_ORFS) SIGNOFF_SPEF=$(ECO_SPEF) RANKER_LOOP="$(RANKER_LOOP)" run RUN_SCRIPT=scripts/ranker_loop.tcl RUN_LOG_NAME_STEM=ranker_loop
 eco-scan-enable:
 	$(ECO_ORFS) SIGNOFF_SPEF=$(ECO_SPEF) run RUN_SCRIPT=scripts/scan_enable_paths.tcl RUN_LOG_NAME_STEM=scan_enable_paths
+
+# Hand-off views of the ECO layout and their read-back, with the ECO's
+# sign-off parasitics (make views and make views-check on the ECO's variant)
+ECO_VIEW_ARGS = RESULTS=$(ECO_RESULTS) FLOW_VARIANT=eco1 SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	VIEWS_DIR=$(ECO_DIR)/views VIEWS_CHECK_DIR=$(ECO_DIR)/views_check -o $(abspath $(ECO_RESULTS))/6_final.odb \
+	-o $(ECO_RESULTS)/6_final.odb
+
+.PHONY: eco-views eco-views-check
+eco-views: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory views $(ECO_VIEW_ARGS)
+eco-views-check:
+	$(MAKE) --no-print-directory views-check $(ECO_VIEW_ARGS)
+
+# Picture of the ECO layout with the added cells marked, for the run record
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(ECO_DIR)/6_final_eco1.png \
+	  $(ECO_ORFS) run RUN_SCRIPT=eco/eco1_picture.tcl OPENROAD_EXE=$$(command -v openroad) RUN_LOG_NAME_STEM=picture_eco1
+	$(PYTHON) eco/eco1_marks.py $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_DIR)/6_final_eco1.png -o $(ECO_DIR)/6_final_eco1_marked.png
