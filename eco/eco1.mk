@@ -132,3 +132,16 @@ eco-picture: $(ECO_RESULTS)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(ECO_DIR)/6_final_eco1.png \
 	  $(ECO_ORFS) run RUN_SCRIPT=eco/eco1_picture.tcl OPENROAD_EXE=$$(command -v openroad) RUN_LOG_NAME_STEM=picture_eco1
 	$(PYTHON) eco/eco1_marks.py $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_DIR)/6_final_eco1.png -o $(ECO_DIR)/6_final_eco1_marked.png
+
+# Worst paths through the ECO's cells in both modes at SS and FF, with the
+# ECO's sign-off parasitics
+FAST_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*.lib*) \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*))
+.PHONY: eco-paths
+eco-paths:
+	@for mode in func shift; do \
+	  $(ECO_ORFS) MODE=$$mode CORNER_NAME=SS ECO_LIBS="$(SCAN_LIBS) $(SRAM_LIBS)" SIGNOFF_SPEF=$(ECO_SPEF) \
+	    run RUN_SCRIPT=eco/eco1_paths.tcl RUN_LOG_NAME_STEM=eco1_paths_$${mode}_ss | grep -E '^(func|shift|ECO)' || exit 1; \
+	  $(ECO_ORFS) MODE=$$mode CORNER_NAME=FF ECO_LIBS="$(FAST_LIBS) $(SRAM_LIBS)" SIGNOFF_SPEF=$(abspath $(ECO_SIGNOFF_OUT))/parasitics/FF.spef \
+	    run RUN_SCRIPT=eco/eco1_paths.tcl RUN_LOG_NAME_STEM=eco1_paths_$${mode}_ff | grep -E '^(func|shift|ECO)' || exit 1; \
+	done

@@ -33,6 +33,8 @@ def sections(path):
 
 
 def points(block):
+    # a RECT's corners are offsets from the point before it
+    block = re.sub(r"RECT \( -?\d+ -?\d+ -?\d+ -?\d+ \)", "", block)
     return [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+)", block)]
 
 
@@ -60,6 +62,7 @@ def main():
     removed = [name for name in base_cells if name not in eco_cells and not name.startswith("FILLER")]
     for name in added:
         drawn.add(window(*eco_cells[name][1:]))
+    cell_windows = set(drawn)
     changed = [name for name, block in eco_nets.items() if base_nets.get(name) != block]
     for name in changed:
         for x, y in points(eco_nets[name]):
@@ -78,6 +81,8 @@ def main():
             if found:
                 checked.add((int(found.group(1)), int(found.group(2))))
     missing = sorted(drawn - checked)
+    print(f"windows holding an added cell: {len(cell_windows)}, checked clean: {len(cell_windows & checked)}; "
+          "not yet: " + (" ".join(f"({c},{r})" for c, r in sorted(cell_windows - checked)) or "none"))
     print(f"ECO windows checked clean: {len(drawn & checked)} of {len(drawn)}")
     print("ECO windows not yet checked: " + (" ".join(f"({c},{r})" for c, r in missing) or "none"))
     print("ECO windows checked: " + (" ".join(f"({c},{r})" for c, r in sorted(drawn & checked)) or "none"))
