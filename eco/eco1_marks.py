@@ -33,7 +33,7 @@ def main():
     for _, x, y in added:
         px = int((x - die[0]) * scale_x)
         py = image.height() - 1 - int((y - die[1]) * scale_y)
-        for radius in (6, 7):
+        for radius in (4, 5):
             for step in range(72):
                 cx = px + int(round(radius * math.cos(step * math.pi / 36)))
                 cy = py + int(round(radius * math.sin(step * math.pi / 36)))

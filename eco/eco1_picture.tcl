@@ -26,4 +26,4 @@ set units [[ord::get_db_block] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
 set width [expr {[$die dx] / double($units)}]
 set height [expr {[$die dy] / double($units)}]
-save_image -area [list 0 0 $width $height] -resolution [expr {$width / 1200}] $::env(PICTURE_PNG)
+save_image -area [list 0 0 $width $height] -resolution [expr {$width / 640}] $::env(PICTURE_PNG)

@@ -20,6 +20,7 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 009 b06f0cc sign-off (h)   passed    passed   passed    none     not run not run    009-signoff-crossings.rst
 010 c835aea sign-off       +50.9     0        +6.8      none     0       16,641     010-signoff-closure.rst
 011 be4d5b6 release        +50.9     0        +6.8      none     0       16,641     011-release-1.0.rst
+012 430b592 sign-off (i)   +38.2     0        +4.6      none     0       16,646     012-eco1-signoff.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -41,3 +42,5 @@ Notes:
   (run 007: 8,739).
 * (h) stopped after the crossings check failed; slack and electrical had
   passed, and no figures were recorded.
+* (i) release 1.0 (SIGNOFF PASS, figures as run 010) and ECO 1 (SIGNOFF
+  OPEN, one goal open); the figures are the ECO's.

@@ -11,14 +11,22 @@ ASAP7 at 1.0 GHz, with four SRAM macros.
 
 ![routed layout](runs/img/final_011.png)
 
-This is release 1.0 of the block. The release run (runs/011: `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit be4d5b6) ended
-**SIGNOFF PASS** under the release bars, with nothing open and every
-project check passing, and its figures matched those recorded by the
-sign-off run 010 (commit c835aea, `runs/signoff.csv`). The table below
-comes from those two runs, which built the same netlist and layout. The RTL
-is frozen (see the specification), and the tools that run each step are
-named in tools/README.rst.
+Release 1.0 is the signed-off hand-off of the block. Its release run
+(runs/011: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+commit be4d5b6) ended **SIGNOFF PASS** under the release bars, and the
+recorded run 012 (commit 430b592) built and signed off the same netlist and
+layout again. The table below comes from runs 010, 011 and 012. The RTL of
+release 1.0 is frozen (see the specification), and the tools that run each
+step are named in tools/README.rst.
+
+Release 1.1 is release 1.0 with ECO 1, which makes STATUS.SOF_ERROR
+write-1-to-clear (interface, "Registers"). The change is a patch in eco/
+and a scripted ECO on the release 1.0 routed database. Run 012 (`make
+signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 430b592)
+ended **SIGNOFF OPEN** for it: every check passed except one goal of the
+ECO, the count of rerouted nets (416 against at most 250), which stands in
+signoff/pending. So release 1.1 is not signed off, and its release run has
+not been made. See "ECO 1 (release 1.1)" below.
 
 ## Targets and results
 
@@ -42,6 +50,44 @@ a row says otherwise.
 | Mutants caught | 85% and 70% | 93.3% and 85% | runs/010 |
 | Coverage | 90% lines and branches | 100% and 99.8% | runs/010 |
 | Power, sustained workload | | 58.7 mW (estimate: SRAM views are typical only) | runs/010 |
+
+## ECO 1 (release 1.1)
+
+Figures of the ECO layout from run 012, against release 1.0 from the same
+run.
+
+```
+================================ =========== =========== ========
+Figure                           Release 1.0 ECO 1       Change
+================================ =========== =========== ========
+Setup, func, SS (ps)             50.9        38.2        -12.8
+Setup, func, TT (ps)             192.0       191.5       -0.5
+Setup, func, FF (ps)             246.7       246.6       -0.1
+Setup, shift, SS (ps)            4,650.3     4,650.3     +0.0
+Setup, shift, FF (ps)            4,663.9     4,663.9     +0.0
+Hold, func, SS (ps)              25.7        25.7        +0.0
+Hold, func, TT (ps)              15.6        15.6        +0.0
+Hold, func, FF (ps)              6.83        6.83        +0.00
+Hold, shift, SS (ps)             21.2        6.0         -15.2
+Hold, shift, FF (ps)             6.83        4.58        -2.25
+Placed cells                     66,380      66,419      +39
+Synthesized cells                56,386      56,341      -45
+Cell area (um2)                  10,871.7    10,876.0    +4.3
+Wire (um)                        1,086,321.0 1,087,552.2 +1,231.1
+IR drop, worst rail (%)          2.27        2.27        +0.00
+Power, workload (mW)             58.7        58.7        +0.0
+Clock skew at the registers (ps) 19.8        24.6        +4.7
+Port skew (ps)                   10.8        18.2        +7.5
+================================ =========== =========== ========
+```
+
+The ECO added 45 cells (four flops), removed six, moved none, and kept pins,
+outline, placement and clock tree (frozen check passed). Every own check
+passed on the ECO layout, and every window holding an added cell was
+checked clean by six DRC draws (165 of the 238 windows the ECO drew in).
+Open: the rerouted-net goal (416 against 250), 73 windows of rerouted
+wires not yet checked by DRC, the ECO's hand-off views, and the release
+run of 1.1 (runs/012-eco1-signoff.rst).
 
 ## What is closed and what is open
 
@@ -72,7 +118,8 @@ abutting macros, which the sign-off routing check does not count
 | constraints/ | SDC per mode (func, shift) and the flow's SDC |
 | flow/ | floorplan, macro, pin, region, power-grid, scan, clock-tree, ECO and hand-off view scripts for OpenROAD-flow-scripts |
 | tools/ | tool-specific scripts, the make include, and which tool runs each step |
-| signoff/ | sign-off configuration, locked limits, feed points of the grid (a pending list when anything is open) |
+| signoff/ | sign-off configurations (release 1.0 and ECO 1), locked limits, feed points of the grid, and the pending list of what is open |
+| eco/ | ECO 1: the patch of the RTL and testbench, its make include, and the scripts of the layout ECO |
 | runs/ | table of runs and a record of each run that decided something |
 | scripts/ | the project's own checks (floorplan and scan targets, utilization, clock trees, hold buffers, ranker exceptions and loop, scan enable paths, view read-back, feed points, congestion map) and the CI script |
 
@@ -86,12 +133,17 @@ only its SIGNOFF PASS signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, cases up to date, sign-off of lock, design, testbench, mutants and coverage, then synthesis, floorplan and placement with their checks, the early sign-off of the placed layout, the feed points against the floorplan, equivalence of the placed netlist with the RTL, the four-state run, the scan shift simulation and the SLVT share |
+| `make ci` | the test command: model tests, cases up to date, sign-off of lock, design, testbench, mutants and coverage, synthesis of ECO 1's patched RTL and sign-off of its lock, design and testbench, then synthesis, floorplan and placement with their checks, the early sign-off of the placed layout, the feed points against the floorplan, equivalence of the placed netlist with the RTL, the four-state run, the scan shift simulation and the SLVT share |
 | `make synth` | synthesis into build/rmd/synth |
 | `make place` | floorplan and placement into build/rmd/flow |
 | `make report-place` | worst paths by unit, region fill, congestion and a picture |
 | `make final` | clock tree, routing with the hold and slew ECO, fill and GDS into build/rmd/flow |
-| `make signoff` | every stage from synthesis to GDS, the feed-point check, the sign-off command, then the project's own checks on the final layout: scan shift simulation, SLVT share, four-state run, utilization, clock trees, exceptions on the ranker, the ranker loop and the scan enable paths (`SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` applies the release bars) |
+| `make signoff` | every stage from synthesis to GDS, the feed-point check, the sign-off command, then the project's own checks on the final layout: scan shift simulation, SLVT share, four-state run, utilization, clock trees, exceptions on the ranker, the ranker loop and the scan enable paths, and then the same for ECO 1 (`make eco-signoff`) (`SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` applies the release bars) |
+| `make eco-sources`, `make eco-synth` | ECO 1's patch applied to a copy of the sources in build/eco1/src, and its synthesis |
+| `make eco-layout`, `make eco-final` | the scripted ECO on the release 1.0 routed database (eco/eco1_layout.tcl), then fill, final report and GDS of the ECO variant |
+| `make eco-signoff`, `make eco-own-checks` | the ECO's sign-off configuration (signoff/rmd_eco1.toml) and the project's own checks on the ECO layout |
+| `make eco-views`, `make eco-views-check`, `make eco-paths`, `make eco-picture` | views of the ECO layout and their read-back, worst paths through the new cells, and a picture with the new cells marked |
+| `python3 eco/eco1_windows.py BASE_DEF ECO_DEF RUN...` | the 10 um windows that ECO 1 drew in, and which of them DRC runs have checked clean |
 | `make views` | hand-off views for chip integration into build/rmd/views, after `make signoff` (integration notes) |
 | `make views-check` | reads every view back and times the netlist, parasitics and constraints against the sign-off run |
 | `make hold-buffers` | hold buffers of the final layout by class and unit, and the scan links by clock relation |
