@@ -168,8 +168,17 @@ the whole die the six draws covered 255 distinct windows of 378.
 Not checked
 ===========
 
-Release 1.1 has had no release run. Hand-off views of the ECO layout were
-not built in this run (``make eco-views`` exists, untried). 73 windows that
+Release 1.1 has had no release run. After the run, ``make eco-views``
+built the views from the ECO layout (same DEF, in the working build) with
+this run's ECO parasitics, and ``make eco-views-check`` failed::
+
+  Worst setup slack, func at SS: 50.7 ps here, 38.2 ps at sign-off, difference +12.6 ps (tolerance 2.0)
+  LEF: rmd_top 260.01 x 131.76 um, 1406 pins against 1404 ports of the netlist
+  VIEWS READ-BACK FAIL
+
+The read-back times the view netlist 12.6 ps better than sign-off did,
+where for release 1.0 the two agreed to 0.1 ps. The cause has not been
+found, so the ECO's views are not fit to hand off. 73 windows that
 the ECO's rerouted wires touch have not been checked by the DRC deck. The
 limits of the sign-off of release 1.0 (sampled DRC, LVS by tracing,
 estimated power and IR drop) hold for the ECO as well.

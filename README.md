@@ -86,7 +86,8 @@ outline, placement and clock tree (frozen check passed). Every own check
 passed on the ECO layout, and every window holding an added cell was
 checked clean by six DRC draws (165 of the 238 windows the ECO drew in).
 Open: the rerouted-net goal (416 against 250), 73 windows of rerouted
-wires not yet checked by DRC, the ECO's hand-off views, and the release
+wires not yet checked by DRC, the ECO's hand-off views (their read-back
+times 12.6 ps better than sign-off, cause not found), and the release
 run of 1.1 (runs/012-eco1-signoff.rst).
 
 ## What is closed and what is open
