@@ -67,6 +67,7 @@ eco-final: $(ECO_RESULTS)/6_final.odb
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
 	$(ROUTE_ORFS) FLOW_VARIANT=eco1 do-finish
 	$(ROUTE_ORFS) FLOW_VARIANT=eco1 do-gds
+	$(PYTHON) eco/eco1_rerouted.py $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def --list $(ECO_DIR)/rerouted.txt
 
 # Sign-off of the ECO and the project's own checks on its layout, each run
 # even if one before failed

@@ -2,11 +2,11 @@
 #
 # The next-state logic of the new and changed registers comes from the
 # patched RTL's synthesized netlist (ECO_CONES, written by eco1_cones.py).
-# Every cell of release 1.0 stays where it is. New cells go into the space
-# of fillers next to their connections, the new flops hang on the nearest
-# leaf of their clock's tree and join the scan chains so that the 16 chains
-# stay within one flop of each other, and only the touched nets are routed
-# again.
+# Every cell of release 1.0 stays where it is. New cells go into runs of
+# fillers next to their connections, the new flops sit beside a flop of the
+# nearest leaf of their clock's tree and join the scan chains so that the 16
+# chains stay within one flop of each other, and only the touched nets are
+# routed again while the wires of all other nets are held.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/6_final.odb ../base/6_final.sdc
@@ -27,9 +27,21 @@ proc db_name {name} {
   string map {/ \\/} $name
 }
 
+# A touched net keeps the connections that it had before the ECO, so that
+# one whose connections come back unchanged keeps its wire.
+set original [dict create]
+
+proc connections {net} {
+  set found [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lsort [concat $found [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
 proc touch {net} {
-  global touched
+  global touched original
   if {$net ne "NULL"} {
+    if {![dict exists $original [$net getName]]} {
+      dict set original [$net getName] [connections $net]
+    }
     dict set touched [$net getName] $net
   }
 }
@@ -54,8 +66,8 @@ proc connect {inst pin net} {
     touch [$iterm getNet]
     $iterm disconnect
   }
-  $iterm connect $net
   touch $net
+  $iterm connect $net
 }
 
 proc distance {inst x y} {
@@ -229,16 +241,54 @@ foreach entry $eco_changed_registers {
   sweep $old
 }
 
-# Places: each new cell at the mean of the cells it connects to, new cells
-# taking the places found so far, a few passes
+# Places: each new cell at the mean of the cells that drive its inputs and
+# of the loads of its output, new cells taking the places found so far, a
+# few passes. The wire into a synchronizer's first stage crosses between the
+# clocks and has a whole clk period, and a reset comes from the nearest
+# point of its tree, so neither pulls.
+proc is_first_stage {inst} {
+  string match {*/meta$*} [plain_name $inst]
+}
+
+proc crossing_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [is_first_stage [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The synchronous resets reach their registers through trees of repeaters.
+# Each net of a tree is kept with its polarity against the synchronizer's
+# output.
+set reset_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match {*/rst_n_out$*} [plain_name $inst]]} continue
+  set queue [list [list [[$inst findITerm QN] getNet] 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net polarity
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $reset_nets [$net getName]]} continue
+    dict set reset_nets [$net getName] [list $net $polarity]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repeater $load] && [lsearch -exact $added $load] < 0} {
+        lappend queue [list [output_net $load] [expr {$polarity ^ [string match INV* [master_of $load]]}]]
+      }
+    }
+  }
+}
+
 proc neighbours {inst} {
   set found {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] in {scan_en}} continue
-    if {[llength [$net getITerms]] > 40} continue
+    if {[llength [$net getITerms]] > 40 || [crossing_net $net] || [dict exists $::reset_nets [$net getName]]} continue
     foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
+      if {[$other getInst] eq $inst} continue
+      if {[$iterm isOutputSignal] || [$other isOutputSignal]} {
         lappend found [$other getInst]
       }
     }
@@ -258,71 +308,39 @@ foreach inst $added {
   dict unset placed $inst
 }
 set core [$block getCoreArea]
-for {set pass 0} {$pass < 4} {incr pass} {
-  foreach inst $added {
-    set xs {}
-    set ys {}
-    foreach other [neighbours $inst] {
-      if {[llength $other] == 2} {
-        lassign $other x y
-      } elseif {[dict exists $placed $other]} {
-        lassign [centre $other] x y
-      } else {
-        continue
+proc place_at_mean {insts passes} {
+  global placed core
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach inst $insts {
+      set xs {}
+      set ys {}
+      foreach other [neighbours $inst] {
+        if {[llength $other] == 2} {
+          lassign $other x y
+        } elseif {[dict exists $placed $other]} {
+          lassign [centre $other] x y
+        } else {
+          continue
+        }
+        lappend xs $x
+        lappend ys $y
       }
-      lappend xs $x
-      lappend ys $y
+      if {[llength $xs] == 0} continue
+      set width [[$inst getMaster] getWidth]
+      set x [expr {min(max(int([tcl::mathop::+ {*}$xs] / [llength $xs]) - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+      set y [expr {min(max(int([tcl::mathop::+ {*}$ys] / [llength $ys]) - [row_height] / 2, [$core yMin]), [$core yMax] - [row_height])}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict set placed $inst 1
     }
-    if {[llength $xs] == 0} continue
-    set x [expr {min(max(int([tcl::mathop::+ {*}$xs] / [llength $xs]), [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-    set y [expr {min(max(int([tcl::mathop::+ {*}$ys] / [llength $ys]), [$core yMin]), [$core yMax] - [row_height])}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    dict set placed $inst 1
   }
 }
-
-# Legal places: the fillers around the new cells make room, every other cell
-# is locked, and the gaps are filled again.
-set margin [dbu 1.0]
-set fillers {}
-foreach inst $added {
-  set box [$inst getBBox]
-  foreach other [$block getInsts] {
-    if {![string match FILLER* [$other getName]]} continue
-    set obox [$other getBBox]
-    if {[$obox xMax] < [$box xMin] - $margin || [$obox xMin] > [$box xMax] + $margin} continue
-    if {[$obox yMax] < [$box yMin] - $margin || [$obox yMin] > [$box yMax] + $margin} continue
-    dict set fillers [$other getName] $other
-  }
-}
-foreach {name inst} $fillers {
-  lappend removed $name
-  odb::dbInst_destroy $inst
-}
-puts "Removed [dict size $fillers] fillers around the new cells"
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set before [dict create]
-foreach inst $added {
-  dict set before [$inst getName] [$inst getLocation]
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+place_at_mean $added 4
 
 # Clock and scan enable: the nearest flop of the same clock whose clock pin
-# hangs on the tree without a gate gives the leaf net
+# hangs on the tree without a gate gives the leaf net. The new flop goes
+# beside that flop, because its clock wire loads the whole leaf, and the
+# other new cells follow it.
 proc ungated {net port} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -344,6 +362,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+set leaf_of [dict create]
 foreach entry $new_flops {
   lassign $entry inst clock
   lassign [centre $inst] x y
@@ -358,6 +377,136 @@ foreach entry $new_flops {
   if {$best eq ""} {
     error "no $clock leaf for [$inst getName]"
   }
+  dict set leaf_of $inst $best
+  lassign [centre $best] bx by
+  puts [format "Leaf of %s: %s beside %s, %.1f um from the flop's first place" [$inst getName] \
+    [[[$best findITerm CLK] getNet] getName] [$best getName] [microns [expr {abs($bx - $x) + abs($by - $y)}]]]
+  $inst setLocation [expr {$bx - [[$inst getMaster] getWidth] / 2}] [expr {$by - [row_height] / 2}]
+}
+set followers [lmap inst $added {expr {[dict exists $leaf_of $inst] ? [continue] : $inst}}]
+place_at_mean $followers 4
+
+# Each new cell takes its reset from the nearest net of the tree that has
+# the polarity it needs.
+foreach inst $added {
+  lassign [centre $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $reset_nets [$net getName]]} continue
+    set polarity [lindex [dict get $reset_nets [$net getName]] 1]
+    set best $net
+    set best_cost [distance [[driver_of $net] getInst] $x $y]
+    foreach entry [dict values $reset_nets] {
+      lassign $entry candidate candidate_polarity
+      if {$candidate_polarity != $polarity} continue
+      set cost [distance [[driver_of $candidate] getInst] $x $y]
+      if {$cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    if {$best ne $net} {
+      connect $inst [[$iterm getMTerm] getName] $best
+      puts [format "Reset of %s from %s, %.1f um away, in place of %s" [$inst getName] [$best getName] [microns $best_cost] [$net getName]]
+    }
+  }
+}
+
+# Legal places: each new cell takes the run of fillers nearest its place,
+# every other cell is locked, and the gaps are filled again.
+set site [site_width]
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set filler_rows [dict create]
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [$inst getName]]} continue
+  set box [$inst getBBox]
+  dict lappend filler_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set runs {}
+dict for {y fillers} $filler_rows {
+  set run {}
+  foreach filler [lsort -integer -index 0 $fillers] {
+    lassign $filler x0 x1 inst
+    if {[llength $run] && [lindex $run 1] == $x0} {
+      lset run 1 $x1
+      lset run 2 [concat [lindex $run 2] [list $inst]]
+    } else {
+      if {[llength $run]} {
+        lappend runs [list $y {*}$run]
+      }
+      set run [list $x0 $x1 [list $inst]]
+    }
+  }
+  lappend runs [list $y {*}$run]
+}
+
+set fillers_removed 0
+set targets [dict create]
+foreach inst $added {
+  lassign [$inst getLocation] tx ty
+  dict set targets $inst [list $tx $ty]
+  set width [[$inst getMaster] getWidth]
+  set best -1
+  set best_cost 1e18
+  set index 0
+  foreach run $runs {
+    lassign $run y x0 x1
+    if {$x1 - $x0 >= $width} {
+      set x [expr {min(max($tx, $x0), $x1 - $width)}]
+      set cost [expr {abs($x - $tx) + abs($y - $ty)}]
+      if {$cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+        set best_x $x
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no room for [$inst getName]"
+  }
+  lassign [lindex $runs $best] y x0 x1 fillers
+  set x [expr {$x0 + (($best_x - $x0) / $site) * $site}]
+  set kept {}
+  foreach filler $fillers {
+    if {$filler eq "NULL"} continue
+    set box [$filler getBBox]
+    if {[$box xMax] > $x && [$box xMin] < $x + $width} {
+      lappend removed [$filler getName]
+      odb::dbInst_destroy $filler
+      incr fillers_removed
+    } else {
+      lappend kept $filler
+    }
+  }
+  $inst setOrient [dict get $row_orient $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set runs [lreplace $runs $best $best [list $y $x0 $x $kept] [list $y [expr {$x + $width}] $x1 $kept]]
+}
+puts "Removed $fillers_removed fillers under the new cells"
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+foreach entry $new_flops {
+  lassign $entry inst clock
+  set best [dict get $leaf_of $inst]
   connect $inst CLK [[$best findITerm CLK] getNet]
   connect $inst SE [[$best findITerm SE] getNet]
   puts "Clocked [$inst getName] from [[[$best findITerm CLK] getNet] getName] (beside [$best getName])"
@@ -434,10 +583,6 @@ proc trace_chain {index} {
 
 proc chain_flops {chain} {
   llength [lmap item $chain {expr {[string match SDFH* [master_of $item]] ? $item : [continue]}}]
-}
-
-proc is_first_stage {inst} {
-  string match {*/meta$*} [plain_name $inst]
 }
 
 proc chains_now {} {
@@ -618,7 +763,9 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 
 foreach inst $added {
   lassign [$inst getLocation] x y
-  puts [format "Placed %-45s %-22s at %8.3f %8.3f" [$inst getName] [master_of $inst] [microns $x] [microns $y]]
+  lassign [dict get $targets $inst] tx ty
+  puts [format "Placed %-45s %-22s at %8.3f %8.3f, %5.1f um from its place" [$inst getName] [master_of $inst] \
+    [microns $x] [microns $y] [microns [expr {abs($x - $tx) + abs($y - $ty)}]]]
 }
 
 # Only the touched nets are routed again.
@@ -630,20 +777,107 @@ foreach inst $added {
 set rerouted 0
 foreach net [dict values $touched] {
   if {[$net getSigType] in {POWER GROUND}} continue
+  if {[connections $net] eq [dict get $original [$net getName]]} {
+    puts "Kept the wire of [$net getName], whose connections are as before"
+    forget $net
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   incr rerouted
 }
-puts "ECO 1: [llength $added] cells added, [llength $removed] removed ([dict size $fillers] of them fillers), [llength $rewired] registers rewired, $rerouted nets routed again"
+puts "ECO 1: [llength $added] cells added, [llength $removed] removed ($fillers_removed of them fillers), [llength $rewired] registers rewired, $rerouted nets routed again"
 global_route -end_incremental
+
+# The wires of every other net are held while the router works. The router
+# moves no FIXED wire, so each held net's wire is written again as FIXED
+# with the same shapes, and as ROUTED once the route is done.
+proc set_wire_type {net type} {
+  set wire [$net getWire]
+  set opnames {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  set ops {}
+  while 1 {
+    set op [lindex $opnames [$dec next]]
+    switch $op {
+      PATH { lappend ops [list PATH [$dec getLayer]] }
+      POINT { lappend ops [list POINT {*}[$dec getPoint]] }
+      TECH_VIA { lappend ops [list TECH_VIA [$dec getTechVia]] }
+      RECT { lappend ops [list RECT {*}[$dec getRect]] }
+      RULE { lappend ops [list RULE [$dec getRule]] }
+      END_DECODE { break }
+      default { $dec -delete; error "wire of [$net getName] holds a $op, which set_wire_type does not copy" }
+    }
+  }
+  $dec -delete
+  set enc [odb::dbWireEncoder]
+  $enc begin $wire
+  set count [llength $ops]
+  for {set i 0} {$i < $count} {incr i} {
+    set op [lindex $ops $i]
+    switch [lindex $op 0] {
+      PATH {
+        set next [lindex $ops [expr {$i + 1}]]
+        if {[lindex $next 0] eq "RULE"} {
+          $enc newPath [lindex $op 1] $type [lindex $next 1]
+          incr i
+        } else {
+          $enc newPath [lindex $op 1] $type
+        }
+      }
+      POINT { $enc addPoint [lindex $op 1] [lindex $op 2] }
+      TECH_VIA { $enc addTechVia [lindex $op 1] }
+      RECT { $enc addRect {*}[lrange $op 1 4] }
+      RULE { $enc -delete; error "wire of [$net getName] changes its rule within a path" }
+    }
+  }
+  $enc end
+  $enc -delete
+}
+
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+  set_wire_type $net FIXED
+  lappend held $net
+}
+puts "ECO 1: wires of [llength $held] other nets held"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$route_args
+
+# A violation that a held wire takes part in frees that net, and the router
+# goes on with it, at most three times.
+set held_set [dict create]
+foreach net $held {
+  dict set held_set [$net getName] $net
+}
+for {set round 0} {$round < 3} {incr round} {
+  set report [open $::env(REPORTS_DIR)/5_eco1_drc.rpt]
+  set freed {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    if {[dict exists $held_set $name]} {
+      set net [dict get $held_set $name]
+      set_wire_type $net ROUTED
+      dict unset held_set $name
+      touch $net
+      lappend freed $name
+    }
+  }
+  close $report
+  if {[llength $freed] == 0} break
+  puts "ECO 1: freed [join $freed {, }] at the violations left, routing again"
+  detailed_route {*}$route_args
+}
+foreach net [dict values $held_set] {
+  set_wire_type $net ROUTED
+}
 if {![design_is_routed]} {
   error "ECO 1 left unrouted nets"
 }
