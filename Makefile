@@ -199,17 +199,17 @@ views: $(RESULTS)/6_final.odb $(VIEW_SPEF_SLOW) $(VIEW_SPEF_FAST)
 	ls -l $(VIEWS_DIR)
 
 # Read-back of the views: the abstract and both timing views in OpenROAD,
-# the netlist with the slow parasitics and constraints timed at SS against
-# the sign-off run's worst setup slack, then the slow view against the block
-# on the paths between a port and the other clock's registers
+# the netlist with the slow parasitics and constraints timed at SS at the
+# endpoint of the sign-off run's worst setup path, then the slow view against
+# the block on the paths between a port and the other clock's registers
 VIEWS_CHECK_DIR ?= $(BUILD_DIR)/views_check
 VIEW_CHECK_ENV = VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEWS_CHECK_DIR) TIMING_LIBS="$(SCAN_LIBS) $(SRAM_LIBS)"
 views-check:
 	mkdir -p $(VIEWS_CHECK_DIR)
 	env $(VIEW_CHECK_ENV) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
-	  openroad -no_splash -exit scripts/read_back_views.tcl > $(VIEWS_CHECK_DIR)/read_back.log 2>&1 \
+	  SIGNOFF_SETUP=$(SIGNOFF_OUT)/timing/func/SS/setup.rpt openroad -no_splash -exit scripts/read_back_views.tcl > $(VIEWS_CHECK_DIR)/read_back.log 2>&1 \
 	  || (tail -20 $(VIEWS_CHECK_DIR)/read_back.log; exit 1)
-	grep -E "^(Worst|Crossing|LEF|Liberty|VIEWS)" $(VIEWS_CHECK_DIR)/read_back.log
+	grep -E "^(Parasitics|Worst setup slack|Crossing|LEF|Liberty|FAIL|VIEWS)" $(VIEWS_CHECK_DIR)/read_back.log
 	env $(VIEW_CHECK_ENV) sta -no_splash -exit scripts/view_crossings.tcl > $(VIEWS_CHECK_DIR)/crossings.log 2>&1 \
 	  || (tail -20 $(VIEWS_CHECK_DIR)/crossings.log; exit 1)
 	grep -E "^(Crossing|VIEW)" $(VIEWS_CHECK_DIR)/crossings.log

@@ -24,35 +24,110 @@ link_design rmd_top
 read_spef $views/rmd_top_slow.spef
 read_sdc $views/rmd_top_func_slow.sdc
 
-set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-report_checks -path_delay max -digits 1 > $out/worst_setup.rpt
-set worst_path ""
-set least inf
-foreach path [split [string map [list "Startpoint: " "\x01Startpoint: "] [read [open $out/worst_setup.rpt]]] "\x01"] {
-  if {[regexp {(-?[0-9.]+)\s+slack} $path -> slack] && $slack < $least} {
-    set least $slack
-    set worst_path $path
+# Every driver whose net has a load must carry the sign-off extraction. A
+# driver without a load (an unread input, an unused adder output) has no
+# wire and so no parasitics.
+set failed 0
+sta::with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
+}
+set unannotated {}
+set unloaded 0
+foreach line [split $annotation \n] {
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  set driver [get_pins -quiet $name]
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    puts "FAIL: unannotated driver $name is neither a pin nor a port"
+    set failed 1
+    continue
+  }
+  set loads 0
+  if {$net ne ""} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+  }
+  if {$loads == 0} {
+    incr unloaded
+  } else {
+    lappend unannotated $name
   }
 }
-puts $worst_path
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> found] || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "FAIL: report_parasitic_annotation gave no counts"
+  set failed 1
+} else {
+  puts "Parasitics: $found drivers without parasitics, $unloaded of them without a load; [llength $unannotated] with a load, $partial partly annotated"
+  if {[llength $unannotated] || $partial} {
+    puts "FAIL: nets with loads lack parasitics: [lrange $unannotated 0 19]"
+    set failed 1
+  }
+}
+
+# The worst setup path of sign-off, found by its endpoint in sign-off's
+# report, must read the same slack here. Netlist, parasitics, libraries and
+# derates are those of sign-off, so a path between registers agrees to 2 ps,
+# the rounding of the written delays. Sign-off puts a port budget on the
+# late arrival of the register nearest the mean, which carries the 5%
+# derate, while the written constraints put it on the mean itself, so a
+# port path may differ by up to 5% of the mean arrival plus 5 ps.
+proc worst_path {report_file} {
+  set best ""
+  set least inf
+  foreach path [split [string map [list "Startpoint: " "\x01Startpoint: "] [read [open $report_file]]] "\x01"] {
+    if {[regexp {(-?[0-9.]+)\s+slack} $path -> slack] && $slack < $least} {
+      set least $slack
+      set best $path
+    }
+  }
+  return $best
+}
+
+proc pattern {name} {
+  string map {[ \\[ ] \\] * \\* ? \\?} $name
+}
 
 set figures [dict get [json::json2dict [read [open $report]]] figures]
 set signoff [expr {1000.0 * [dict get $figures setup_slack_func_SS_ns]}]
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+report_checks -path_delay max -digits 1 > $out/worst_setup.rpt
+puts "Worst setup path here:"
+puts [worst_path $out/worst_setup.rpt]
 
-# Netlist, parasitics, libraries and derates are those of sign-off, so a
-# path between registers must read the same slack, and 2 ps covers the
-# rounding of the written delays. Sign-off puts a port budget on the late
-# arrival of the register nearest the mean, which carries the 5% derate,
-# while the written constraints put it on the mean itself, so a port path
-# may differ by up to 5% of the mean arrival plus 5 ps.
+set signoff_path [worst_path $::env(SIGNOFF_SETUP)]
+set here inf
+if {![regexp {\s(\S+) \([^)]*\)\s*\n\s*[-0-9.]+\s+data arrival time} $signoff_path -> end_pin]} {
+  puts "FAIL: no worst path in $::env(SIGNOFF_SETUP)"
+  set failed 1
+} else {
+  set to [get_pins -quiet [pattern $end_pin]]
+  if {$to eq ""} {
+    set to [get_ports -quiet [pattern $end_pin]]
+  }
+  if {$to eq ""} {
+    puts "FAIL: sign-off's worst endpoint $end_pin is not in the view netlist"
+    set failed 1
+  } else {
+    report_checks -to $to -path_delay max -digits 1 > $out/signoff_endpoint.rpt
+    regexp {(-?[0-9.]+)\s+slack} [worst_path $out/signoff_endpoint.rpt] -> here
+    puts "Sign-off's worst endpoint here:"
+    puts [worst_path $out/signoff_endpoint.rpt]
+  }
+}
+
 set tolerance 2.0
-if {[regexp {Startpoint: \S+ \(input port|Endpoint: \S+ \(output port} $worst_path]} {
+if {[regexp {Startpoint: \S+ \(input port|Endpoint: \S+ \(output port} $signoff_path]} {
   set tolerance [expr {$tolerance + 5.0 + 0.05 * [dict get $figures clock_arrival_clk_func_SS_ns] * 1000.0}]
 }
-set gap [expr {$worst - $signoff}]
-puts [format "Worst setup slack, func at SS: %.1f ps here, %.1f ps at sign-off, difference %+.1f ps (tolerance %.1f)" \
-  $worst $signoff $gap $tolerance]
-set failed [expr {abs($gap) > $tolerance}]
+set gap [expr {$here - $signoff}]
+puts [format "Worst setup slack, func at SS: %.1f ps at sign-off's worst endpoint here, %.1f ps at sign-off, difference %+.1f ps (tolerance %.1f); worst here %.1f ps" \
+  $here $signoff $gap $tolerance $worst]
+if {abs($gap) > $tolerance || $worst < $signoff - $tolerance} {
+  set failed 1
+}
 
 # Paths between a port and a register of the other clock. The block times
 # them against set_max_delay without clock latency, which the timing views
@@ -99,11 +174,19 @@ if {$master eq "NULL"} {
   set failed 1
 } else {
   set ports [llength [get_ports *]]
-  set pins [llength [$master getMTerms]]
-  puts [format "LEF: rmd_top %.2f x %.2f um, %d pins against %d ports of the netlist" \
-    [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] $pins $ports]
-  if {$pins < $ports} {
-    puts "FAIL: the abstract lacks pins"
+  set signals 0
+  set supplies {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      lappend supplies [$mterm getName]
+    } else {
+      incr signals
+    }
+  }
+  puts [format "LEF: rmd_top %.2f x %.2f um, %d signal pins against %d ports of the netlist, supply pins %s" \
+    [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] $signals $ports [join [lsort $supplies] {, }]]
+  if {$signals != $ports || [lsort $supplies] ne {VDD VSS}} {
+    puts "FAIL: the abstract's pins differ from the netlist's ports"
     set failed 1
   }
 }
