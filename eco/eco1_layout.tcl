@@ -28,7 +28,8 @@ proc db_name {name} {
 }
 
 # A touched net keeps the connections that it had before the ECO, so that
-# one whose connections come back unchanged keeps its wire.
+# one whose connections come back unchanged, or that only lost loads, keeps
+# its wire. The router trims the branch to a lost load.
 set original [dict create]
 
 proc connections {net} {
@@ -216,13 +217,13 @@ proc sweep {net} {
     }
     puts [format "Removed %-30s %s" [$inst getName] [master_of $inst]]
     lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
-    forget $net
-    odb::dbNet_destroy $net
     foreach input $inputs {
       touch $input
       lappend queue $input
     }
+    odb::dbInst_destroy $inst
+    forget $net
+    odb::dbNet_destroy $net
   }
 }
 
@@ -777,8 +778,15 @@ foreach inst $added {
 set rerouted 0
 foreach net [dict values $touched] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  if {[connections $net] eq [dict get $original [$net getName]]} {
+  set now [connections $net]
+  set before [dict get $original [$net getName]]
+  if {$now eq $before} {
     puts "Kept the wire of [$net getName], whose connections are as before"
+    forget $net
+    continue
+  }
+  if {[llength $now] > 1 && [llength [lmap pin $now {expr {$pin in $before ? [continue] : $pin}}]] == 0} {
+    puts "Kept the wire of [$net getName], which only lost loads"
     forget $net
     continue
   }
