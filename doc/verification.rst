@@ -306,12 +306,13 @@ Run                  Cases
 ``sof_clear``        writes that must not clear (bit 2 written 0, other bits,
                      ID, CTRL); a clear against one discarded beat at clk edge
                      2, 3, 4 or 5 after the access phase, six rounds at random
-                     clock phases; the STATUS age after a clear, read every
-                     2 pclk cycles; two clears 2 pclk cycles apart and a second
-                     clear while STATUS still reads 1; a clear after
-                     uncommitted register writes, a commit during a clear and
-                     a clear during a commit's transfer, checked against the
-                     records; clears during a picture's beats and records
+                     clock phases; STATUS after a clear at every pclk cycle
+                     from 2 to 14, 48 trials; two clears 2 pclk cycles apart
+                     and a second clear while STATUS still reads 1; a clear
+                     after uncommitted register writes, a commit during a
+                     clear and a clear during a commit's transfer, checked
+                     against the records; clears during a picture's beats and
+                     records
 ``sof_clear_resets`` a clear inside a long ``rst_n``; ``rst_n`` released 1 to 12
                      clk edges after a clear, with and without a discard; a
                      clear from two cycles before to four after ``presetn``
@@ -320,20 +321,134 @@ Run                  Cases
                      first access after each reset
 ==================== ==========================================================
 
-Both runs passed in Verilator and in the four-state simulator. The clear
-took effect at clk edge 3 in every trial (``bench_clear_latency_clk_edges``
-3), and no STATUS read 11 pclk cycles or more after a clear showed the flag
-from before it. The first read that showed the clear came 12 pclk cycles
-after the write in the worst trial, with reads 2 cycles apart, so the
-figure ``bench_clear_status_pclk_cycles`` is 12 at that resolution. Each
-new check was seen to fail on a broken copy of the RTL, with the four-state
-simulator and ``sof_clear``: a clear that wins over a discard in the same
-cycle, a clear that never fires, ``pslverr`` still high on STATUS writes,
-and a clear one clk edge late. No broken copy was run against
-``sof_clear_resets``, and none under Verilator, so those have no observed
-failure yet.
+Both runs passed in Verilator and in the four-state simulator, and
+``signoff run signoff/rmd_eco1.toml --only design,bench`` passed on the
+patched sources (bench 16 of 16 items). The clear acted at clk edge 3
+after the access phase in every trial (``bench_clear_latency_clk_edges``
+3). ``sof_clear_all`` now simulates 66 us, against 57 us before the STATUS
+case below was extended, and takes 1.1 to 1.4 s in Verilator.
 
-``signoff run signoff/rmd_eco1.toml --only lock,design,bench`` passed on
-the patched sources (bench 16 of 16 items), and CI runs it on every
-landing. Coverage and mutants of the patched sources run only in the full
-sign-off of the ECO (runs/ record the result).
+STATUS latency
+--------------
+
+An APB read takes two pclk cycles, so one trial can read STATUS only at
+every second cycle after the clear. Even trials therefore read from 2 pclk
+cycles after the write's access phase and odd trials from 3, and the 48
+trials read each offset from 2 to 14 exactly 24 times. A random wait of 0
+to 7 pclk cycles before each clear moves it against the status handshake,
+and pclk drifts against clk from one trial to the next (a whole clk period
+every 38 pclk cycles). The figure ``bench_clear_status_pclk_cycles`` is the
+first offset from which every read returned SOF_ERROR as cleared. A read
+at 11 cycles or later that still returns the flag from before the clear
+fails the run, and so does a read that returns it again after a cleared
+one.
+
+============================= == == == == == == == == == == == == ==
+Offset (pclk cycles)          2  3  4  5  6  7  8  9  10 11 12 13 14
+============================= == == == == == == == == == == == == ==
+Reads still showing the flag  24 24 24 24 22 18 13 5  7  0  0  0  0
+============================= == == == == == == == == == == == == ==
+
+The figure is 11 at one pclk cycle of resolution, which is the
+specification's bound with no cycle to spare: a read 10 cycles after the
+write still showed the flag in 7 of 24 trials, as the 10-cycle status age
+allows. Both simulators gave the same counts. In a longer trial of 400
+clears (200 reads at each offset), 13 to 17% of the reads at 10 cycles and
+none at 11 or later showed the flag, so 24 reads at 10 cycles miss the
+worst case with a chance of about 2%. The bench before this change read
+every two cycles over 8 trials and reported 12 at that resolution.
+
+Broken copies
+-------------
+
+``make eco-broken`` applies each patch in ``eco/broken/`` to a fresh copy
+of the patched sources and runs the run that the patch names in the
+four-state simulator and in Verilator, with the build, compile and run
+options of the sign-off bench. It fails unless every broken copy fails in
+both simulators and the unbroken sources pass in both.
+
+Two of the broken copies cannot be seen at the ports. The core reset
+clears SOF_ERROR itself, and no beat is accepted after it until the
+configuration has been delivered again, long after a clear still in
+flight has acted, so a synchronizer that keeps its state through the core
+reset changes nothing that a port shows. Likewise ``clear_request`` held
+through the APB reset gives the same single rising edge as the correct
+pulse. The bench therefore has a check of the four clear flops inside
+``config_sync``, compiled only with ``CLEAR_PROBE`` because the sign-off
+bench must not reach inside the design (it also runs on the netlists).
+With the probe, ``clear_request`` must be low after every pclk edge of the
+APB reset and high for one pclk cycle at most, and the synchronizer's
+output, ``clear_request_seen`` and the clear into ingest must be low after
+every clk edge of the core reset. ``make eco-broken`` builds the bench
+with the probe and requires the unbroken runs to print that it checked
+the clear path.
+
+=========================================== ==================== ========== ========== ============
+Broken copy                                 Run                  Four-state Verilator  Without the
+                                                                                       probe
+=========================================== ==================== ========== ========== ============
+none (the patched sources)                  both                 pass       pass       pass
+a clear wins over a discard in its cycle    ``sof_clear``        fails      fails      fails
+a clear that never fires                    ``sof_clear``        fails      fails      fails
+``pslverr`` high on STATUS writes           ``sof_clear``        fails      fails      fails
+a clear one clk edge late                   ``sof_clear``        fails      fails      fails
+the synchronizer kept through its reset     ``sof_clear_resets`` fails      fails      passes
+``clear_request`` held through ``presetn``  ``sof_clear_resets`` fails      fails      passes
+the clk flops of the clear reset by         ``sof_clear_resets`` fails      fails      fails
+``presetn``, so a clear is taken while
+``rst_n`` is low
+=========================================== ==================== ========== ========== ============
+
+The first error of each failing run was:
+
+* A clear that wins, and a clear one edge late: a discard at clk edge 3
+  after the clear reads SOF_ERROR as 0 (expected 1, since setting wins).
+* A clear that never fires: STATUS still reads 0x00000006 after writes
+  without a clear and then one clear.
+* ``pslverr`` high: a write of 0x00000004 to STATUS gave ``pslverr`` 1.
+* Synchronizer kept, and the clk flops on the APB reset: the probe finds
+  the clear path unknown in the core reset at cycle 3 in the four-state
+  simulator, and high after a clk edge of the core reset (the clear inside
+  a long ``rst_n``) at cycle 382 in Verilator. Without the probe, the
+  second copy still fails, because a clear whose access completes as the
+  APB reset takes effect is lost and STATUS reads 0x00000006 afterwards.
+* ``clear_request`` held: the probe finds it high after a pclk edge of the
+  APB reset, at cycle 7618 in both simulators.
+
+The "without the probe" column comes from the four-state simulator with
+the current bench and from Verilator with the bench before this change,
+whose checks of the resets are the same.
+
+Mutants in the new logic
+------------------------
+
+The last full sign-off of the ECO drew 31 mutants over all modules (one
+set aside) and 20 in control logic, with the bench before this change. Two of them lie in
+the patch's hunks, and both were caught:
+
+====== ============================ ===================================== ======== ==================
+Mutant Place                        Change                                Verdict  Run
+====== ============================ ===================================== ======== ==================
+8      ``config_sync.sv`` line 153, APB reset held asserted in the reset  caught   ``sof_clear_all``
+       added by the patch           branch of ``clear_request``, so no
+                                    clear is ever sent
+7      ``apb_regs.sv`` line 258,    ``pslverr`` inverted, in the process  caught   ``reset_core``
+       a context line of the hunk   whose line 261 the patch changes
+       that changes line 261
+====== ============================ ===================================== ======== ==================
+
+No other mutant lies in a line that the patch adds or changes, and none
+of the new logic survived, so no test was added for a mutant.
+
+Not run
+-------
+
+The changed bench has not run on the ECO's netlists. It compiles against
+the last sign-off's flattened netlist with the probe left out, as the
+sign-off builds it, but no netlist simulation was made. Coverage and
+mutants have not been repeated with it, and the probe runs only in
+``make eco-broken``, not in the sign-off bench. The check that the probe
+saw each reset at least once has not been seen to fail.
+
+``signoff run signoff/rmd_eco1.toml --only lock,design,bench`` runs in CI
+on every landing.

@@ -146,3 +146,20 @@ eco-paths:
 	  $(ECO_ORFS) MODE=$$mode CORNER_NAME=FF ECO_LIBS="$(FAST_LIBS) $(SRAM_LIBS)" SIGNOFF_SPEF=$(abspath $(ECO_SIGNOFF_OUT))/parasitics/FF.spef \
 	    run RUN_SCRIPT=eco/eco1_paths.tcl RUN_LOG_NAME_STEM=eco1_paths_$${mode}_ff | grep -E '^(func|shift|ECO)' || exit 1; \
 	done
+
+# Broken copies of the patched sources (eco/broken), each applied to a fresh
+# copy and run against its named run in the four-state simulator and in
+# Verilator with the options of the sign-off bench. Every copy must fail in
+# both, and the unbroken sources must pass in both. The bench is built with
+# CLEAR_PROBE, which checks the clear's flops inside config_sync, since the
+# sign-off bench cannot see their resets at the ports.
+ECO_BROKEN_DIR := $(ECO_DIR)/broken
+ECO_VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DCLEAR_PROBE --cc --main --exe --prefix Vbench \
+	--top-module rmd_tb -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000
+
+.PHONY: eco-broken
+eco-broken: FOUR_STATE_FILES = {files}
+eco-broken: $(ECO_DESIGN)
+	$(PYTHON) eco/eco1_broken.py --source $(ECO_SRC) --work $(ECO_BROKEN_DIR) --four-state '$(CLEAR_PROBE_SIM_CMD)' \
+	  --verilator-flags '$(ECO_VERILATOR_FLAGS)' --require '^clear path checked' $(sort $(wildcard eco/broken/*.patch))

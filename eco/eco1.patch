@@ -190,7 +190,7 @@ diff -ruN a/tb/rmd_tb.sv b/tb/rmd_tb.sv
      apb_read(ADDR_ID, value);
      if (value[31:16] !== 16'h524d) fail($sformatf("ID reads 0x%08h after a write", value));
      apb_check(ADDR_STATUS, 32'h2, "STATUS after writes to read-only registers");
-@@ -1467,6 +1468,583 @@
+@@ -1467,6 +1468,657 @@
      wait_quiet(200);
    endtask
  
@@ -199,6 +199,8 @@ diff -ruN a/tb/rmd_tb.sv b/tb/rmd_tb.sv
 +  localparam int CLEAR_EDGE = 3;
 +  localparam int CLEAR_EDGE_LATEST = 4;
 +  localparam int CLEAR_STATUS_AGE = 11;
++  localparam int CLEAR_AGE_TRIALS = 48;
++  localparam int CLEAR_AGE_LAST = CLEAR_STATUS_AGE + 3;
 +  localparam int CLEAR_ROUNDS = 6;
 +  localparam int DISCARD_WAIT_LIMIT = 2000;
 +  localparam logic [127:0] DISCARD_DATA = 128'h0f1e_2d3c_4b5a_6978_8796_a5b4_c3d2_e1f0;
@@ -219,6 +221,54 @@ diff -ruN a/tb/rmd_tb.sv b/tb/rmd_tb.sv
 +  always @(posedge clk) begin
 +    if (pin_src_valid === 1'b1 && src_ready === 1'b1) beats_accepted++;
 +  end
++
++  // Reset values and width of the clear's pulse in config_sync. No port shows them, because
++  // the core reset also clears SOF_ERROR and no beat is accepted until long after a clear in
++  // flight has acted. Reading them reaches inside the design, so the check is compiled only
++  // with CLEAR_PROBE (make eco-broken), like the ranker's count.
++  longint clear_probe_apb_edges = 0;
++  longint clear_probe_core_edges = 0;
++
++`ifdef CLEAR_PROBE
++  bit clear_probe_apb_reset = 1'b0;
++  bit clear_probe_request = 1'b0;
++  bit clear_probe_core_reset = 1'b0;
++
++  always @(posedge pclk) begin
++    if (clear_probe_apb_reset) begin
++      clear_probe_apb_edges++;
++      if (dut.u_config_sync.clear_request !== 1'b0)
++        fail($sformatf("clear_request %b after a pclk edge in the APB reset", dut.u_config_sync.clear_request));
++    end
++    if (clear_probe_request && dut.u_config_sync.clear_request === 1'b1)
++      fail("clear_request high for more than one pclk cycle");
++    clear_probe_apb_reset = (dut.u_config_sync.prst_n === 1'b0);
++    clear_probe_request = (dut.u_config_sync.clear_request === 1'b1);
++  end
++
++  always @(posedge clk) begin
++    if (clear_probe_core_reset) begin
++      clear_probe_core_edges++;
++      if ({dut.u_config_sync.clear_request_sync, dut.u_config_sync.clear_request_seen,
++           dut.u_config_sync.sof_clear} !== 3'b000)
++        fail($sformatf("clear path %b%b, sof_clear %b after a clk edge in the core reset",
++                       dut.u_config_sync.clear_request_sync, dut.u_config_sync.clear_request_seen,
++                       dut.u_config_sync.sof_clear));
++    end
++    clear_probe_core_reset = (dut.u_config_sync.rst_n === 1'b0);
++  end
++`endif
++
++  task automatic report_clear_probe();
++`ifdef CLEAR_PROBE
++    $display("clear path checked at %0d pclk edges in the APB reset and %0d clk edges in the core reset",
++             clear_probe_apb_edges, clear_probe_core_edges);
++    if (clear_probe_apb_edges == 0 || clear_probe_core_edges == 0)
++      fail("the clear path was never seen in reset");
++`else
++    $display("clear path not checked: the bench was built without CLEAR_PROBE");
++`endif
++  endtask
 +
 +  task automatic write_checked(input logic [11:0] address, input logic [31:0] write_data,
 +                               input bit expect_error, input string what, input bit aligned = 1'b0);
@@ -354,32 +404,54 @@ diff -ruN a/tb/rmd_tb.sv b/tb/rmd_tb.sv
 +                     clear_set_earliest, CLEAR_EDGE, CLEAR_EDGE_LATEST));
 +  endtask
 +
-+  // STATUS reads every two pclk cycles after a clear, from an even or odd offset
++  // STATUS after a clear at one pclk cycle of resolution. A read takes two pclk cycles, so each
++  // trial reads every two cycles and odd trials start one cycle later, and together they read
++  // at every offset from 2 to CLEAR_AGE_LAST. The random wait moves each clear against the
++  // status handshake, and pclk drifts against clk from one trial to the next.
 +  task automatic check_clear_status_age();
 +    logic [31:0] status;
-+    int first_clear;
++    int reads [CLEAR_AGE_LAST + 1];
++    int flag_kept [CLEAR_AGE_LAST + 1];
++    bit cleared;
 +    int offset;
 +    string what;
-+    for (int trial = 0; trial < 8; trial++) begin
++    string counts;
++    reads = '{default: 0};
++    flag_kept = '{default: 0};
++    for (int trial = 0; trial < CLEAR_AGE_TRIALS; trial++) begin
 +      what = $sformatf("STATUS after a clear, trial %0d", trial);
 +      set_sof_error(what);
-+      repeat (random_below(38)) @(posedge pclk);
++      repeat (random_below(8)) @(posedge pclk);
 +      status_write(SOF_ERROR_BIT, what, 1'b1);
 +      offset = 2 + trial % 2;
 +      repeat (offset - 2) @(posedge pclk);
-+      first_clear = 0;
-+      while (offset <= CLEAR_STATUS_AGE + 5) begin
++      cleared = 1'b0;
++      while (offset <= CLEAR_AGE_LAST) begin
 +        apb_read(ADDR_STATUS, status, 1'b0, 1'b1);
-+        if (status[2] === 1'b0 && first_clear == 0) first_clear = offset;
-+        if (status[2] !== 1'b0 && first_clear != 0)
-+          fail($sformatf("%s: SOF_ERROR reads 1 again %0d pclk cycles after the clear", what, offset));
-+        else if (status[2] !== 1'b0 && offset >= CLEAR_STATUS_AGE)
-+          fail($sformatf("%s: SOF_ERROR still reads 1 %0d pclk cycles after the clear", what, offset));
++        reads[offset]++;
++        if (status[2] !== 1'b0) begin
++          flag_kept[offset]++;
++          if (cleared)
++            fail($sformatf("%s: SOF_ERROR reads 1 again %0d pclk cycles after the clear", what, offset));
++          else if (offset >= CLEAR_STATUS_AGE)
++            fail($sformatf("%s: SOF_ERROR still reads 1 %0d pclk cycles after the clear", what, offset));
++        end else begin
++          cleared = 1'b1;
++        end
 +        offset += 2;
 +      end
-+      if (first_clear > clear_status_latest) clear_status_latest = first_clear;
 +    end
-+    $display("STATUS shows the clear at most %0d pclk cycles after the write (bound %0d)",
++
++    // first offset from which every read showed the clear
++    clear_status_latest = 2;
++    counts = "";
++    for (int age = 2; age <= CLEAR_AGE_LAST; age++) begin
++      if (reads[age] == 0) fail($sformatf("no STATUS read %0d pclk cycles after a clear", age));
++      if (flag_kept[age] != 0) clear_status_latest = age + 1;
++      counts = {counts, $sformatf(" %0d:%0d/%0d", age, flag_kept[age], reads[age])};
++    end
++    $display("STATUS reads still showing SOF_ERROR, by pclk cycles after the clear:%s", counts);
++    $display("every STATUS read from %0d pclk cycles after the write showed the clear (bound %0d)",
 +             clear_status_latest, CLEAR_STATUS_AGE);
 +    $display("FIGURE clear_status_pclk_cycles %0d", clear_status_latest);
 +  endtask
@@ -581,6 +653,7 @@ diff -ruN a/tb/rmd_tb.sv b/tb/rmd_tb.sv
 +    check_second_clear();
 +    check_clear_and_commit();
 +    check_clear_in_picture();
++    report_clear_probe();
 +  endtask
 +
 +  // rst_n held long, with a clear wholly inside it
@@ -769,12 +842,13 @@ diff -ruN a/tb/rmd_tb.sv b/tb/rmd_tb.sv
 +    check_clear_across_core_release();
 +    check_clear_around_apb_reset();
 +    check_clear_both_resets();
++    report_clear_probe();
 +  endtask
 +
    // run selection
    initial begin
      int seed;
-@@ -1493,6 +2071,12 @@
+@@ -1493,6 +2145,12 @@
        "reset_apb": test_reset_apb();
        "reset_sweep": test_reset_sweep();
        "apb": test_apb();
