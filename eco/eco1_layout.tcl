@@ -261,8 +261,8 @@ proc crossing_net {net} {
 }
 
 # The synchronous resets reach their registers through trees of repeaters.
-# Each net of a tree is kept with its polarity against the synchronizer's
-# output.
+# Each net of a tree is kept with its tree's synchronizer and its polarity
+# against that synchronizer's output.
 set reset_nets [dict create]
 foreach inst [$block getInsts] {
   if {![string match {*/rst_n_out$*} [plain_name $inst]]} continue
@@ -271,11 +271,11 @@ foreach inst [$block getInsts] {
     lassign [lindex $queue 0] net polarity
     set queue [lrange $queue 1 end]
     if {$net eq "NULL" || [dict exists $reset_nets [$net getName]]} continue
-    dict set reset_nets [$net getName] [list $net $polarity]
+    dict set reset_nets [$net getName] [list $net [$inst getName] $polarity]
     foreach iterm [$net getITerms] {
       set load [$iterm getInst]
       if {[$iterm isInputSignal] && [is_repeater $load] && [lsearch -exact $added $load] < 0} {
-        lappend queue [list [output_net $load] [expr {$polarity ^ [string match INV* [master_of $load]]}]]
+        lappend queue [list [output_net $load] [expr {$polarity ^ [string match *INV* [master_of $load]]}]]
       }
     }
   }
@@ -387,19 +387,19 @@ foreach entry $new_flops {
 set followers [lmap inst $added {expr {[dict exists $leaf_of $inst] ? [continue] : $inst}}]
 place_at_mean $followers 4
 
-# Each new cell takes its reset from the nearest net of the tree that has
-# the polarity it needs.
+# Each new cell takes its reset from the nearest net of the same tree that
+# has the polarity it needs.
 foreach inst $added {
   lassign [centre $inst] x y
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || ![dict exists $reset_nets [$net getName]]} continue
-    set polarity [lindex [dict get $reset_nets [$net getName]] 1]
+    lassign [dict get $reset_nets [$net getName]] - root polarity
     set best $net
     set best_cost [distance [[driver_of $net] getInst] $x $y]
     foreach entry [dict values $reset_nets] {
-      lassign $entry candidate candidate_polarity
-      if {$candidate_polarity != $polarity} continue
+      lassign $entry candidate candidate_root candidate_polarity
+      if {$candidate_root ne $root || $candidate_polarity != $polarity} continue
       set cost [distance [[driver_of $candidate] getInst] $x $y]
       if {$cost < $best_cost} {
         set best $candidate
