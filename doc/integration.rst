@@ -265,16 +265,20 @@ database passed (run 011; the run 010 views gave the same figures):
 ========================================= ======================================
 Check                                     Result (run 011 database)
 ========================================= ======================================
-abstract read with the kit's LEF          260.01 x 131.76 um, 1,406 pins
-                                          (1,404 ports and the two supplies)
+abstract read with the kit's LEF          260.01 x 131.76 um, 1,404 signal pins
+                                          for 1,404 ports, supply pins VDD, VSS
 both Liberty views read                   no error, 1,415 pins each
 worst setup slack, func at SS, netlist,   50.9 ps, against 50.9 ps at sign-off
 SPEF and written constraints
 ========================================= ======================================
 
-The check fails if the worst setup slack differs from sign-off's by more
-than 2 ps, which covers the rounding of the written delays, since netlist,
-parasitics, libraries and derates are sign-off's own. Where the worst path
+The check times the endpoint of sign-off's worst setup path and fails if
+its slack differs from sign-off's by more than 2 ps, which covers the
+rounding of the written delays, since netlist, parasitics, libraries and
+derates are sign-off's own. It also fails if the worst slack of the views
+lies further below sign-off's, if any net with a load has no parasitics
+(nets without a load have no wire), or if the abstract's signal pins
+differ from the netlist's ports. Where the worst path
 starts or ends at a port, the tolerance grows by 5% of the mean arrival plus
 5 ps. Sign-off places a budget on the late arrival of the register nearest
 the mean, which carries the 5% derate, while the written constraints place

@@ -21,6 +21,8 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 010 c835aea sign-off       +50.9     0        +6.8      none     0       16,641     010-signoff-closure.rst
 011 be4d5b6 release        +50.9     0        +6.8      none     0       16,641     011-release-1.0.rst
 012 430b592 sign-off (i)   +38.2     0        +4.6      none     0       16,646     012-eco1-signoff.rst
+013 0c33b47 ECO GDS (j)    +50.9     0        +6.8      none     not run 16,646     013-eco1-closure.rst
+014 a325424 sign-off (k)   failed    failed   failed    none     not run not run    014-eco1-equivalence.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -44,3 +46,9 @@ Notes:
   passed, and no figures were recorded.
 * (i) release 1.0 (SIGNOFF PASS, figures as run 010) and ECO 1 (SIGNOFF
   OPEN, one goal open); the figures are the ECO's.
+* (j) ECO layouts built by ``make eco-final`` in the working build (the
+  first with 93 rerouted nets and release 1.0's slacks), judged by the
+  sign-off checks frozen, routing and slack; a reset tap of that layout had
+  the wrong polarity, found by run 014.
+* (k) release 1.0 passed as before; the ECO's equivalence check failed and
+  the run was stopped, so no ECO figures were recorded.
