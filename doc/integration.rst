@@ -214,9 +214,11 @@ write-1-to-clear (interface, "Registers"). For the chip:
 * The ECO adds 45 cells and four flops, among them a two-flop synchronizer
   from pclk to clk. The new crossing path is bounded like the others, so
   the chip's constraints need nothing new.
-* The timing views of release 1.1 come from the ECO layout and its
-  sign-off parasitics (``make eco-views``); the run that built them is
-  named in the run record of ECO 1.
+* The views of release 1.1 come from the ECO layout and its sign-off
+  parasitics (``make eco-views``). Those of run 015 read back, 50.5 ps of
+  setup at sign-off's worst endpoint as at sign-off, but the ECO did not
+  sign off there (slew on the new scan links), so release 1.0's views
+  remain the ones to use.
 
 Hand-off views
 ==============

@@ -365,7 +365,8 @@ Broken copies
 of the patched sources and runs the run that the patch names in the
 four-state simulator and in Verilator, with the build, compile and run
 options of the sign-off bench. It fails unless every broken copy fails in
-both simulators and the unbroken sources pass in both.
+both simulators and the unbroken sources pass in both. It passed on the
+committed patch and broken copies, in about 12 minutes.
 
 Two of the broken copies cannot be seen at the ports. The core reset
 clears SOF_ERROR itself, and no beat is accepted after it until the
@@ -443,12 +444,12 @@ of the new logic survived, so no test was added for a mutant.
 Not run
 -------
 
-The changed bench has not run on the ECO's netlists. It compiles against
-the last sign-off's flattened netlist with the probe left out, as the
-sign-off builds it, but no netlist simulation was made. Coverage and
-mutants have not been repeated with it, and the probe runs only in
-``make eco-broken``, not in the sign-off bench. The check that the probe
-saw each reset at least once has not been seen to fail.
+The recorded sign-off of run 015 ran the changed bench on the patched RTL
+and on the ECO's netlists (bench 16 of 16 items, gatesim 24 of 24), with
+coverage of 100% of lines and 99.8% of branches and 96.7% and 85% of the
+mutants caught. The probe runs only in ``make eco-broken``, not in the
+sign-off bench, and its check that each reset was seen at least once has
+not been seen to fail.
 
 ``signoff run signoff/rmd_eco1.toml --only lock,design,bench`` runs in CI
 on every landing.

@@ -23,6 +23,7 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 012 430b592 sign-off (i)   +38.2     0        +4.6      none     0       16,646     012-eco1-signoff.rst
 013 0c33b47 ECO GDS (j)    +50.9     0        +6.8      none     not run 16,646     013-eco1-closure.rst
 014 a325424 sign-off (k)   failed    failed   failed    none     not run not run    014-eco1-equivalence.rst
+015 a966c7a sign-off (l)   +50.5     0        +6.8      none     0       16,646     015-eco1-signoff.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -52,3 +53,6 @@ Notes:
   the wrong polarity, found by run 014.
 * (k) release 1.0 passed as before; the ECO's equivalence check failed and
   the run was stopped, so no ECO figures were recorded.
+* (l) release 1.0 (SIGNOFF PASS, figures as run 010) and ECO 1 (SIGNOFF
+  FAIL on the slew of its scan links, every other check passing); the
+  figures are the ECO's.

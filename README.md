@@ -14,19 +14,22 @@ ASAP7 at 1.0 GHz, with four SRAM macros.
 Release 1.0 is the signed-off hand-off of the block. Its release run
 (runs/011: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
 commit be4d5b6) ended **SIGNOFF PASS** under the release bars, and the
-recorded run 012 (commit 430b592) built and signed off the same netlist and
-layout again. The table below comes from runs 010, 011 and 012. The RTL of
+recorded runs 012 and 015 (commits 430b592 and a966c7a) built and signed
+off the same netlist and layout again. The table below comes from runs
+010 and 011. The RTL of
 release 1.0 is frozen (see the specification), and the tools that run each
 step are named in tools/README.rst.
 
 Release 1.1 is release 1.0 with ECO 1, which makes STATUS.SOF_ERROR
 write-1-to-clear (interface, "Registers"). The change is a patch in eco/
-and a scripted ECO on the release 1.0 routed database. Run 012 (`make
-signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 430b592)
-ended **SIGNOFF OPEN** for it: every check passed except one goal of the
-ECO, the count of rerouted nets (416 against at most 250), which stands in
-signoff/pending. So release 1.1 is not signed off, and its release run has
-not been made. See "ECO 1 (release 1.1)" below.
+and a scripted ECO on the release 1.0 routed database. Its last recorded
+sign-off, run 015 (`make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit a966c7a), ended **SIGNOFF FAIL** for the ECO on one
+check: 12 pins on the scan links of its new flops are over the slew limit
+(worst 512.9 ps against 320 ps), which stands in signoff/pending. Every
+other check and every own check passed. So release 1.1 is not signed off,
+it has had no release run, and release 1.0 stays the signed-off hand-off.
+See "ECO 1 (release 1.1)" below.
 
 ## Targets and results
 
@@ -53,42 +56,51 @@ a row says otherwise.
 
 ## ECO 1 (release 1.1)
 
-Figures of the ECO layout from run 012, against release 1.0 from the same
+Figures of the ECO layout from run 015, against release 1.0 from the same
 run.
 
 ```
 ================================ =========== =========== ========
 Figure                           Release 1.0 ECO 1       Change
 ================================ =========== =========== ========
-Setup, func, SS (ps)             50.9        38.2        -12.8
-Setup, func, TT (ps)             192.0       191.5       -0.5
-Setup, func, FF (ps)             246.7       246.6       -0.1
-Setup, shift, SS (ps)            4,650.3     4,650.3     +0.0
+Setup, func, SS (ps)             50.9        50.5        -0.4
+Setup, func, TT (ps)             192.0       192.3       +0.3
+Setup, func, FF (ps)             246.7       247.5       +0.9
+Setup, shift, SS (ps)            4,650.3     4,650.3     -0.0
 Setup, shift, FF (ps)            4,663.9     4,663.9     +0.0
-Hold, func, SS (ps)              25.7        25.7        +0.0
+Hold, func, SS (ps)              25.7        26.0        +0.3
 Hold, func, TT (ps)              15.6        15.6        +0.0
 Hold, func, FF (ps)              6.83        6.83        +0.00
-Hold, shift, SS (ps)             21.2        6.0         -15.2
-Hold, shift, FF (ps)             6.83        4.58        -2.25
+Hold, shift, SS (ps)             21.2        21.3        +0.1
+Hold, shift, FF (ps)             6.83        6.83        +0.00
 Placed cells                     66,380      66,419      +39
 Synthesized cells                56,386      56,341      -45
 Cell area (um2)                  10,871.7    10,876.0    +4.3
-Wire (um)                        1,086,321.0 1,087,552.2 +1,231.1
+Wire (um)                        1,086,321.0 1,087,550.8 +1,229.8
 IR drop, worst rail (%)          2.27        2.27        +0.00
 Power, workload (mW)             58.7        58.7        +0.0
-Clock skew at the registers (ps) 19.8        24.6        +4.7
-Port skew (ps)                   10.8        18.2        +7.5
+Clock skew at the registers (ps) 19.8        19.8        +0.0
+Port skew (ps)                   10.8        10.7        -0.1
 ================================ =========== =========== ========
 ```
 
-The ECO added 45 cells (four flops), removed six, moved none, and kept pins,
-outline, placement and clock tree (frozen check passed). Every own check
-passed on the ECO layout, and every window holding an added cell was
-checked clean by six DRC draws (165 of the 238 windows the ECO drew in).
-Open: the rerouted-net goal (416 against 250), 73 windows of rerouted
-wires not yet checked by DRC, the ECO's hand-off views (their read-back
-times 12.6 ps better than sign-off, cause not found), and the release
-run of 1.1 (runs/012-eco1-signoff.rst).
+| Target of the ECO | Limit | Result (run 015) |
+|---|---|---|
+| Cells added, removed, moved | at most 120, 160, 0 | 45, 6, 0 |
+| Nets rerouted | at most 250 | 93 (416 in run 012) |
+| Frozen pins, outline, placement, clock tree | unchanged | passed |
+| Equivalence with the resynthesized RTL | proved | passed (run 014 failed here; fixed in a966c7a) |
+| Clear seen in STATUS | from 11 pclk cycles | 11, measured at one-cycle resolution |
+| Slew, capacitance, fanout | as release 1.0 | **failed**: 12 pins over the slew limit on the new scan links |
+
+The ECO kept pins, outline, placement and clock tree, and every slack is
+release 1.0's within 1 ps, with the same worst paths (runs/013 gives the
+paths that run 012 had moved and the fixes). The router held every
+untouched net, so 93 nets carry new wires. The ECO's views read back
+(`make eco-views-check`, run 015), but are not handed off while the ECO
+is not signed off. Open: the slew on the scan links of the new clk flops,
+which join chains more than 100 um away (runs/015-eco1-signoff.rst), and
+the release run of 1.1.
 
 ## What is closed and what is open
 
@@ -144,6 +156,8 @@ only its SIGNOFF PASS signs the design off.
 | `make eco-layout`, `make eco-final` | the scripted ECO on the release 1.0 routed database (eco/eco1_layout.tcl), then fill, final report and GDS of the ECO variant |
 | `make eco-signoff`, `make eco-own-checks` | the ECO's sign-off configuration (signoff/rmd_eco1.toml) and the project's own checks on the ECO layout |
 | `make eco-views`, `make eco-views-check`, `make eco-paths`, `make eco-picture` | views of the ECO layout and their read-back, worst paths through the new cells, and a picture with the new cells marked |
+| `make eco-broken` | broken copies of the patched RTL (eco/broken/) against their runs in both simulators; every copy must fail |
+| `python3 eco/eco1_rerouted.py START_DEF FINAL_DEF`, `python3 eco/eco1_path_nets.py REPORT ...` | the nets whose wires the ECO changed, and what the ECO did to each net of a sign-off timing path |
 | `python3 eco/eco1_windows.py BASE_DEF ECO_DEF RUN...` | the 10 um windows that ECO 1 drew in, and which of them DRC runs have checked clean |
 | `make views` | hand-off views for chip integration into build/rmd/views, after `make signoff` (integration notes) |
 | `make views-check` | reads every view back and times the netlist, parasitics and constraints against the sign-off run |
