@@ -125,11 +125,20 @@ they are not handed off.
 DRC where the ECO drew
 ======================
 
-Besides this run's own draw, draws of the drc check with seeds 1 to 16
-(``--only drc --seed N -j 2``, each with its own ``--out``) ran on the
-``try_a7`` layout, the same layout as this run's. The windows they
-checked, as ``eco/eco1_windows.py`` counts them, are given in the README
-and the closing lines of this record.
+Besides this run's own draw, 20 draws of the drc check with seeds 1 to 20
+(``signoff run signoff/rmd_eco1.toml --only drc --seed N -j 2``, each
+with its own ``--out``) ran on the ``try_a7`` layout, which is this run's
+layout. All passed. ``eco/eco1_windows.py`` over these 21 draws::
+
+  ECO cells added 45, removed 6 (fillers aside), nets with new wires 87
+  windows of 10 um drawn in by the ECO: 118 of 378
+  windows holding an added cell: 13, checked clean: 12; not yet: (2,11)
+  ECO windows checked clean: 114 of 118
+  ECO windows not yet checked: (2,11) (4,13) (7,4) (8,4)
+
+Over the whole die the 21 draws checked 347 distinct windows of 378 clean.
+Four windows that the ECO drew in are still unchecked, one of them
+(column 2, row 11) holding an added cell.
 
 Not done
 ========
