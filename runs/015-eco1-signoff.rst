@@ -125,10 +125,11 @@ they are not handed off.
 DRC where the ECO drew
 ======================
 
-Besides this run's own draw, 20 draws of the drc check with seeds 1 to 20
-(``signoff run signoff/rmd_eco1.toml --only drc --seed N -j 2``, each
+Besides this run's own draw, 24 draws of the drc check with seeds 1 to 24
+(``signoff run signoff/rmd_eco1.toml --only drc --seed N -j 2``, ``-j 3``
+for seeds 21 to 24, each
 with its own ``--out``) ran on the ``try_a7`` layout, which is this run's
-layout. All passed. ``eco/eco1_windows.py`` over these 21 draws::
+layout. All passed. ``eco/eco1_windows.py`` over these 25 draws::
 
   ECO cells added 45, removed 6 (fillers aside), nets with new wires 87
   windows of 10 um drawn in by the ECO: 118 of 378
@@ -136,7 +137,8 @@ layout. All passed. ``eco/eco1_windows.py`` over these 21 draws::
   ECO windows checked clean: 114 of 118
   ECO windows not yet checked: (2,11) (4,13) (7,4) (8,4)
 
-Over the whole die the 21 draws checked 347 distinct windows of 378 clean.
+Over the whole die the 25 draws checked 358 distinct windows of 378 clean.
+Seeds 21 to 24 added none of the four windows below.
 Four windows that the ECO drew in are still unchecked, one of them
 (column 2, row 11) holding an added cell.
 

@@ -98,8 +98,8 @@ release 1.0's within 1 ps, with the same worst paths (runs/013 gives the
 paths that run 012 had moved and the fixes). The router held every
 untouched net, so 93 nets carry new wires. The ECO's views read back
 (`make eco-views-check`, run 015), but are not handed off while the ECO
-is not signed off. Twenty-one DRC draws on the ECO layout checked 114 of
-the 118 windows that the ECO drew in clean (347 of the die's 378); four
+is not signed off. Twenty-five DRC draws on the ECO layout checked 114 of
+the 118 windows that the ECO drew in clean (358 of the die's 378); four
 are unchecked. Open: the slew on the scan links of the new clk flops,
 which join chains more than 100 um away (runs/015-eco1-signoff.rst), and
 the release run of 1.1.
