@@ -52,16 +52,21 @@ $(ECO_CONES): $(ECO_NETLIST) $(ECO_BASE)/6_final.odb eco/eco1_cones.py
 	$(PYTHON) eco/eco1_cones.py $(ECO_NETLIST) $(ECO_BASE)/6_final.odb.v --changed $(foreach r,$(ECO_CHANGED),'$(r)') -o $@
 
 # The layout ECO on the release 1.0 database, then the flow's final report
-# and GDS for the ECO's variant
+# and GDS for the ECO's variant. ECO1_SCAN chooses how the new flops join
+# the scan chains (repeat or stitch, eco1_layout.tcl; runs/016 compares
+# both), and a change of it redoes the stage.
+ECO1_SCAN ?= repeat
 $(ECO_STAMPS)/layout: $(ECO_CONES) $(ECO_BASE)/6_final.odb eco/eco1_layout.tcl FORCE
-	$(content_stamp)
+	@mkdir -p $(dir $@)
+	@{ cat $(filter-out FORCE,$^); echo "ECO1_SCAN=$(ECO1_SCAN)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: eco-layout eco-final
 eco-layout: $(ECO_RESULTS)/5_route.odb
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/layout
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ROUTE_ORFS) FLOW_VARIANT=eco1 ECO_CONES=$(abspath $(ECO_CONES)) run RUN_SCRIPT=eco/eco1_layout.tcl RUN_LOG_NAME_STEM=5_eco1
+	$(ROUTE_ORFS) FLOW_VARIANT=eco1 ECO_CONES=$(abspath $(ECO_CONES)) ECO1_SCAN=$(ECO1_SCAN) run RUN_SCRIPT=eco/eco1_layout.tcl RUN_LOG_NAME_STEM=5_eco1
 
 eco-final: $(ECO_RESULTS)/6_final.odb
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
@@ -115,6 +120,31 @@ eco-ranker-loop:
 eco-scan-enable:
 	$(ECO_ORFS) SIGNOFF_SPEF=$(ECO_SPEF) run RUN_SCRIPT=scripts/scan_enable_paths.tcl RUN_LOG_NAME_STEM=scan_enable_paths
 
+# Every check that a layout change can move, on a trial ECO layout, before a
+# record run is started: sign-off's checks in three runs side by side, each
+# with its own output folder, then the own checks on the ECO layout with the
+# trial's parasitics. Each run's verdict and failing items are printed; the
+# target fails if any run or own check fails.
+ECO_TRIAL_OUT    ?= build/signoff/eco1-trial
+ECO_TRIAL_JOBS   ?= 4
+ECO_TRIAL_GROUPS := electrical,slack,clocks equiv,rtl,structure frozen,placement,routing,antenna,bench,goals
+.PHONY: eco-trial-check
+eco-trial-check: $(ECO_RESULTS)/6_final.odb
+	@status=0; pids=; \
+	for only in $(ECO_TRIAL_GROUPS); do \
+	  out=$(ECO_TRIAL_OUT)/$$(echo $$only | cut -d, -f1); rm -rf $$out; mkdir -p $(ECO_TRIAL_OUT); \
+	  signoff run $(ECO_SIGNOFF_CONFIG) --only $$only -j $(ECO_TRIAL_JOBS) --out $$out > $$out.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for only in $(ECO_TRIAL_GROUPS); do \
+	  log=$(ECO_TRIAL_OUT)/$$(echo $$only | cut -d, -f1).log; echo "== --only $$only ($$log)"; \
+	  grep -E '(FAIL|OPEN|ERROR|PARTIAL|PASS)' $$log | tail -n 15; \
+	  grep -q 'SIGNOFF PARTIAL' $$log || status=1; \
+	  ! grep -qE '^ *(FAIL|ERROR)' $$log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-own-checks ECO_SIGNOFF_OUT=$(ECO_TRIAL_OUT)/electrical || status=1; \
+	echo "eco-trial-check: $$([ $$status = 0 ] && echo passed || echo FAILED)"; exit $$status
+
 # Hand-off views of the ECO layout and their read-back, with the ECO's
 # sign-off parasitics (make views and make views-check on the ECO's variant)
 ECO_VIEW_ARGS = RESULTS=$(ECO_RESULTS) FLOW_VARIANT=eco1 SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
@@ -127,10 +157,15 @@ eco-views: $(ECO_RESULTS)/6_final.odb
 eco-views-check:
 	$(MAKE) --no-print-directory views-check $(ECO_VIEW_ARGS)
 
-# Picture of the ECO layout with the added cells marked, for the run record
+# Picture of the ECO layout for the run record: cells, macros and the wires
+# of the ECO's scan links and clock nets only, each added cell ringed and
+# each new scan link drawn (eco1_marks.py)
+ECO_PICTURE_ARGS = PICTURE_DEF=$(abspath $(ECO_RESULTS))/6_final.def PICTURE_KEEP=$(abspath $(ECO_DIR))/picture_nets.txt \
+	PICTURE_PNG=$(abspath $(ECO_DIR))/6_final_eco1.png
 .PHONY: eco-picture
 eco-picture: $(ECO_RESULTS)/6_final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(ECO_DIR)/6_final_eco1.png \
+	$(PYTHON) eco/eco1_marks.py $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def --keep $(ECO_DIR)/picture_nets.txt
+	QT_QPA_PLATFORM=offscreen $(ECO_PICTURE_ARGS) \
 	  $(ECO_ORFS) run RUN_SCRIPT=eco/eco1_picture.tcl OPENROAD_EXE=$$(command -v openroad) RUN_LOG_NAME_STEM=picture_eco1
 	$(PYTHON) eco/eco1_marks.py $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO_DIR)/6_final_eco1.png -o $(ECO_DIR)/6_final_eco1_marked.png
 
@@ -163,3 +198,15 @@ eco-broken: FOUR_STATE_FILES = {files}
 eco-broken: $(ECO_DESIGN)
 	$(PYTHON) eco/eco1_broken.py --source $(ECO_SRC) --work $(ECO_BROKEN_DIR) --four-state '$(CLEAR_PROBE_SIM_CMD)' \
 	  --verilator-flags '$(ECO_VERILATOR_FLAGS)' --require '^clear path checked' $(sort $(wildcard eco/broken/*.patch))
+
+# The scan nets that the ECO drew or changed: slew and capacitance at SS and
+# FF, shift hold at their scan inputs and func setup at their drivers, with
+# the ECO's sign-off parasitics (eco1_scan_links.tcl)
+.PHONY: eco-scan-links
+eco-scan-links:
+	@for run in "shift SS $(SCAN_LIBS) $(SRAM_LIBS)|$(ECO_SPEF)" "shift FF $(FAST_LIBS) $(SRAM_LIBS)|$(abspath $(ECO_SIGNOFF_OUT))/parasitics/FF.spef" \
+	    "func SS $(SCAN_LIBS) $(SRAM_LIBS)|$(ECO_SPEF)" "func FF $(FAST_LIBS) $(SRAM_LIBS)|$(abspath $(ECO_SIGNOFF_OUT))/parasitics/FF.spef"; do \
+	  set -- $${run%%|*}; mode=$$1; corner=$$2; shift 2; \
+	  $(ECO_ORFS) MODE=$$mode CORNER_NAME=$$corner ECO_LIBS="$$*" SIGNOFF_SPEF=$${run##*|} ECO_CHANGED=$(abspath $(ECO_DIR))/rerouted.txt \
+	    run RUN_SCRIPT=eco/eco1_scan_links.tcl RUN_LOG_NAME_STEM=eco1_scan_links_$${mode}_$$corner | grep -E '^scan (net|links)' || exit 1; \
+	done

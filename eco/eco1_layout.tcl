@@ -5,8 +5,10 @@
 # Every cell of release 1.0 stays where it is. New cells go into runs of
 # fillers next to their connections, the new flops sit beside a flop of the
 # nearest leaf of their clock's tree and join the scan chains so that the 16
-# chains stay within one flop of each other, and only the touched nets are
-# routed again while the wires of all other nets are held.
+# chains stay within one flop of each other, long scan links are driven
+# through repeaters, and only the touched nets are routed again while the
+# wires of all other nets are held (clock nets whose non-default spacing a
+# new wire would break are routed again too).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/6_final.odb ../base/6_final.sdc
@@ -413,98 +415,6 @@ foreach inst $added {
   }
 }
 
-# Legal places: each new cell takes the run of fillers nearest its place,
-# every other cell is locked, and the gaps are filled again.
-set site [site_width]
-set row_orient [dict create]
-foreach row [$block getRows] {
-  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
-}
-set filler_rows [dict create]
-foreach inst [$block getInsts] {
-  if {![string match FILLER* [$inst getName]]} continue
-  set box [$inst getBBox]
-  dict lappend filler_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set runs {}
-dict for {y fillers} $filler_rows {
-  set run {}
-  foreach filler [lsort -integer -index 0 $fillers] {
-    lassign $filler x0 x1 inst
-    if {[llength $run] && [lindex $run 1] == $x0} {
-      lset run 1 $x1
-      lset run 2 [concat [lindex $run 2] [list $inst]]
-    } else {
-      if {[llength $run]} {
-        lappend runs [list $y {*}$run]
-      }
-      set run [list $x0 $x1 [list $inst]]
-    }
-  }
-  lappend runs [list $y {*}$run]
-}
-
-set fillers_removed 0
-set targets [dict create]
-foreach inst $added {
-  lassign [$inst getLocation] tx ty
-  dict set targets $inst [list $tx $ty]
-  set width [[$inst getMaster] getWidth]
-  set best -1
-  set best_cost 1e18
-  set index 0
-  foreach run $runs {
-    lassign $run y x0 x1
-    if {$x1 - $x0 >= $width} {
-      set x [expr {min(max($tx, $x0), $x1 - $width)}]
-      set cost [expr {abs($x - $tx) + abs($y - $ty)}]
-      if {$cost < $best_cost} {
-        set best $index
-        set best_cost $cost
-        set best_x $x
-      }
-    }
-    incr index
-  }
-  if {$best < 0} {
-    error "no room for [$inst getName]"
-  }
-  lassign [lindex $runs $best] y x0 x1 fillers
-  set x [expr {$x0 + (($best_x - $x0) / $site) * $site}]
-  set kept {}
-  foreach filler $fillers {
-    if {$filler eq "NULL"} continue
-    set box [$filler getBBox]
-    if {[$box xMax] > $x && [$box xMin] < $x + $width} {
-      lappend removed [$filler getName]
-      odb::dbInst_destroy $filler
-      incr fillers_removed
-    } else {
-      lappend kept $filler
-    }
-  }
-  $inst setOrient [dict get $row_orient $y]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set runs [lreplace $runs $best $best [list $y $x0 $x $kept] [list $y [expr {$x + $width}] $x1 $kept]]
-}
-puts "Removed $fillers_removed fillers under the new cells"
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
 foreach entry $new_flops {
   lassign $entry inst clock
   set best [dict get $leaf_of $inst]
@@ -599,7 +509,7 @@ set lengths [lmap chain $chains {chain_flops $chain}]
 puts "Scan chains before: $lengths"
 
 # Link P -> S of a chain that a flop of the given clock may join between
-proc best_link {chain clock x y} {
+proc best_link {chain clock x y {leaf_of ""}} {
   set best ""
   set best_cost 1e18
   for {set i 0} {$i < [llength $chain] - 1} {incr i} {
@@ -608,6 +518,7 @@ proc best_link {chain clock x y} {
     if {![string match SDFH* [master_of $p]] || ![string match SDFH* [master_of $s]]} continue
     if {[is_first_stage $p]} continue
     if {[clock_of $p] ne $clock || [clock_of $s] ne $clock} continue
+    if {$leaf_of ne "" && ![same_leaf $p $s $leaf_of]} continue
     set cost [expr {[distance $p $x $y] + [distance $s $x $y]}]
     if {$cost < $best_cost} {
       set best_cost $cost
@@ -668,10 +579,10 @@ proc short_chains {exclude} {
   return $found
 }
 
-proc join_chain {flops index clock} {
+proc join_chain {flops index clock {leaf_of ""}} {
   global chains lengths
   lassign [centre [lindex $flops 0]] x y
-  lassign [best_link [lindex $chains $index] $clock $x $y] link cost
+  lassign [best_link [lindex $chains $index] $clock $x $y $leaf_of] link cost
   if {$link eq ""} {
     error "chain $index has no $clock link"
   }
@@ -714,46 +625,342 @@ proc nearest_short_chain {flops exclude} {
   return $best
 }
 
-set pair_chain [nearest_short_chain $clk_pair $used]
-join_chain $clk_pair $pair_chain clk
-lappend used $pair_chain
-foreach flop $clk_single {
-  set index [nearest_short_chain [list $flop] $used]
-  join_chain [list $flop] $index clk
-  lappend used $index
+set moved_flops {}
+# How the new clk flops join the chains (ECO1_SCAN, repeat unless given;
+# runs/016 compares both):
+#   stitch  each joins the nearest link of its clock, and the chains are
+#           brought back within one flop by handing flops on from chain to
+#           chain where two chains pass close to each other;
+#   repeat  each joins a link of a shorter chain, and every long link that
+#           this draws is driven through a buffer beside its driving cell
+#           and repeaters along the wire.
+set scan_mode [expr {[info exists ::env(ECO1_SCAN)] ? $::env(ECO1_SCAN) : "repeat"}]
+if {$scan_mode ni {stitch repeat}} {
+  error "ECO1_SCAN is '$scan_mode', not stitch or repeat"
+}
+set um [$block getDbUnitsPerMicron]
+# Longest link that a hand-over may draw, and the longest link left without
+# a repeater (SDFHx1's QN on 130 um reached 513 ps of slew at SS in run 015)
+set link_limit [expr {20 * $um}]
+set repeat_over [expr {40 * $um}]
+set repeat_step [expr {45 * $um}]
+puts "Scan: the new flops join the chains by '$scan_mode'"
+
+proc equalize_message {} {
+  global lengths
+  puts "Scan chains now: $lengths"
 }
 
-# The pair made its chain two longer: its flop nearest to another short chain
-# moves there.
-set chains [chains_now]
-set best ""
-set best_cost 1e18
-set pair_list [lindex $chains $pair_chain]
-for {set i 1} {$i < [llength $pair_list] - 1} {incr i} {
-  set flop [lindex $pair_list $i]
-  set p [lindex $pair_list [expr {$i - 1}]]
-  set s [lindex $pair_list [expr {$i + 1}]]
-  if {[lsearch -exact $added $flop] >= 0 || [lsearch -exact $added $p] >= 0 || [lsearch -exact $added $s] >= 0} continue
-  if {![string match SDFH* [master_of $p]] || ![string match SDFH* [master_of $s]]} continue
-  if {[is_first_stage $flop] || [is_first_stage $p] || [clock_of $flop] ne "clk" || [clock_of $p] ne "clk" || [clock_of $s] ne "clk"} continue
-  if {$i % 8 != 0} continue
+proc refresh_chains {} {
+  global chains lengths
+  set chains [chains_now]
+  set lengths [lmap chain $chains {chain_flops $chain}]
+}
+
+proc link_length {a b} {
+  lassign [centre $b] x y
+  distance $a $x $y
+}
+
+# A link P -> S that a clk flop may join: both scan flops of that clock, P
+# not a synchronizer's first stage
+proc clk_link {p s} {
+  expr {[string match SDFH* [master_of $p]] && [string match SDFH* [master_of $s]] && ![is_first_stage $p]
+        && [clock_of $p] eq "clk" && [clock_of $s] eq "clk"}
+}
+
+# Ends of a new link on one leaf net of the tree, so that the link's hold
+# does not rest on skew between leaves (a direct link has no hold buffer)
+proc same_leaf {args} {
+  set nets [lsort -unique [lmap inst $args {[$inst findITerm CLK] getNet}]]
+  expr {[llength $nets] == 1}
+}
+
+# Every hand-over of a flop F (between P and S in one chain) into a link
+# P2 -> S2 of another chain whose three links are all within the limit.
+# F is a flop of release 1.0, P -> F and F -> S are plain wires (no hold
+# buffers leave), P and S share a leaf, P2, S2 and F share another, and no
+# cell in it was used by an earlier hand-over.
+proc hand_over_table {used} {
+  global chains added link_limit
+  set grid_step $link_limit
+  array set grid {}
+  for {set c 0} {$c < 16} {incr c} {
+    set chain [lindex $chains $c]
+    for {set i 0} {$i < [llength $chain] - 1} {incr i} {
+      set p [lindex $chain $i]
+      set s [lindex $chain [expr {$i + 1}]]
+      if {[dict exists $used $p] || [dict exists $used $s] || ![clk_link $p $s] || ![same_leaf $p $s]} continue
+      lassign [centre $p] px py
+      lassign [centre $s] sx sy
+      set key "[expr {($px + $sx) / 2 / $grid_step}],[expr {($py + $sy) / 2 / $grid_step}]"
+      lappend grid($key) [list $c $p $s $px $py $sx $sy]
+    }
+  }
+  set table [dict create]
+  for {set c 0} {$c < 16} {incr c} {
+    set chain [lindex $chains $c]
+    for {set i 1} {$i < [llength $chain] - 1} {incr i} {
+      set f [lindex $chain $i]
+      set p [lindex $chain [expr {$i - 1}]]
+      set s [lindex $chain [expr {$i + 1}]]
+      if {[dict exists $used $f] || [dict exists $used $p] || [dict exists $used $s]} continue
+      if {[lsearch -exact $added $f] >= 0 || ![clk_link $p $f] || ![clk_link $f $s] || [is_first_stage $f]} continue
+      if {[[$p findITerm QN] getNet] ne [[$f findITerm SI] getNet] || [[$f findITerm QN] getNet] ne [[$s findITerm SI] getNet]} continue
+      if {![same_leaf $p $s]} continue
+      set r [link_length $p $s]
+      if {$r > $link_limit} continue
+      lassign [centre $f] fx fy
+      set gx [expr {$fx / $grid_step}]
+      set gy [expr {$fy / $grid_step}]
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set key "[expr {$gx + $dx}],[expr {$gy + $dy}]"
+          if {![info exists grid($key)]} continue
+          foreach link $grid($key) {
+            lassign $link c2 p2 s2 px py sx sy
+            if {$c2 == $c || ![same_leaf $p2 $f]} continue
+            set cost [expr {max($r, abs($px - $fx) + abs($py - $fy), abs($sx - $fx) + abs($sy - $fy))}]
+            if {$cost <= $link_limit} {
+              dict lappend table "$c $c2" [list $cost $f $p $s $p2 $s2]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $table
+}
+
+# Path of hand-overs from a longest chain to a shortest one whose longest
+# drawn link is least (fewest hand-overs among equals)
+proc hand_over_path {table} {
+  global lengths
+  set top [tcl::mathfunc::max {*}$lengths]
+  set bottom [tcl::mathfunc::min {*}$lengths]
+  set best [dict create]
+  set queue {}
+  for {set c 0} {$c < 16} {incr c} {
+    if {[lindex $lengths $c] == $top} {
+      dict set best $c [list 0 0 {}]
+      lappend queue $c
+    }
+  }
+  set edges [dict create]
+  dict for {pair entries} $table {
+    dict set edges $pair [lindex [lsort -real -index 0 $entries] 0]
+  }
+  # Bellman-Ford over 16 chains on (largest link, hops)
+  for {set round 0} {$round < 16} {incr round} {
+    set changed 0
+    dict for {pair entry} $edges {
+      lassign $pair c d
+      if {![dict exists $best $c]} continue
+      lassign [dict get $best $c] cost hops path
+      set new_cost [expr {max($cost, [lindex $entry 0])}]
+      set new [list $new_cost [expr {$hops + 1}] [concat $path [list $entry]]]
+      if {![dict exists $best $d]} {
+        dict set best $d $new
+        set changed 1
+      } else {
+        lassign [dict get $best $d] old_cost old_hops
+        if {$new_cost < $old_cost || ($new_cost == $old_cost && $hops + 1 < $old_hops)} {
+          dict set best $d $new
+          set changed 1
+        }
+      }
+    }
+    if {!$changed} break
+  }
+  set found ""
+  for {set d 0} {$d < 16} {incr d} {
+    if {[lindex $lengths $d] != $bottom || ![dict exists $best $d]} continue
+    lassign [dict get $best $d] cost hops path
+    if {$hops == 0} continue
+    if {$found eq "" || $cost < [lindex $found 0] || ($cost == [lindex $found 0] && $hops < [lindex $found 1])} {
+      set found [list $cost $hops $path $d]
+    }
+  }
+  return $found
+}
+
+proc chain_index_of {inst} {
+  global chains
+  for {set c 0} {$c < 16} {incr c} {
+    if {[lsearch -exact [lindex $chains $c] $inst] >= 0} {
+      return $c
+    }
+  }
+  return -1
+}
+
+proc hand_over {entry} {
+  global um
+  lassign $entry cost f p s p2 s2
+  set from [chain_index_of $f]
+  set to [chain_index_of $p2]
+  link_out $f $p $s
+  link_in $f $s2
+  puts [format "Scan: %s hands on from chain %d to chain %d between %s and %s (links %.1f, %.1f um; %s -> %s %.1f um)" \
+    [$f getName] $from $to [$p2 getName] [$s2 getName] [expr {double([link_length $p2 $f]) / $um}] \
+    [expr {double([link_length $f $s2]) / $um}] [$p getName] [$s getName] [expr {double([link_length $p $s]) / $um}]]
+}
+
+# Nearest clk link over every chain whose two ends share the flop's leaf
+proc nearest_link {flop} {
+  global chains
   lassign [centre $flop] x y
-  foreach index [short_chains $used] {
-    lassign [best_link [lindex $chains $index] clk $x $y] link cost
+  set best -1
+  set best_cost 1e18
+  for {set c 0} {$c < 16} {incr c} {
+    lassign [best_link [lindex $chains $c] clk $x $y $flop] link cost
     if {$link ne "" && $cost < $best_cost} {
-      set best [list $flop $p $s $index]
+      set best $c
       set best_cost $cost
     }
   }
+  return $best
 }
-if {$best eq ""} {
-  error "no flop of chain $pair_chain can move"
+
+if {$scan_mode eq "stitch"} {
+  refresh_chains
+  join_chain $clk_pair [nearest_link [lindex $clk_pair 0]] clk [lindex $clk_pair 0]
+  refresh_chains
+  foreach flop $clk_single {
+    join_chain [list $flop] [nearest_link $flop] clk $flop
+    refresh_chains
+  }
+  equalize_message
+  set used [dict create]
+  foreach inst $added {
+    dict set used $inst 1
+  }
+  while {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    set found [hand_over_path [hand_over_table $used]]
+    if {$found eq ""} {
+      error "no path of hand-overs within [expr {$link_limit / $um}] um evens the chains"
+    }
+    lassign $found cost hops path
+    puts [format "Scan: %d hand-overs, longest link %.1f um" $hops [expr {double($cost) / $um}]]
+    foreach entry $path {
+      # an earlier hand-over of this path may have taken one of its cells
+      if {[llength [lmap inst [lrange $entry 1 end] {expr {[dict exists $used $inst] ? $inst : [continue]}}]]} break
+      hand_over $entry
+      lappend moved_flops [lindex $entry 1]
+      foreach inst [lrange $entry 1 end] {
+        dict set used $inst 1
+      }
+      refresh_chains
+    }
+    equalize_message
+  }
+} else {
+  set pair_chain [nearest_short_chain $clk_pair $used]
+  join_chain $clk_pair $pair_chain clk
+  lappend used $pair_chain
+  foreach flop $clk_single {
+    set index [nearest_short_chain [list $flop] $used]
+    join_chain [list $flop] $index clk
+    lappend used $index
+  }
+  # The pair made its chain two longer: its flop nearest to another short chain
+  # moves there.
+  set chains [chains_now]
+  set best ""
+  set best_cost 1e18
+  set pair_list [lindex $chains $pair_chain]
+  for {set i 1} {$i < [llength $pair_list] - 1} {incr i} {
+    set flop [lindex $pair_list $i]
+    set p [lindex $pair_list [expr {$i - 1}]]
+    set s [lindex $pair_list [expr {$i + 1}]]
+    if {[lsearch -exact $added $flop] >= 0 || [lsearch -exact $added $p] >= 0 || [lsearch -exact $added $s] >= 0} continue
+    if {![string match SDFH* [master_of $p]] || ![string match SDFH* [master_of $s]]} continue
+    if {[is_first_stage $flop] || [is_first_stage $p] || [clock_of $flop] ne "clk" || [clock_of $p] ne "clk" || [clock_of $s] ne "clk"} continue
+    if {$i % 8 != 0} continue
+    lassign [centre $flop] x y
+    foreach index [short_chains $used] {
+      lassign [best_link [lindex $chains $index] clk $x $y] link cost
+      if {$link ne "" && $cost < $best_cost} {
+        set best [list $flop $p $s $index]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no flop of chain $pair_chain can move"
+  }
+  lassign $best flop p s index
+  link_out $flop $p $s
+  lset lengths $pair_chain [expr {[lindex $lengths $pair_chain] - 1}]
+  puts "Scan: [$flop getName] leaves chain $pair_chain"
+  join_chain [list $flop] $index clk
+  lappend moved_flops $flop
 }
-lassign $best flop p s index
-link_out $flop $p $s
-lset lengths $pair_chain [expr {[lindex $lengths $pair_chain] - 1}]
-puts "Scan: [$flop getName] leaves chain $pair_chain"
-join_chain [list $flop] $index clk
+
+refresh_chains
+
+# Repeaters: a link that the ECO drew or changed and that runs further than
+# the limit is driven through a buffer beside its driving cell, so that the
+# long wire leaves that cell's own net, and repeaters along the wire, each
+# placed on the way from the driver to the scan input (x first, then y).
+proc repeat_link {sink} {
+  global added repeat_over repeat_step
+  set iterm [$sink findITerm SI]
+  set net [$iterm getNet]
+  set driver [[driver_of $net] getInst]
+  lassign [centre $driver] x0 y0
+  lassign [centre $sink] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$length <= $repeat_over} {
+    return 0
+  }
+  set count [expr {int(ceil(double($length) / $repeat_step))}]
+  set step [expr {$length / $count}]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set from $net
+  for {set k 0} {$k < $count} {incr k} {
+    set along [expr {$k * $step}]
+    set dx [expr {abs($x1 - $x0)}]
+    if {$along <= $dx} {
+      set x [expr {$x0 + ($x1 >= $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 >= $y0 ? $along - $dx : $dx - $along)}]
+    }
+    set name eco1_scan_buf_[llength $added]
+    set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+    lappend added $buffer
+    connect $buffer A $from
+    set from [new_net ${name}_net]
+    connect $buffer Y $from
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [row_height] / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  connect $sink SI $from
+  puts [format "Scan: link %s -> %s SI of %.1f um driven through %d buffers" [$driver getName] [$sink getName] \
+    [microns $length] $count]
+  return $count
+}
+
+if {$scan_mode eq "repeat"} {
+  set changed [dict create]
+  foreach inst [lmap entry $new_flops {lindex $entry 0}] {
+    dict set changed $inst 1
+  }
+  foreach inst $moved_flops {
+    dict set changed $inst 1
+  }
+  foreach chain $chains {
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+      set p [lindex $chain [expr {$i - 1}]]
+      set s [lindex $chain $i]
+      if {([dict exists $changed $p] || [dict exists $changed $s]) && [string match SDFH* [master_of $s]]} {
+        repeat_link $s
+      }
+    }
+  }
+}
 
 set chains [chains_now]
 set lengths [lmap chain $chains {chain_flops $chain}]
@@ -762,12 +969,106 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   error "scan chains differ by more than one flop"
 }
 
+
+# Legal places: each new cell takes the run of fillers nearest its place,
+# every other cell is locked, and the gaps are filled again.
+set site [site_width]
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set filler_rows [dict create]
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [$inst getName]]} continue
+  set box [$inst getBBox]
+  dict lappend filler_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set runs {}
+dict for {y fillers} $filler_rows {
+  set run {}
+  foreach filler [lsort -integer -index 0 $fillers] {
+    lassign $filler x0 x1 inst
+    if {[llength $run] && [lindex $run 1] == $x0} {
+      lset run 1 $x1
+      lset run 2 [concat [lindex $run 2] [list $inst]]
+    } else {
+      if {[llength $run]} {
+        lappend runs [list $y {*}$run]
+      }
+      set run [list $x0 $x1 [list $inst]]
+    }
+  }
+  lappend runs [list $y {*}$run]
+}
+
+set fillers_removed 0
+set targets [dict create]
+foreach inst $added {
+  lassign [$inst getLocation] tx ty
+  dict set targets $inst [list $tx $ty]
+  set width [[$inst getMaster] getWidth]
+  set best -1
+  set best_cost 1e18
+  set index 0
+  foreach run $runs {
+    lassign $run y x0 x1
+    if {$x1 - $x0 >= $width} {
+      set x [expr {min(max($tx, $x0), $x1 - $width)}]
+      set cost [expr {abs($x - $tx) + abs($y - $ty)}]
+      if {$cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+        set best_x $x
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "no room for [$inst getName]"
+  }
+  lassign [lindex $runs $best] y x0 x1 fillers
+  set x [expr {$x0 + (($best_x - $x0) / $site) * $site}]
+  set kept {}
+  foreach filler $fillers {
+    if {$filler eq "NULL"} continue
+    set box [$filler getBBox]
+    if {[$box xMax] > $x && [$box xMin] < $x + $width} {
+      lappend removed [$filler getName]
+      odb::dbInst_destroy $filler
+      incr fillers_removed
+    } else {
+      lappend kept $filler
+    }
+  }
+  $inst setOrient [dict get $row_orient $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set runs [lreplace $runs $best $best [list $y $x0 $x $kept] [list $y [expr {$x + $width}] $x1 $kept]]
+}
+puts "Removed $fillers_removed fillers under the new cells"
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
 foreach inst $added {
   lassign [$inst getLocation] x y
   lassign [dict get $targets $inst] tx ty
   puts [format "Placed %-45s %-22s at %8.3f %8.3f, %5.1f um from its place" [$inst getName] [master_of $inst] \
     [microns $x] [microns $y] [microns [expr {abs($x - $tx) + abs($y - $ty)}]]]
 }
+
 
 # Only the touched nets are routed again.
 foreach inst $added {
@@ -802,6 +1103,139 @@ global_route -end_incremental
 # The wires of every other net are held while the router works. The router
 # moves no FIXED wire, so each held net's wire is written again as FIXED
 # with the same shapes, and as ROUTED once the route is done.
+# Places where a wire of one of the given nets comes nearer to a wire of a
+# net with a non-default rule than that rule's spacing on the layer (the
+# rule of the clock tree's nets: twice the spacing of the layer)
+proc wire_rects {net} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $rects
+  }
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} continue
+      lassign [$shape getViaXY] vx vy
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+          lappend rects [list [$layer getName] [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+            [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+        }
+      }
+    } else {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        lappend rects [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  $itr -delete
+  $shape -delete
+  return $rects
+}
+
+# Wire segments of a net with a non-default rule that the rule governs:
+# a path without its rule is a taper, written as TAPER, where the rule's
+# width and spacing do not hold (next to pins). Vias and patches are left
+# out; each segment is as wide as the rule's width on its layer.
+proc ruled_rects {net} {
+  set rects {}
+  set width [dict create]
+  foreach layer_rule [[$net getNonDefaultRule] getLayerRules] {
+    dict set width [[$layer_rule getLayer] getName] [$layer_rule getWidth]
+  }
+  set opnames {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
+  set dec [odb::dbWireDecoder]
+  $dec begin [$net getWire]
+  set layer ""
+  set ruled 0
+  set last ""
+  while 1 {
+    set op [lindex $opnames [$dec next]]
+    switch $op {
+      PATH - JUNCTION - SHORT - VWIRE {
+        set layer [[$dec getLayer] getName]
+        set ruled 0
+        set last ""
+      }
+      RULE {
+        set ruled 1
+      }
+      POINT - POINT_EXT {
+        lassign [$dec getPoint] x y
+        if {$ruled && $last ne "" && [dict exists $width $layer]} {
+          lassign $last lx ly
+          set half [expr {[dict get $width $layer] / 2}]
+          lappend rects [list $layer [expr {min($x, $lx) - $half}] [expr {min($y, $ly) - $half}] \
+            [expr {max($x, $lx) + $half}] [expr {max($y, $ly) + $half}]]
+        }
+        set last [list $x $y]
+      }
+      TECH_VIA {
+        set via [$dec getTechVia]
+        set layer [expr {[[$via getBottomLayer] getName] eq $layer ? [[$via getTopLayer] getName] : [[$via getBottomLayer] getName]}]
+      }
+      END_DECODE {
+        break
+      }
+    }
+  }
+  $dec -delete
+  return $rects
+}
+
+proc ndr_places {touched_nets shapes} {
+  set block [ord::get_db_block]
+  set step 1000
+  array set grid {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    set spacing [dict create]
+    foreach layer_rule [$rule getLayerRules] {
+      dict set spacing [[$layer_rule getLayer] getName] [$layer_rule getSpacing]
+    }
+    foreach rect [$shapes $net] {
+      lassign $rect layer x0 y0 x1 y1
+      if {![dict exists $spacing $layer]} continue
+      set s [dict get $spacing $layer]
+      for {set gx [expr {($x0 - $s) / $step}]} {$gx <= ($x1 + $s) / $step} {incr gx} {
+        for {set gy [expr {($y0 - $s) / $step}]} {$gy <= ($y1 + $s) / $step} {incr gy} {
+          lappend grid($layer,$gx,$gy) [list $net $s $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+  }
+  set places [dict create]
+  foreach net $touched_nets {
+    foreach rect [wire_rects $net] {
+      lassign $rect layer x0 y0 x1 y1
+      for {set gx [expr {$x0 / $step}]} {$gx <= $x1 / $step} {incr gx} {
+        for {set gy [expr {$y0 / $step}]} {$gy <= $y1 / $step} {incr gy} {
+          if {![info exists grid($layer,$gx,$gy)]} continue
+          foreach held $grid($layer,$gx,$gy) {
+            lassign $held other s a0 b0 a1 b1
+            if {$other eq $net} continue
+            set dx [expr {max(0, max($a0 - $x1, $x0 - $a1))}]
+            set dy [expr {max(0, max($b0 - $y1, $y0 - $b1))}]
+            if {$dx == 0 && $dy == 0} continue
+            set gap [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+            if {$gap < $s} {
+              dict set places "[$other getName] [$net getName] $layer [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]" [list $other $net $gap $s]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $places
+}
+
 proc set_wire_type {net type} {
   set wire [$net getWire]
   set opnames {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE}
@@ -883,6 +1317,42 @@ for {set round 0} {$round < 3} {incr round} {
   puts "ECO 1: freed [join $freed {, }] at the violations left, routing again"
   detailed_route {*}$route_args
 }
+
+# The clock tree's nets keep their non-default spacing. The router keeps it
+# from the wires that it draws, but not from a held wire that it routes
+# beside (it warns of such places, without naming them). A held wire of
+# such a net that a routed wire came nearer than the rule's spacing, tapers
+# and vias included, is taken out, and the router routes that net again
+# with its rule, at most twice. A wire that is only freed keeps its place.
+for {set round 0} {$round < 2} {incr round} {
+  set freed {}
+  dict for {key entry} [ndr_places [dict values $touched] wire_rects] {
+    lassign $entry other net gap spacing
+    if {[dict exists $held_set [$other getName]]} {
+      lassign $key - - layer x y
+      puts [format "Held wire of %s nearer than its non-default spacing to %s on %s at ( %.2f %.2f ): %.0f of %d nm" \
+        [$other getName] [$net getName] $layer [microns $x] [microns $y] $gap $spacing]
+      dict unset held_set [$other getName]
+      odb::dbWire_destroy [$other getWire]
+      touch $other
+      lappend freed [$other getName]
+    }
+  }
+  if {[llength $freed] == 0} break
+  puts "ECO 1: took out the wires of [join [lsort -unique $freed] {, }] for their non-default spacing, routing again"
+  detailed_route {*}$route_args
+}
+# Places left where a segment that the rule governs (not a taper at a pin)
+# lies nearer than the rule's spacing to a routed wire
+set places [ndr_places [dict values $touched] ruled_rects]
+dict for {key entry} $places {
+  lassign $entry other net gap spacing
+  lassign $key - - layer x y
+  puts [format "Non-default spacing of %s not kept beside %s on %s at ( %.2f %.2f ): %.0f of %d nm" \
+    [$other getName] [$net getName] $layer [microns $x] [microns $y] $gap $spacing]
+}
+puts "ECO 1: [dict size $places] places where a clock net's non-default spacing is not kept"
+
 foreach net [dict values $held_set] {
   set_wire_type $net ROUTED
 }
