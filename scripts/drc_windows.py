@@ -5,7 +5,9 @@ Each argument is the output folder of a sign-off run that included the drc
 check. A window counts when its run's drc check passed. The die is cut into
 windows of at most 10 um a side, as many as cover it, and each window layout
 is placed by the median centre of its layers. With --list each window is
-printed as its column and row.
+printed as its column and row. With --planned the windows that a run cut
+out are listed whether or not its check has finished or passed: a plan of
+which seeds to draw, never a result.
 """
 
 import glob
@@ -20,11 +22,12 @@ import klayout.db as db
 WINDOW_UM = 10.0
 
 
-def windows_of(run):
-    report = json.load(open(os.path.join(run, "report.json")))
-    status = report["checks"].get("drc", {}).get("status", "not run")
-    if status != "pass":
-        sys.exit(f"{run}: drc check is '{status}', not pass")
+def windows_of(run, planned=False):
+    if not planned:
+        report = json.load(open(os.path.join(run, "report.json")))
+        status = report["checks"].get("drc", {}).get("status", "not run")
+        if status != "pass":
+            sys.exit(f"{run}: drc check is '{status}', not pass")
     found = set()
     for path in sorted(glob.glob(os.path.join(run, "drc", "window*.gds"))):
         layout = db.Layout()
@@ -57,16 +60,17 @@ def windows_of(run):
 
 
 def main():
-    runs = [arg for arg in sys.argv[1:] if arg != "--list"]
+    planned = "--planned" in sys.argv
+    runs = [arg for arg in sys.argv[1:] if arg not in ("--list", "--planned")]
     if not runs:
-        sys.exit("usage: drc_windows.py [--list] RUN_FOLDER ...")
+        sys.exit("usage: drc_windows.py [--list] [--planned] RUN_FOLDER ...")
     union = set()
     for run in runs:
-        found = windows_of(run)
+        found = windows_of(run, planned)
         new = found - union
         union |= found
         print(f"{run}: {len(found)} windows, {len(new)} not seen before")
-    print(f"distinct windows checked clean: {len(union)}")
+    print(f"distinct windows {'drawn for checking (not a result)' if planned else 'checked clean'}: {len(union)}")
     if "--list" in sys.argv:
         for column, row in sorted(union):
             print(f"window {column} {row}")
