@@ -2,7 +2,8 @@
 """Marks ECO 1 on the picture of the ECO layout (eco1_picture.tcl, die
 alone): a white ring around each added cell, a cyan ring around each flop of
 release 1.0 that changed its place in a scan chain, and a yellow line from
-driver to scan input for each scan link that the ECO drew or changed.
+driver to load for each scan net that the ECO drew or changed (to a scan
+input or to one of its scan buffers).
 
 With --keep FILE it writes instead the names of the nets whose wires the
 picture keeps: the scan links that the ECO drew or changed and the clock
@@ -27,13 +28,16 @@ def pins(block):
 
 
 def scan_links(base_nets, eco_nets, eco_cells):
-    """(net, driver, sinks) for each changed net that reaches a scan input"""
+    """(net, driver, sinks) for each changed net that drives a scan input or
+    one of the ECO's scan buffers"""
     links = []
     for name, block in eco_nets.items():
         if base_nets.get(name) == block:
             continue
         connections = pins(block.split("+")[0])
-        sinks = [inst for inst, pin in connections if pin == "SI" and eco_cells.get(inst, ("",))[0].startswith("SDFH")]
+        sinks = [inst for inst, pin in connections
+                 if (pin == "SI" and eco_cells.get(inst, ("",))[0].startswith("SDFH"))
+                 or (pin == "A" and inst.startswith("eco1_scan_buf_"))]
         if not sinks:
             continue
         drivers = [inst for inst, pin in connections if pin in ("QN", "Q", "Y")]
