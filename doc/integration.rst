@@ -211,14 +211,34 @@ write-1-to-clear (interface, "Registers"). For the chip:
   cycles after the write.
 * Step 4 of the programming sequence may be preceded by a write of
   0x4 to STATUS, so that SOF_ERROR afterwards reports only that picture.
-* The ECO adds 45 cells and four flops, among them a two-flop synchronizer
-  from pclk to clk. The new crossing path is bounded like the others, so
-  the chip's constraints need nothing new.
+* The ECO adds 58 cells and removes 6 (fillers aside): four flops, among
+  them a two-flop synchronizer from pclk to clk, their next-state logic,
+  two port inverters and 13 scan buffers. The new crossing path is bounded
+  like the others, so the chip's constraints need nothing new.
+* The scan chain order changes in chains 8 to 11, and test patterns must
+  be generated from release 1.1's netlist. Chains 0 to 11 hold 934 flops
+  and chains 12 to 15 hold 933 (release 1.0: chains 0 to 7 held 934):
+
+  ===== ================================================================
+  Chain Change
+  ===== ================================================================
+  8     ``u_config_sync/u_sync_clear_request/meta`` and ``q`` between
+        ``u_block_fetch/gen_row[2].row_samples[50]`` and ``row_samples[18]``;
+        ``gen_lane[0].u_lane/interp_samples[131]`` leaves
+  9     ``u_config_sync/clear_request`` (pclk) between
+        ``u_config_sync/config_snapshot[15]`` and ``u_apb_regs/prdata[16]``
+  10    ``u_config_sync/clear_request_seen`` between
+        ``u_config_sync/u_sync_config_request/q`` and ``holdoff[4]``
+  11    ``gen_lane[0].u_lane/interp_samples[131]`` between
+        ``u_lane_scheduler/ref_raw[132]`` and ``ref_raw[216]``
+  ===== ================================================================
+
+  Four of these links run 109 to 137 um and pass through 3 or 4 buffers
+  each, which adds no flop and no shift cycle.
 * The views of release 1.1 come from the ECO layout and its sign-off
-  parasitics (``make eco-views``). Those of run 015 read back, 50.5 ps of
-  setup at sign-off's worst endpoint as at sign-off, but the ECO did not
-  sign off there (slew on the new scan links), so release 1.0's views
-  remain the ones to use.
+  parasitics (``make eco-views``). They are handed off once the release
+  run of 1.1 has passed and they have been built from its database and
+  read back.
 
 Hand-off views
 ==============

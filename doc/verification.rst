@@ -441,6 +441,22 @@ Mutant Place                        Change                                Verdic
 No other mutant lies in a line that the patch adds or changes, and none
 of the new logic survived, so no test was added for a mutant.
 
+Scan chains of the ECO
+----------------------
+
+The ECO puts its four new flops into chains 8 to 10 (the pclk flop into
+chain 9, beside the pclk flops) and hands one flop of chain 8 to chain 11,
+so that the chains stay at 933 and 934 flops. Four of the new links run
+108.6 to 137.2 um along the row at y = 95 um; each is driven through a
+buffer beside its driving cell and repeaters on the way (runs/016). The
+own check ``make eco-scan-sim`` shifts a pattern through all 16 chains of
+the ECO's routed netlist, buffers included, with the kit's cell models.
+``make eco-scan-links`` reports every scan net that the ECO drew or
+changed, with sign-off's parasitics: its worst slew and capacitance at SS
+and FF, the shift hold at its scan inputs and the func setup at its
+driver. It is a report, not a check: the slew, capacitance and slack
+limits are judged by the sign-off command.
+
 Not run
 -------
 

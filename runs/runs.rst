@@ -24,6 +24,8 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 013 0c33b47 ECO GDS (j)    +50.9     0        +6.8      none     not run 16,646     013-eco1-closure.rst
 014 a325424 sign-off (k)   failed    failed   failed    none     not run not run    014-eco1-equivalence.rst
 015 a966c7a sign-off (l)   +50.5     0        +6.8      none     0       16,646     015-eco1-signoff.rst
+016 7bc6846 ECO GDS (m)    +50.5     0        +6.8      none     not run 16,646     016-eco1-scan-links.rst
+017 305d0d6 sign-off (n)   +50.5     0        +6.8      none     0       16,646     017-eco1-signoff-pass.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -56,3 +58,9 @@ Notes:
 * (l) release 1.0 (SIGNOFF PASS, figures as run 010) and ECO 1 (SIGNOFF
   FAIL on the slew of its scan links, every other check passing); the
   figures are the ECO's.
+* (m) ECO layouts built in the working build with two ways of joining the
+  new flops to the scan chains, judged by the sign-off checks electrical
+  and slack and by ``make eco-scan-links``; the kept layout then by
+  ``make eco-trial-check`` (every check that a layout change moves).
+* (n) release 1.0 (SIGNOFF PASS, figures as run 010) and ECO 1 (SIGNOFF
+  PASS); the figures are the ECO's.

@@ -22,14 +22,12 @@ step are named in tools/README.rst.
 
 Release 1.1 is release 1.0 with ECO 1, which makes STATUS.SOF_ERROR
 write-1-to-clear (interface, "Registers"). The change is a patch in eco/
-and a scripted ECO on the release 1.0 routed database. Its last recorded
-sign-off, run 015 (`make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit a966c7a), ended **SIGNOFF FAIL** for the ECO on one
-check: 12 pins on the scan links of its new flops are over the slew limit
-(worst 512.9 ps against 320 ps), which stands in signoff/pending. Every
-other check and every own check passed. So release 1.1 is not signed off,
-it has had no release run, and release 1.0 stays the signed-off hand-off.
-See "ECO 1 (release 1.1)" below.
+and a scripted ECO on the release 1.0 routed database. Its recorded
+sign-off, run 017 (`make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 305d0d6), ended **SIGNOFF PASS** for both release 1.0
+and the ECO, with every own check passing on both layouts. The release
+run of 1.1 has not been made yet, so release 1.0 stays the hand-off until
+it passes. See "ECO 1 (release 1.1)" below.
 
 ## Targets and results
 
