@@ -9,8 +9,12 @@ through M9 straps. This page gives what the chip needs to place, connect,
 clock, power and program it. The ports and registers are in the interface
 description, "rmd_top interface".
 
-Every figure below comes from run 010, the signed-off layout, and each
-table says so. Figures that rest on the SRAMs' typical-only views are estimates.
+The hand-off is release 1.1 (release run 018), which is release 1.0 with
+ECO 1. Every figure below comes from run 010, release 1.0's signed-off
+layout, and each table says so; the section "Release 1.1 (ECO 1)" gives
+what the ECO changes, and every other figure holds for release 1.1 within
+1.1 ps of slack (runs/017). Figures that rest on the SRAMs' typical-only
+views are estimates.
 
 Pins
 ====
@@ -236,9 +240,16 @@ write-1-to-clear (interface, "Registers"). For the chip:
   Four of these links run 109 to 137 um and pass through 3 or 4 buffers
   each, which adds no flop and no shift cycle.
 * The views of release 1.1 come from the ECO layout and its sign-off
-  parasitics (``make eco-views``). They are handed off once the release
-  run of 1.1 has passed and they have been built from its database and
-  read back.
+  parasitics: ``make eco-views`` built them from the database of the
+  release run (runs/018) into ``build/eco1/views``, one session a corner,
+  with the same files as the table under "Hand-off views", and ``make
+  eco-views-check`` read them back: abstract 260.01 x 131.76 um with 1,404
+  signal pins for 1,404 ports and supply pins VDD and VSS, both Liberty
+  views with 1,415 pins, no net with a load lacking parasitics, and 50.5 ps
+  of setup at sign-off's worst endpoint against 50.5 ps at sign-off. The
+  ``scan_in[9]`` crossing reads as for release 1.0 (283.3 ps through the
+  view without exceptions, 38.4 ps of hold). These are the views to use;
+  release 1.0's remain valid for a chip that keeps release 1.0.
 
 Hand-off views
 ==============

@@ -450,7 +450,8 @@ so that the chains stay at 933 and 934 flops. Four of the new links run
 108.6 to 137.2 um along the row at y = 95 um; each is driven through a
 buffer beside its driving cell and repeaters on the way (runs/016). The
 own check ``make eco-scan-sim`` shifts a pattern through all 16 chains of
-the ECO's routed netlist, buffers included, with the kit's cell models.
+the ECO's routed netlist, buffers included, with the kit's cell models
+(runs 017 and 018: 933 to 934 flops, 1,932 cycles).
 ``make eco-scan-links`` reports every scan net that the ECO drew or
 changed, with sign-off's parasitics: its worst slew and capacitance at SS
 and FF, the shift hold at its scan inputs and the func setup at its
@@ -460,10 +461,11 @@ limits are judged by the sign-off command.
 Not run
 -------
 
-The recorded sign-off of run 015 ran the changed bench on the patched RTL
-and on the ECO's netlists (bench 16 of 16 items, gatesim 24 of 24), with
-coverage of 100% of lines and 99.8% of branches and 96.7% and 85% of the
-mutants caught. The probe runs only in ``make eco-broken``, not in the
+The recorded sign-off of run 017 and the release run 018 ran the changed
+bench on the patched RTL and on the ECO's netlists (bench 16 of 16 items,
+gatesim 24 of 24), with coverage of 100% of lines and 99.8% of branches
+and 96.7% and 85% of the mutants caught (run 017), and the shift
+simulation passed through all 16 chains of the ECO's netlist in both. The probe runs only in ``make eco-broken``, not in the
 sign-off bench, and its check that each reset was seen at least once has
 not been seen to fail.
 

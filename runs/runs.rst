@@ -26,6 +26,7 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 015 a966c7a sign-off (l)   +50.5     0        +6.8      none     0       16,646     015-eco1-signoff.rst
 016 7bc6846 ECO GDS (m)    +50.5     0        +6.8      none     not run 16,646     016-eco1-scan-links.rst
 017 305d0d6 sign-off (n)   +50.5     0        +6.8      none     0       16,646     017-eco1-signoff-pass.rst
+018 a76c80e release (n)    +50.5     0        +6.8      none     0       16,646     018-release-1.1.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -63,4 +64,4 @@ Notes:
   and slack and by ``make eco-scan-links``; the kept layout then by
   ``make eco-trial-check`` (every check that a layout change moves).
 * (n) release 1.0 (SIGNOFF PASS, figures as run 010) and ECO 1 (SIGNOFF
-  PASS); the figures are the ECO's.
+  PASS, under the release bars in run 018); the figures are the ECO's.
