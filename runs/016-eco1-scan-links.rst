@@ -166,6 +166,12 @@ Antenna had nothing to judge (not applicable, as in every ECO run). The
 target now puts bench into the goals group; the pending row left in the
 same commit. The record run (run 017) then ran every check.
 
+After the release run (run 018), the corrected target ran again on the
+same layout (commit b7b7e2f, 30 minutes) and passed: electrical, slack,
+clocks, structure, equiv, rtl, placement, bench, frozen, routing and goals
+(9 of 9) passed, antenna was not applicable, and every own check passed
+(``eco-trial-check: passed``).
+
 Picture
 =======
 
