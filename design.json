@@ -23,7 +23,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
@@ -45,7 +45,8 @@
       "+test=reset_apb",
       "+test=reset_sweep +verilator+rand+reset+2",
       "+test=apb",
-      "+test=wide"
+      "+test=wide",
+      "+test=sof_clear_all"
     ]
   },
   "spec": "doc/specification.rst",

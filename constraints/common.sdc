@@ -4,7 +4,7 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
@@ -18,10 +18,10 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports pclk]
 # Crossings between clk and pclk
 # The configuration snapshot is held from before its request rises until the
 # acknowledge falls, so every path into clk needs only arrive within one clk period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # Status words and the acknowledge cross back to pclk the same way.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Their hold is left out only in operation (func.sdc): in scan shift both
 # clocks carry the tester clock and the same paths have a hold check, so the
 # flow repairs hold on them.

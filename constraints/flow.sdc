@@ -3,12 +3,12 @@
 
 source constraints/common.sdc
 
-# scan_en switches only under the 100 MHz tester clock, ten clk periods long,
-# so its setup counts over ten cycles. In operation the tester holds it at 0
-# (the func sign-off sets that case), and in shift every clock runs at 10 ns,
-# so no path from scan_en ever has to settle within one 1 ns cycle. Timed at
-# 1 GHz, the SE pins of every flop would get a tree of strong buffers crowded
-# round its root. Neither sign-off mode carries this exception.
+# scan_en switches only under the 100 MHz tester clock, eleven clk periods
+# long, so its setup counts over ten cycles. In operation the tester holds it
+# at 0 (the func sign-off sets that case), and in shift every clock runs at
+# 10 ns, so no path from scan_en ever has to settle within one 909 ps cycle.
+# Timed at 1.1 GHz, the SE pins of every flop would get a tree of strong
+# buffers crowded round its root. Neither sign-off mode carries this exception.
 set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
 # The hold check stays at the edge that launches scan_en. Into pclk, whose

@@ -23,6 +23,7 @@ module apb_regs
 
   output cfg_t        cfg_regs,
   output logic        commit,
+  output logic        status_clear,
 
   input  logic        status_busy,
   input  logic        status_configured,
@@ -62,6 +63,7 @@ module apb_regs
   logic read_only;
   logic mapped;
   logic error;
+  logic status_write;
 
   logic write_pic_size;
   logic write_lambda;
@@ -101,6 +103,9 @@ module apb_regs
   assign read_only = sel_id | sel_status;
   assign mapped = read_only | sel_ctrl | sel_pic_size | sel_lambda | sel_discount | sel_filter0 | sel_filter1 | sel_filter2;
   assign error = !mapped | (pwrite & read_only);
+  // STATUS takes writes from release 1.1 (ECO 1): bit 2 clears SOF_ERROR,
+  // and no write to STATUS is an error. Its read data stay zero.
+  assign status_write = pwrite & sel_status;
 
   // access phase
   assign pready = prst_n;
@@ -108,6 +113,7 @@ module apb_regs
   assign write = access & pwrite;
 
   assign commit = write & sel_ctrl & pwdata[0];
+  assign status_clear = write & sel_status & pwdata[2];
 
   // Every gate is also opened by the reset, which acts only on a clock edge.
   assign write_pic_size = !prst_n | (write & sel_pic_size);
@@ -252,7 +258,7 @@ module apb_regs
   always_ff @(posedge pclk) begin
     if (psel) begin
       prdata <= read_value;
-      pslverr <= error;
+      pslverr <= error & !status_write;
     end else begin
       prdata <= '0;
       pslverr <= 1'b0;

@@ -12,6 +12,7 @@ module config_sync
   input  logic        prst_n,
   input  cfg_t        cfg_regs,
   input  logic        commit,
+  input  logic        status_clear,
   output logic        status_busy,
   output logic        status_configured,
   output logic        status_sof_error,
@@ -22,6 +23,7 @@ module config_sync
   output cfg_t        cfg_pending,
   output logic        cfg_valid,
   input  logic        sof_error,
+  output logic        sof_clear,
   input  logic        picture_done
 );
 
@@ -54,6 +56,12 @@ module config_sync
   logic status_snapshot_sof_error;
   logic [15:0] status_snapshot_pictures;
   logic status_start;
+
+  // clear of SOF_ERROR (release 1.1, ECO 1): a one-pclk-cycle pulse,
+  // synchronized into clk, whose rising edge clears the flag in ingest
+  logic clear_request;
+  logic clear_request_sync;
+  logic clear_request_seen;
 
   // pclk side of the status crossing
   logic status_request_sync;
@@ -137,6 +145,33 @@ module config_sync
       cfg_pending <= config_snapshot;
     end
   end
+
+  // clear of SOF_ERROR: the pulse lasts one pclk cycle whatever follows,
+  // and two writes are at least two pclk cycles apart
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      clear_request <= 1'b0;
+    end else begin
+      clear_request <= status_clear;
+    end
+  end
+
+  sync_cell u_sync_clear_request (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (clear_request),
+    .q    (clear_request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_request_seen <= 1'b0;
+    end else begin
+      clear_request_seen <= clear_request_sync;
+    end
+  end
+
+  assign sof_clear = clear_request_sync & !clear_request_seen;
 
   // status counters
   always_ff @(posedge clk) begin

@@ -63,6 +63,8 @@ module rmd_top
   logic        status_busy;
   logic        status_configured;
   logic        status_sof_error;
+  logic        status_clear;
+  logic        sof_clear;
   logic [15:0] status_pictures;
   cfg_t        cfg_pending;
   logic        cfg_valid;
@@ -85,6 +87,7 @@ module rmd_top
     .pslverr           (pslverr),
     .cfg_regs          (cfg_regs),
     .commit            (commit),
+    .status_clear      (status_clear),
     .status_busy       (status_busy),
     .status_configured (status_configured),
     .status_sof_error  (status_sof_error),
@@ -96,6 +99,7 @@ module rmd_top
     .prst_n            (apb_rst_n),
     .cfg_regs          (cfg_regs),
     .commit            (commit),
+    .status_clear      (status_clear),
     .status_busy       (status_busy),
     .status_configured (status_configured),
     .status_sof_error  (status_sof_error),
@@ -105,6 +109,7 @@ module rmd_top
     .cfg_pending       (cfg_pending),
     .cfg_valid         (cfg_valid),
     .sof_error         (sof_error),
+    .sof_clear         (sof_clear),
     .picture_done      (picture_done)
   );
 
@@ -137,6 +142,7 @@ module rmd_top
     .cfg_pending    (cfg_pending),
     .cfg_valid      (cfg_valid),
     .sof_error      (sof_error),
+    .sof_clear      (sof_clear),
     .tb0_ce         (tb0_ce),
     .tb0_we         (tb0_we),
     .tb0_addr       (tb0_addr),

@@ -20,6 +20,7 @@ module tile_ingest
   input  cfg_t         cfg_pending,
   input  logic         cfg_valid,
   output logic         sof_error,
+  input  logic         sof_clear,
 
   output logic         tb0_ce,
   output logic         tb0_we,
@@ -117,6 +118,9 @@ module tile_ingest
       sof_error <= 1'b0;
     end else if (accept & (in_picture ? src_sof : ~src_sof)) begin
       sof_error <= 1'b1;
+    end else if (sof_clear) begin
+      // a clear from STATUS (release 1.1); a discard in the same cycle wins
+      sof_error <= 1'b0;
     end
   end
 
