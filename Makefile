@@ -6,7 +6,7 @@
 BUILD_DIR ?= build/rmd
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
-SIGNOFF_CONFIG ?= signoff/rmd.toml
+SIGNOFF_CONFIG ?= signoff/rmd-1100.toml
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -26,7 +26,7 @@ include tools/tools.mk
 
 FLOORPLAN_INPUTS := flow/config.mk flow/util.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/macros_on_track.tcl \
 	flow/regions.tcl flow/pdn.tcl flow/pins.tcl constraints/flow.sdc constraints/common.sdc
-PLACE_INPUTS := flow/scan_stitch.tcl flow/region_members.tcl flow/place_repair.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/region_members.tcl flow/place_repair.tcl flow/slvt_cones.tcl
 
 .PHONY: all synth floorplan place check-place report-place ci-place ci clean FORCE
 all: place
@@ -38,7 +38,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(STAMPS)/synth: $(RTL_FILES) tools/synth.tcl constraints/flow.sdc constraints/common.sdc FORCE
+$(STAMPS)/synth: $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/flow.sdc constraints/common.sdc FORCE
 	$(content_stamp)
 
 $(STAMPS)/floorplan: $(NETLIST) $(FLOORPLAN_INPUTS) FORCE
@@ -133,10 +133,10 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final
 	$(ROUTE_ORFS) do-finish
 	$(ROUTE_ORFS) do-gds
 
-# Every level from synthesis to GDS, the sign-off command, and the project's
-# own checks on the final layout, then the same for ECO 1 (eco/eco1.mk). Each
-# own check runs even if the one before failed, and any failure fails the
-# target. SIGNOFF_ARGS=--record writes runs/signoff.csv.
+# Every stage from synthesis to GDS, the sign-off command, and the project's
+# own checks on the final layout. Each own check runs even if the one before
+# failed, and any failure fails the target. SIGNOFF_ARGS=--record writes
+# runs/signoff.csv.
 OWN_CHECKS := scan-sim slvt-share four-state utilization clocks ranker-exceptions ranker-loop scan-enable
 signoff: $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-sources
@@ -145,8 +145,17 @@ signoff: $(RESULTS)/6_final.odb
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# The pins-only view of release 1.1's layout that the sign-off's frozen check
+# holds the outline, pins and pin order to (signoff/rmd-1100.toml). It is
+# made once from release 1.1's 6_final.def (README, "Release 1.1"), given as
+# RELEASE_11_DEF, and committed.
+PINS_VIEW := signoff/release-1.1-pins.def
+.PHONY: pins-view
+pins-view:
+	test -n "$(RELEASE_11_DEF)" || { echo "pins-view: give RELEASE_11_DEF"; exit 1; }
+	$(PYTHON) scripts/pins_view.py $(RELEASE_11_DEF) --source "$(RELEASE_11_SOURCE)" -o $(PINS_VIEW)
 
 # Feed points of the grid under the chip's bumps (specification, Power),
 # from the floorplan's M9 straps; check-sources fails if the committed file
@@ -174,7 +183,7 @@ clocks: $(RESULTS)/6_final.odb
 # parasitics are the sign-off run's extraction, so the views time as
 # sign-off did: make views follows make signoff. Before a sign-off run,
 # VIEW_SPEF_SLOW and VIEW_SPEF_FAST can name the flow's $(RESULTS)/6_final.spef.
-SIGNOFF_OUT    ?= build/signoff/rmd
+SIGNOFF_OUT    ?= build/signoff/rmd-1100
 VIEWS_DIR      ?= $(BUILD_DIR)/views
 VIEW_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 VIEW_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
@@ -231,7 +240,6 @@ report-final: $(RESULTS)/6_final.odb
 # testbench's core reset run from unknown state. The first two read the
 # placed design unless CHECK_STAGE names a later one (6_final).
 include tools/sim.mk
-include eco/eco1.mk
 
 CHECK_STAGE ?= 3_place
 SCAN_NETLIST ?= $(RESULTS)/$(CHECK_STAGE).odb.v

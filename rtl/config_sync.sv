@@ -29,8 +29,9 @@ module config_sync
 
   // The APB side may still take the status snapshot up to three pclk edges
   // (30 ns) after the core drops its request. After a core reset the core
-  // waits 31 clk cycles before it loads the snapshot again, so this holds
-  // for a reset of any length.
+  // waits 31 clk cycles before it loads the snapshot again. At 909 ps that
+  // is 28.2 ns, so the wait covers the 30 ns only together with a reset of
+  // at least three cycles, which every reset of the minimum length is.
   localparam int HOLDOFF_W = 5;
 
   // pclk side of the configuration crossing

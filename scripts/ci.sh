@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Every landing: model tests, generated cases, sign-off of the function of
-# release 1.0 and of ECO 1's patched sources, and the flow through placement
-# with its checks.
+# Every landing: model tests, generated cases, sign-off of the function, and
+# the flow through placement with its checks.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -29,9 +28,7 @@ cases_current() {
 
 step model python3 model/test_model.py
 step cases cases_current
-step signoff-function signoff run signoff/rmd.toml --only lock,design,bench,mutants,coverage -j 8
-step eco-synth make eco-synth
-step signoff-eco-function signoff run signoff/rmd_eco1.toml --only lock,design,bench -j 8 --out build/signoff/rmd-eco1-ci
+step signoff-function signoff run signoff/rmd-1100.toml --only lock,design,bench,mutants,coverage -j 8
 step flow-place make ci-place
 step four-state make four-state
 step scan-sim make scan-sim

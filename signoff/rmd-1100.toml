@@ -1,50 +1,23 @@
-# ECO 1 (release 1.1): the release 1.0 layout changed by eco/eco1_layout.tcl
-# to the patched sources. Held to the same locked limits as release 1.0.
-include = ["signoff/rmd.limits.toml", "signoff/sources.toml"]
-name = "rmd-eco1"
-design = "$eco/design.json"
+# Release 2.0: rmd_top closed at 1.1 GHz from the sources of release 1.1, in
+# the outline and pins of release 1.1
+include = ["signoff/rmd-1100.limits.toml", "signoff/sources.toml"]
+design = "design.json"
 
+# The build folder; a trial layout is judged with -D build=build/NAME.
 [vars]
-eco = "build/eco1"
-start = "build/rmd/flow/results/asap7/rmd/base"
-build = "build/rmd/flow/results/asap7/rmd/eco1"
+build = "build/rmd"
 
 [files]
-synth = "$eco/synth/rmd_top.v"
-def = "$build/6_final.def"
-gds = "$build/6_final.gds"
+synth = "$build/synth/rmd_top.v"
+def = "$build/flow/results/asap7/rmd/base/6_final.def"
+gds = "$build/flow/results/asap7/rmd/base/6_final.gds"
 
-# The ECO starts from the release 1.0 layout and keeps its pins, outline,
-# clock tree and placement. The new flops join the clock tree, and the cells
-# that the patch leaves without loads leave the placement. Fillers that give
-# way to new cells are not counted.
+# The grade drops into the core's floorplan in place of release 1.1, so its
+# outline, pin shapes and pin order stay those of release 1.1's layout.
 [frozen]
-start = "$start/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_config_sync*clear_request*",
-  "u_tile_ingest*_0488_", "u_tile_ingest*_0359_", "u_apb_regs*_304_",
-  "rebuffer19875", "rebuffer2154", "rebuffer6326",
-]
-reason = "ECO 1 adds four flops (the clear's pclk pulse, its two-flop synchronizer and the edge detector) to the clock tree; six cells of the old next-state logic of sof_error and pslverr are left without loads and removed"
-
-# Size of the change, from the patch before the ECO runs: four flops and
-# the next-state logic of six registers
-[[goal]]
-figure = "cells_added"
-max = 120
-
-[[goal]]
-figure = "cells_removed"
-max = 160
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 250
+start = "signoff/release-1.1-pins.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 2.0 takes release 1.1's place in the core's floorplan; the view holds release 1.1's die, rows and pins (scripts/pins_view.py)"
 
 [[mode]]
 name = "func"
