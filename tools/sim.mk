@@ -13,7 +13,3 @@ FOUR_STATE_CMD = poppy sim --threads 4 --seed 1 --top rmd_tb -f $(FOUR_STATE_FIL
 # Ranker rate and the sustained run at picture width, outside the sign-off
 # bench. RANKER_PROBE compiles in the testbench's count of ranker inputs.
 PROBE_SIM_CMD = poppy sim --threads 4 --seed 1 --top rmd_tb -f tb/rmd_tb.f +define+RANKER_PROBE
-
-# Four-state run of the ECO 1 bench with its check of the clear's flops
-# inside config_sync compiled in, for the broken copies (make eco-broken)
-CLEAR_PROBE_SIM_CMD = $(FOUR_STATE_CMD) +define+CLEAR_PROBE
