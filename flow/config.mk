@@ -79,6 +79,11 @@ export PLACE_DENSITY          = 0.52
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = flow/region_members.tcl
 export POST_DETAIL_PLACE_TCL  = flow/place_repair.tcl
+# SLVT on the failing cones before the setup repair (flow/slvt_cones.tcl), in
+# ps of slack at placement and percent of the cells. The cap leaves room in
+# the specification's 32% for the SLVT clock tree and the later repairs.
+export SLVT_SLACK             = 20
+export SLVT_SHARE_CAP         = 20
 export SCAN_CHAINS            = 16
 export SYNC_INPUTS            = rst_n presetn
 export SCAN_ENABLE_FANOUT     = 24

@@ -4,6 +4,10 @@ source flow/util.tcl
 
 # The detailed placement step does not read the barred cells itself.
 set_dont_use $::env(DONT_USE_CELLS)
+
+source flow/slvt_cones.tcl
+slvt_cones $::env(SLVT_SLACK) $::env(SLVT_SHARE_CAP)
+
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 
