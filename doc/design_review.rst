@@ -514,3 +514,94 @@ testbench (run together in the sign-off bench as ``+test=sof_clear_all``).
      - Reworded: zero until ingest discards a beat again.
      - ``sof_clear_resets``: both resets at their minimum lengths with a
        clear at offsets -2 to +1.
+
+Review of the 1.1 GHz grade
+===========================
+
+The plan for release 2.0 was reviewed before work on the grade began, by
+a reviewer who had the requirements and the whole plan and recomputed its
+budgets at 909 ps. Each case was checked against the run records and the
+RTL. The fixes are in the specification ("The 1.1 GHz grade (release
+2.0)") and in the grade's locked limits. Where the covering run belongs to
+the grade and has not been made yet, the entry says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan changed a lane's RTL only if its placed slack stayed more
+       than 5% of the period (45.5 ps) short. The worst lane path is at
+       -40.1 ps at 909 ps before any fix, so the rule could never fire,
+       and the grade could end routed at -1 to -45 ps. The plan also split
+       the column transform, while all five failing paths end at
+       ``column_row``, where the residual and the row transform share one
+       cycle.
+     - high
+     - A cone gets its RTL change when its placed slack at SS stays below
+       the margin that routing took from placed slack in release 1.0. In a
+       lane the change registers the residual before the row transform,
+       after ``residual_original``, and the new stage's valid joins the
+       lane's busy signal.
+     - the grade's placed and routed reports of the lanes at SS (run
+       records of release 2.0, not made yet), and testbench run
+       ``workload`` (88 cycles per block, one cost per cycle into the
+       ranker)
+   * - G2
+     - Only the lanes' worst five endpoints were listed, yet every path
+       under +91 ps at 1,000 ps fails at 909 ps. Release 1.0's records
+       hold others that a lane fix does not touch: the scheduler context
+       into lane 2 (+85.2 ps, run 008), the tile-buffer write enable and
+       ``src_valid`` (+87.3 and +90.1 ps at placement, run 002), and
+       ``rec_ready`` into the record queue (+192.0 ps at TT, near zero at
+       SS by the ratio of the corners).
+     - high
+     - The first step lists every endpoint under +120 ps in release 1.0's
+       reports at SS, grouped by cone, with the step planned for each.
+     - that list in the grade's first run record, and setup at SS on the
+       grade's routed layout (run records of release 2.0, not made yet)
+   * - G3
+     - The source ports were budgeted to a register, but ``src_data``
+       drives the tile buffers' data pins and ``src_valid`` their enable,
+       write enable and address mux. With 400 ps outside, 30 ps of
+       uncertainty and the macro's 50 ps setup, 429 ps remain inside, not
+       479 ps. The same nets need hold buffers for the macro's 50 ps hold
+       at FF, with 0 ps of minimum input delay.
+     - medium
+     - The specification budgets these paths at 429 ps. If they stay
+       short, the accepted beat is registered in ``tile_ingest``, one more
+       cycle of write latency that the port does not show.
+     - the source-to-SRAM paths at SS and FF in the grade's placed and
+       routed reports (run records of release 2.0, not made yet), and
+       testbench runs ``backpressure`` and ``edges``
+   * - G4
+     - The minimum ``rst_n`` of 32 clk cycles rested on 32 ns spanning
+       three pclk edges. At 909 ps the reset lasts 29.1 ns, and a level
+       from 0.5 to 29.6 ns after a pclk edge meets only two. The status
+       holdoff of 31 cycles (28.2 ns) no longer covers by itself the
+       30 ns in which the APB side may still take the old snapshot.
+     - low
+     - The 32 cycles and the holdoff stay, with a reason that holds at
+       909 ps. The status request is low from edge 2 of the reset to the
+       end of the holdoff, 63 cycles (57.3 ns), and at least one pclk edge
+       samples the 29.1 ns reset cleanly. The specification counts it edge
+       by edge.
+     - testbench runs ``reset_core``, ``reset_apb``, ``reset_sweep`` and
+       ``sof_clear_resets`` at 909 ps
+   * - G5
+     - The grade's locked limits gave ``rst_n`` and the scan ports 30% of
+       the period in func (272.7 ps) instead of release 1.0's 300 ps,
+       although they stated that every bar but the period and the macros'
+       power was release 1.0's. The die-area goal alone would pass a
+       262 x 130.8 um die with moved pins.
+     - low
+     - The locked limits give those ports 300 ps in func. The outline,
+       pins and pin order are held by the sign-off's frozen check against
+       a pins-only view of release 1.1's layout.
+     - the sdc and frozen checks of the grade's sign-off run (run records
+       of release 2.0, not made yet)

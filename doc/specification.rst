@@ -12,7 +12,8 @@ through with exactly two register stages.
 
 The target is ASAP7 at 1.0 GHz (slow corner, 0.63 V, 100 C), one flat block
 of about 50,000 placed cells and four SRAM macros. Each encoder core of the
-transcoder carries one, and it must keep up with a 4K60 stream.
+transcoder carries one, and it must keep up with a 4K60 stream. Release 2.0
+is the same block closed at 1.1 GHz ("The 1.1 GHz grade (release 2.0)").
 
 This document is the specification. The reference model in ``model/``
 follows it bit for bit, and the testbench checks the RTL against that
@@ -40,6 +41,7 @@ The specification's limit is 88 cycles per block sustained, so every other
 task (ingest, fetch, gradient, record output) overlaps the lanes, and the
 lanes start the next block in the cycle after they finish the last. The
 design is built with ``LANES`` = 3, chosen at the first synthesis (runs/).
+The margin at 1.1 GHz is given in "The 1.1 GHz grade (release 2.0)".
 
 Picture format
 ==============
@@ -424,20 +426,21 @@ that software can clear it between pictures without a core reset:
   after the write's access phase or later sets the flag, and one
   transferred before it is cleared (with a late synchronizer, the fourth
   edge decides). At a shared edge setting wins.
-* The pulse lasts one pclk cycle, ten clk cycles, and two writes are at
-  least two pclk cycles apart, so the synchronizer sees every pulse and
-  its low gap apart, and each write acts once. This holds while two pclk
-  cycles span at least four clk cycles. The latency figures above need
-  more, one pclk cycle of at least five clk cycles, and the block's clocks
-  give ten. In scan shift both clocks run at 10 ns and the clear has no
-  defined function.
+* The pulse lasts one pclk cycle, ten clk cycles (eleven at 909 ps), and
+  two writes are at least two pclk cycles apart, so the synchronizer sees
+  every pulse and its low gap apart, and each write acts once. This holds
+  while two pclk cycles span at least four clk cycles. The latency figures
+  above need more, one pclk cycle of at least five clk cycles, and the
+  block's clocks give ten, or eleven at 909 ps. In scan shift both clocks
+  run at 10 ns and the clear has no defined function.
 * Paths from ``clear_request`` to the synchronizer are crossing paths
   between the clocks, bounded to one clk period like the others.
 
-The RTL, model and testbench of release 1.0 are unchanged in ``rtl/``,
-``model/`` and ``tb/``. ECO 1 is a patch in ``eco/`` that the build applies
-to a copy of them, and the layout of release 1.1 is the release 1.0
-layout changed by a scripted ECO (verification, "ECO 1").
+In release 1.1 the RTL, model and testbench of release 1.0 stayed
+unchanged in ``rtl/``, ``model/`` and ``tb/``. ECO 1 was a patch in ``eco/``
+that the build applied to a copy of them, and the layout of release 1.1 is
+the release 1.0 layout changed by a scripted ECO (verification, "ECO 1").
+Release 2.0 has the patch folded into ``rtl/`` and ``tb/``.
 
 Block pipeline
 ==============
@@ -519,7 +522,7 @@ Clocks and resets
 ======= ==================== ================= ============================
 Clock   Period               Source            Domain
 ======= ==================== ================= ============================
-clk     1.0 ns (func),       port ``clk``      everything but the APB side
+clk     909 ps (func),       port ``clk``      everything but the APB side
         10 ns (shift)
 pclk    10 ns                port ``pclk``     ``apb_regs`` and the pclk
                                                side of ``config_sync``
@@ -533,7 +536,8 @@ two-flop synchronizer (Status and its clear). The snapshot registers
 are loaded on the edge on which the request rises and hold still until
 after the acknowledge falls, and the receiver takes them at least two of
 its own cycles later, so it always captures a whole snapshot. Crossing paths are
-bounded to one clk period.
+bounded to one clk period. Releases 1.0 and 1.1 ran ``clk`` at 1.0 ns in
+func, and release 2.0 runs it at 909 ps ("The 1.1 GHz grade (release 2.0)").
 
 Both resets are synchronous inside the block: ``rst_n`` and ``presetn``
 each pass through a two-flop synchronizer of plain flops, so every flop
@@ -613,10 +617,13 @@ Reset lengths
 at least 4 pclk cycles, with both clocks running. Inside its own domain a
 reset needs the two synchronizer stages, the gate's latch and one edge
 with the reset applied, which is 3 edges. The longer figure for ``rst_n``
-lets the pclk side see the core's handshake signals fall: a level that
-lasts 32 ns spans at least three pclk edges, so it passes the two-flop
-synchronizer there. A ``presetn`` of 4 pclk cycles lasts 40 clk cycles,
-which covers the clk side in the same way.
+serves the pclk side. It must see the core's reset through its own two-flop
+synchronizer, and it must no longer be able to take the old status snapshot
+when the core loads a new one. At 1.0 ns the reset lasts 32 ns and spans at least
+three pclk edges. At 909 ps it lasts 29.1 ns, and the reset together with
+the status holdoff covers the pclk side, as counted in "The 1.1 GHz grade
+(release 2.0)". A ``presetn`` of 4 pclk cycles lasts 40 ns, which is 40 clk
+cycles at 1.0 ns and 44 at 909 ps, and covers the clk side in the same way.
 
 Edges are counted from the first edge of the reset's own clock that
 samples the reset port low (edge 0). The synchronizer output falls after
@@ -641,8 +648,10 @@ A reset of one domain alone
   until it has.
 * The status fields of the core domain (SOF_ERROR and PICTURES) restart
   from zero. The core's side of the status crossing waits 31 clk cycles
-  after its reset before it sends, because the APB side may still take
-  the previous snapshot up to three pclk edges later.
+  after its reset before it sends. The APB side may still take the
+  previous snapshot up to three pclk edges (30 ns) after the core's request
+  falls at edge 2, and the rest of the reset and the holdoff together keep
+  that snapshot still for longer.
 * After that, ingest accepts and discards beats until one with
   ``src_sof``, which starts a picture. Discarded beats set STATUS.SOF_ERROR.
 * A clear of SOF_ERROR (release 1.1) whose pulse falls wholly inside the
@@ -725,7 +734,7 @@ sign-off: a die area between 34,250 and 34,270 um2.
 The RTL was frozen at commit af8dc21, and with it the outline: a die of
 260.01 x 131.76 um (34,259 um2) and a core of 257.31 x 129.06 um. Every
 RTL change from there needs its reason from a report, a review or a failing
-test. One change followed, at commit d52eb7d, the last change to rtl/: a
+test. One change followed, at commit d52eb7d, the last before ECO 1: a
 review of the signed-off layout found that the gradient unit's bin read and
 the prediction lane's window read could index past the end of their arrays
 when their index registers hold a value that no path from reset gives
@@ -835,7 +844,8 @@ Power
 The block has one supply, VDD at 0.7 V, and its ground VSS. The static
 drop on each rail is at most 3% (21 mV) at the sustained workload's power,
 with 5 mW for each 256x128 macro and 4 mW for the 64x256 macro at 1.0 GHz
-added to what their views give.
+added to what their views give. These figures scale with the clock ("The
+1.1 GHz grade (release 2.0)").
 
 Feed points. As a chip-level assumption, the chip feeds the block from a
 flip-chip bump lattice above it. Each rail's bumps stand 50 um apart in x
@@ -873,3 +883,185 @@ it dropped 22 mV there, so each SRAM has its own wide M5 straps; the core's
 M5 straps are 0.216 um for the rest of the margin (trial grids in runs/,
 record 006).
 
+The 1.1 GHz grade (release 2.0)
+===============================
+
+Release 2.0 is the same block closed at 1.1 GHz. ``clk`` has a period of
+909 ps at the slow corner, with 30 ps of setup and 10 ps of hold
+uncertainty as before. The grade is built from the RTL and testbench of
+release 1.1, and the testbench is not changed for it. Everything else that
+release 1.0 met still holds. The port budgets keep their times in
+picoseconds, ``pclk`` stays at 100 MHz, and scan shift runs at 100 MHz on
+16 chains within one flop of each other. A block takes 88 cycles and the
+bus latency is exactly two cycles. SLVT cells stay within 32% of all
+cells, the static drop within 3% per rail, and signal routing on M1 to M7.
+The clock trees keep their insertion and skew limits (Clock trees).
+
+The grade takes release 1.1's place in the core's floorplan, so its
+outline and its pins' places, layers and order must not move. The locked
+die area alone would not hold them. The sign-off's frozen check therefore
+compares the layout with a pins-only view of release 1.1's layout
+(``signoff/release-1.1-pins.def``, written by ``scripts/pins_view.py``),
+which holds the die, the rows and the pins. Since the outline stays, any
+upsizing and SLVT cells must fit under the final utilization of 60% (Pins).
+Release 1.0 ended at 50.1% (run 010).
+
+Budgets at 909 ps
+-----------------
+
+The outside share of each port stays as it was, so the inside share loses
+the whole 91 ps. The source inputs need care. ``src_data`` drives the tile
+buffers' data pins directly and ``src_valid`` their enable, write enable
+and address mux, so the macro's 50 ps setup comes off as well, and 429 ps
+remain inside, not the 479 ps that a register would leave. The same nets
+carry the hold buffers for the macro's 50 ps hold at FF, since the minimum
+input delay is 0 ps.
+
+============================================ ======= =================================
+Path                                         Outside Inside at 909 ps
+============================================ ======= =================================
+Source inputs into the tile buffers          400 ps  909 - 400 - 30 - 50 = 429 ps
+Source output (``src_ready``)                400 ps  909 - 400 - 30 = 479 ps
+Records, each way                            500 ps  909 - 500 - 30 = 379 ps
+Bus, west pin to rank 1 and rank 2 to east   450 ps  909 - 450 - 30 = 429 ps each
+``rst_n`` and scan ports (func)              300 ps  909 - 300 - 30 = 579 ps
+APB, on ``pclk``                             4 ns    10 - 4 - 0.3 = 5.7 ns
+SRAM read to the first register                      909 - 240 - 30 = 639 ps
+============================================ ======= =================================
+
+The SRAM row takes the macros' 218 ps of clock-to-output at typical with
+the 10% derate of their typical-only views (Memories), about 240 ps.
+
+Every path with less than +91 ps of setup slack at 1,000 ps fails at
+909 ps, not only the worst lane paths, because the period loses 91 ps and
+the uncertainty stays.
+
+Throughput has room to spare. A 4K60 stream allows 128.6 ns per block
+(Throughput), which is 141.5 cycles at 1.1 GHz. The 88 cycles of three
+lanes take 80.0 ns, a margin of 48.6 ns or 37.8%, against 31% at 1.0 GHz.
+
+Closing the grade
+-----------------
+
+We start from a list of every endpoint under +120 ps in release 1.0's
+sign-off reports at SS, grouped by cone, with the step planned for each
+cone. The cones are then closed in the order below, and each step is
+judged on the placed layout at SS before the next one starts:
+
+1. SLVT cells on the failing cones, within the 32% share.
+2. Sizing and buffering.
+3. The lanes' regions and the reference broadcast.
+4. An RTL change, where a placed report calls for it.
+
+A cone gets its RTL change when its worst placed slack at SS, after the
+first three steps, stays below the margin that routing took from the
+placed slack in release 1.0, since such a cone would end routed with
+negative slack. The change is worked out ahead for the two cones most at
+risk:
+
+* Lanes. The failing lane paths end at ``column_row``, which takes the
+  residual (``residual_original`` minus ``residual_pred``) and the row
+  transform in one cycle. The residual is registered before the row
+  transform (16 x 11 bits a lane), after ``residual_original``, so that the
+  chain of originals from lane to lane stays as it is. The new stage's
+  valid joins the lane's busy signal, which also keeps the lane's clock
+  gate open while the stage holds data.
+* Source port. The accepted beat is registered in ``tile_ingest`` before
+  it reaches the tile buffers. This adds one cycle of write latency, which
+  the port does not show.
+
+A stage inside a lane delays every cost of a block by one cycle alike. The
+stagger of one cost per cycle into the ranker, the ranker's read of the
+left winner (Block pipeline) and the 88 cycles per block stay as they are,
+and the testbench's workload run shows it. The ranker's insert loop stays
+a true one-cycle path with no exception on it, and is shown so on the
+final layout at 909 ps. Any RTL change keeps to the rule of the RTL freeze
+(Floorplan), with the placed report as its reason.
+
+Reset lengths at 909 ps
+-----------------------
+
+The minimum lengths stay 32 clk cycles of ``rst_n`` and 4 pclk cycles of
+``presetn`` (Reset lengths), and the locked testbench applies exactly
+these. At 909 ps, 32 clk cycles last 29.1 ns, and a level of 29.1 ns can
+span only two pclk edges, so the old reason (32 ns over three pclk edges)
+no longer carries the figure by itself. We went through every use of the
+figure in the RTL instead. As a worked example, edge 0 of a core reset is
+at 0 ns, so clk edge k is at 0.909k ns:
+
+======== ========= ================================================================
+clk edge Time (ns) Event
+======== ========= ================================================================
+0        0         ``rst_n`` first sampled low
+1        0.91      synchronized reset falls
+2        1.82      clk registers in reset: ``status_request``,
+                   ``config_acknowledge`` and ``cfg_valid`` low, holdoff 31
+32       29.09     ``rst_n`` first sampled high (edge 0 of the release)
+33       30.00     synchronized reset rises
+34       30.91     registers leave reset, holdoff 30
+36       32.72     core takes a configuration request still held by the APB side
+64       58.18     holdoff reaches 0
+65       59.09     new status snapshot loaded, ``status_request`` rises
+======== ========= ================================================================
+
+The uses of the figure, one by one:
+
+* Status snapshot. After ``status_request`` falls at edge 2, the APB side
+  may still take the old snapshot at up to the third pclk edge, which is
+  no later than 31.8 ns. The snapshot registers next change at edge 65
+  (59.1 ns), so the old snapshot stays still for 63 cycles (57.3 ns). The
+  reset gives 29.1 ns of that (edges 2 to 34) and the holdoff 28.2 ns
+  (edges 34 to 65). The holdoff alone no longer covers the 30 ns, but the
+  two together cover it with 27 ns to spare.
+* Status request seen low. The request is low for the same 63 cycles, so
+  the APB side drops its acknowledge before the next request rises, and no
+  status transfer is skipped.
+* Core reset seen by the APB side. The synchronized reset is low from edge
+  1 to edge 33, exactly 32 cycles. At least two pclk edges fall inside,
+  and at least one of them lies 9 ns or more from either end, so the
+  two-flop synchronizer takes the level cleanly. With pclk edges at 1.0,
+  11.0 and 21.0 ns the first may resolve either way and the other two take
+  the reset. With edges at 0.9, 10.9, 20.9 and 30.9 ns only the middle two
+  fall inside, and both take it. STATUS then reads SOF_ERROR and PICTURES
+  as zero (Status and its clear). The APB side sees the core running
+  again only after the second pclk edge past 30.0 ns, later than 40 ns,
+  when the old request has been gone from that side since 31.8 ns at the
+  latest. The old snapshot therefore cannot land after the reset.
+* Configuration. ``cfg_valid`` stays low after the reset until the core
+  has a configuration again, however short the reset. If the APB side still
+  holds a request at the release, the core takes that snapshot at edge 36.
+  If not, ``cfg_valid`` stays low until the APB side sees it and sends the
+  snapshot again. ``config_acknowledge`` rises again only for a request
+  that the APB side still holds, so that side never needs to see it fall
+  within the reset.
+* Inside the core domain a reset needs 3 edges, well under 32.
+* ``presetn``. Four pclk cycles last 40 ns, which is 44 clk cycles at
+  909 ps. The APB side's configuration request and status acknowledge
+  fall at pclk edge 2 of its reset and stay low at least until edge 2 of
+  its release, so the clk side's synchronizers take both falls many edges
+  before the automatic commit raises the request again.
+
+So 32 cycles of ``rst_n`` still serve every purpose at 909 ps, through the
+reset and the status holdoff together, and the holdoff stays at 31 cycles.
+The testbench's reset runs (``reset_core``, ``reset_apb``, ``reset_sweep``
+and ``sof_clear_resets``) apply these lengths at 909 ps. The simulator has
+no metastability, so they check the edge counts above and not the
+synchronizer's choice at a close edge.
+
+Changes for the chip
+--------------------
+
+For the chip, release 2.0 differs from release 1.1 as follows:
+
+* ``clk`` runs at up to 1.1 GHz (909 ps) in func.
+* Power scales with the clock. The macros are taken at 5.5 mW for each
+  256x128 and 4.4 mW for the 64x256 in the power and drop analysis, and
+  the switching power and the static drop rise by about a tenth. Any SLVT
+  cells added on the lanes also add leakage at 100 C.
+* The minimum reset lengths are unchanged in cycles, 32 clk cycles of
+  ``rst_n`` (29.1 ns at 909 ps) and 4 pclk cycles of ``presetn``, for the
+  reasons above.
+* The layout is rebuilt, so the scan chains keep their ports and stay
+  within one flop of each other, but their order may differ from
+  release 1.1. Test patterns must come from release 2.0's netlist.
+* The outline, the pins and the pin order are those of release 1.1.
