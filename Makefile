@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 include tools/tools.mk
 
 FLOORPLAN_INPUTS := flow/config.mk flow/util.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/macros_on_track.tcl \
-	flow/regions.tcl flow/pdn.tcl flow/pins.tcl constraints/flow.sdc constraints/common.sdc
+	flow/regions.tcl flow/pdn.tcl flow/pins.tcl constraints/flow.sdc constraints/common.sdc signoff/release-1.1-pins.def
 PLACE_INPUTS := flow/scan_stitch.tcl flow/region_members.tcl flow/place_repair.tcl flow/slvt_cones.tcl
 
 .PHONY: all synth floorplan place check-place report-place ci-place ci clean FORCE

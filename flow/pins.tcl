@@ -9,6 +9,55 @@
 
 source flow/util.tcl
 
+# Pins of a given view: every signal pin on the layer, place and size that
+# the view gives, so that a rebuilt layout drops into the same place.
+proc view_pins {path} {
+  set pins {}
+  set name ""
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*- (\S+) \+ NET } $line -> pin]} {
+      set name [expr {[string match {*+ SPECIAL*} $line] ? "" : $pin}]
+    } elseif {$name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+      set shape [list $layer $x0 $y0 $x1 $y1]
+    } elseif {$name ne "" && [regexp {\+ (FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) N ;} $line -> status x y]} {
+      lappend pins [list $name {*}$shape $x $y]
+      set name ""
+    } elseif {$name ne "" && [string match {*;} $line]} {
+      error "Pin $name in $path has no shape in orientation N"
+    }
+  }
+  close $handle
+  return $pins
+}
+
+if {[info exists ::env(PINS_VIEW)] && $::env(PINS_VIEW) ne ""} {
+  set placed 0
+  foreach pin [view_pins $::env(PINS_VIEW)] {
+    lassign $pin name layer x0 y0 x1 y1 x y
+    if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+      error "Pin $name of $::env(PINS_VIEW) is not a port of the design"
+    }
+    place_pin -pin_name $name -layer $layer \
+      -location [list [microns [expr {$x + ($x0 + $x1) / 2.0}]] [microns [expr {$y + ($y0 + $y1) / 2.0}]]] \
+      -pin_size [list [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+    incr placed
+  }
+  set signals 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    incr signals
+    foreach bpin [$bterm getBPins] {
+      $bpin setPlacementStatus FIRM
+    }
+  }
+  if {$placed != $signals} {
+    error "$::env(PINS_VIEW) places $placed pins of $signals signal ports"
+  }
+  puts "Pins: $placed placed as in $::env(PINS_VIEW)"
+  return
+}
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]
