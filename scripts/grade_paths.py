@@ -1,0 +1,114 @@
+#!/usr/bin/env python3
+"""Group the endpoints of scripts/grade_paths.tcl into cones, with their slack at a shorter clk period."""
+
+import argparse
+import csv
+import re
+import sys
+
+# Cones by endpoint and startpoint, first match wins
+LANE = r"gen_lane\[(\d+)\]\.u_lane/"
+MACRO = r"u_(tile_buffer\d|line_buffer|record_buffer)/u_macro/"
+CONES = [
+    ("lane {lane}: residual and row transform", LANE + r"column_row\[", LANE + r"residual_"),
+    ("lane {lane}: SATD columns and sum", LANE + r"(magnitude_coefficient|total_row_sum|satd)\[", LANE),
+    ("scheduler context into lane {lane}", LANE, r"u_lane_scheduler/"),
+    ("lane {lane}: interpolation into residual", LANE + r"residual_pred\[", LANE),
+    ("lane {lane}: plane and bilinear bases", LANE + r"gen_(plane|bilinear)\.", LANE),
+    ("source port into the tile buffers", r"u_tile_buffer\d/u_macro/", r"src_"),
+    ("source port into tile_ingest", r"u_tile_ingest/", r"src_"),
+    ("src_ready output", r"src_ready$", r""),
+    ("fetch into the tile buffers", MACRO, r"u_block_fetch/"),
+    ("SRAM read to first register", r"", MACRO),
+    ("rec_ready into the record queue", r"u_record_queue/", r"rec_ready$"),
+    ("record outputs", r"rec_(valid|last|data)", r""),
+    ("bus ports to ranks", r"u_bus_pipe/", r"bus_in_"),
+    ("ranks to bus ports", r"bus_out_", r""),
+    ("ranker insert loop", r"u_mode_ranker/insert_", r""),
+    ("ranker cost stage", r"u_mode_ranker/", r""),
+    ("gradient", r"u_gradient_unit/", r""),
+    ("reference builder", r"u_reference_builder/", r""),
+    ("APB and crossings", r"u_(apb_regs|config_sync)/|p(rdata|ready|slverr)", r""),
+]
+
+
+def cone_of(row):
+    for name, end_pattern, start_pattern in CONES:
+        end = re.match(end_pattern, row["endpoint"])
+        start = re.match(start_pattern, row["startpoint"])
+        if end and start:
+            lane = end.group(1) if end_pattern.startswith(LANE) else ""
+            return name.format(lane=lane)
+    unit = row["endpoint"].split("/")[0]
+    return f"{unit} (other)"
+
+
+def read(path, check="setup"):
+    with open(path, newline="") as handle:
+        return [row for row in csv.DictReader(handle, delimiter="\t") if row["check"] == check]
+
+
+def projected(row, period_change):
+    # Port budgets keep their picoseconds, so a port path loses the whole
+    # period change like a register path. Only pclk to pclk keeps its slack.
+    slack = float(row["slack"])
+    if row["launch"] == "pclk" and row["capture"] == "pclk":
+        return slack
+    return slack - period_change
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("endpoints", help="grade_paths.tcl output at the layout's own period")
+    parser.add_argument("--retimed", help="grade_paths.tcl output of the same layout at the new period")
+    parser.add_argument("--period-change", type=float, default=91.0, help="ps taken off the clk period")
+    parser.add_argument("--csv", help="full endpoint list")
+    arguments = parser.parse_args()
+
+    rows = read(arguments.endpoints)
+    retimed = {}
+    if arguments.retimed:
+        retimed = {row["endpoint"]: row for row in read(arguments.retimed)}
+        missing = [row["endpoint"] for row in rows if row["endpoint"] not in retimed]
+        if missing:
+            sys.exit(f"grade_paths.py: {len(missing)} endpoints not in {arguments.retimed}, first {missing[0]}")
+
+    for row in rows:
+        row["cone"] = cone_of(row)
+        row["projected"] = projected(row, arguments.period_change)
+        row["retimed"] = float(retimed[row["endpoint"]]["slack"]) if retimed else None
+
+    # Cone table, worst cone first
+    cones = {}
+    for row in rows:
+        cones.setdefault(row["cone"], []).append(row)
+    ordered = sorted(cones.items(), key=lambda item: min(float(row["slack"]) for row in item[1]))
+    failing = sum(1 for row in rows if (row["retimed"] if retimed else row["projected"]) < 0)
+    print(f"{len(rows)} setup endpoints, {failing} failing at the new period")
+    print(f"{'cone':44} {'ends':>4} {'fail':>4} {'slack':>7} {'proj.':>7} {'retimed':>7}  worst path")
+    for name, members in ordered:
+        worst = min(members, key=lambda row: float(row["slack"]))
+        fails = sum(1 for row in members if (row["retimed"] if retimed else row["projected"]) < 0)
+        again = f"{worst['retimed']:7.1f}" if retimed else f"{'':7}"
+        print(f"{name:44} {len(members):4} {fails:4} {float(worst['slack']):7.1f} {worst['projected']:7.1f} {again}"
+              f"  {worst['startpoint']} -> {worst['endpoint']}")
+        print(f"{'':44} depth {worst['depth']}, cells {worst['cells_ps']} ps, wires {worst['wires_ps']} ps,"
+              f" start {worst['start_ps']} ps, largest {worst['largest_cell']} {worst['largest_ps']} ps")
+
+    if arguments.csv:
+        with open(arguments.csv, "w", newline="") as handle:
+            command = " ".join(["scripts/grade_paths.py"] + sys.argv[1:])
+            handle.write(f"# Generated by {command}, from the output of scripts/grade_paths.tcl\n")
+            writer = csv.writer(handle, lineterminator="\n")
+            writer.writerow(["cone", "endpoint", "startpoint", "slack_ps", "projected_ps", "retimed_ps", "depth",
+                             "cells_ps", "wires_ps", "start_ps", "largest_cell", "largest_ps"])
+            for name, members in ordered:
+                for row in sorted(members, key=lambda row: float(row["slack"])):
+                    writer.writerow([name, row["endpoint"], row["startpoint"], row["slack"], f"{row['projected']:.1f}",
+                                     "" if row["retimed"] is None else f"{row['retimed']:.1f}", row["depth"],
+                                     row["cells_ps"], row["wires_ps"], row["start_ps"], row["largest_cell"],
+                                     row["largest_ps"]])
+
+
+if __name__ == "__main__":
+    main()
