@@ -26,7 +26,7 @@ include tools/tools.mk
 
 FLOORPLAN_INPUTS := flow/config.mk flow/util.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/macros_on_track.tcl \
 	flow/regions.tcl flow/pdn.tcl flow/pins.tcl constraints/flow.sdc constraints/common.sdc signoff/release-1.1-pins.def
-PLACE_INPUTS := flow/scan_stitch.tcl flow/region_members.tcl flow/place_repair.tcl flow/slvt_cones.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/region_members.tcl flow/place_repair.tcl flow/slvt_cones.tcl tools/tools.mk
 
 .PHONY: all synth floorplan place check-place report-place ci-place ci clean FORCE
 all: place
@@ -95,17 +95,17 @@ clean:
 # Clock tree, routing, fill and the final layout, from the placed design
 ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/route.mk \
 	WORK_HOME=$(WORK) SYNTH_NETLIST=$(NETLIST) NUM_CORES=$(PNR_THREADS)
-CTS_INPUTS := flow/route.mk flow/cts_prepare.tcl flow/cts_repair.tcl
+CTS_INPUTS := flow/route.mk flow/cts_prepare.tcl flow/cts_repair.tcl tools/tools.mk
 
 .PHONY: cts grt route final signoff picture report-cts report-grt report-final
 
 $(STAMPS)/cts: $(RESULTS)/3_place.odb $(CTS_INPUTS) FORCE
 	$(content_stamp)
 
-$(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb tools/tools.mk tools/grt_hold.tcl FORCE
 	$(content_stamp)
 
-$(STAMPS)/route: $(RESULTS)/5_1_grt.odb flow/eco_hold.tcl FORCE
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb flow/eco_hold.tcl tools/tools.mk FORCE
 	$(content_stamp)
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb flow/final_rc.tcl FORCE

@@ -11,6 +11,11 @@ slvt_cones $::env(SLVT_SLACK) $::env(SLVT_SHARE_CAP)
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 
+# The repair also swaps threshold voltages, both ways, and took cells of the
+# failing cones back to LVT (lane 0's row transform kept 12 LVT full adders
+# in 16 cells), so the cones are swapped again on the repaired netlist.
+slvt_cones $::env(SLVT_SLACK) $::env(SLVT_SHARE_CAP)
+
 source flow/region_members.tcl
 detailed_placement
 check_placement
