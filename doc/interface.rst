@@ -11,7 +11,8 @@ Ports
 ================== ===== ===== ====== =====================================
 Port               Dir   Width Clock  Use
 ================== ===== ===== ====== =====================================
-clk                in    1            core clock, 1.0 GHz
+clk                in    1            core clock, up to 1.1 GHz (1.0 GHz
+                                      in releases 1.0 and 1.1)
 rst_n              in    1     clk    core reset, active low
 pclk               in    1            APB clock, 100 MHz
 presetn            in    1     pclk   APB reset, active low
@@ -42,6 +43,9 @@ scan_out           out   16    clk    scan chain outputs
 
 All inputs are sampled and all outputs change on the rising edge of their
 clock. The block has no combinational path from an input to an output.
+Release 2.0 runs ``clk`` at 909 ps and keeps the port budgets of releases
+1.0 and 1.1 in picoseconds, so the time left outside the block at each
+clk port is the same as before (specification, "Budgets at 909 ps").
 
 Source stream
 =============

@@ -10,13 +10,27 @@ that the clamp case has a block that costs 0 and ranks first). The
 testbench was written from the specification by a designer who did not
 write the RTL, and compares every record with the model's.
 
+Release 2.0 runs ``clk`` at 909 ps (1.1 GHz). Its RTL and testbench are
+those of release 1.1, with the clear of STATUS.SOF_ERROR (ECO 1) folded
+into ``rtl/`` and ``tb/``, and the testbench is locked for the grade. The
+sign-off configuration is ``signoff/rmd-1100.toml`` (level ``rmd-1100``),
+and the sign-off command runs the bench with the period from the design
+description (``+period_ns=0.909``). What the grade does not meet yet is
+listed in ``tb/pending``, the one pending list that the command reads. It
+may name any item, those of the locked testbench included, and it is empty
+from commit 377c6d7 on. Releases 1.0 and 1.1 ran ``clk`` at 1.0 ns, and
+each figure below names the run that gave it.
+
 Testbench runs
 ==============
 
-The runs in the table below are in ``design.json`` and run in Verilator
-through the sign-off command and in the four-state simulator. Together they
-take about 15 s of simulation. Two more runs, described under "Ranker rate
-and picture width" below, have make targets of their own.
+The 12 runs in the table below are in ``design.json`` and run in Verilator
+through the sign-off command and in the four-state simulator. Release 1.0
+had the first 11, which took about 15 s of simulation together. Release
+2.0 adds ``sof_clear_all`` (see "ECO 1"), and in the CI run of commit
+377c6d7 the 12 runs took 18.5 s in Verilator at 909 ps. Two more runs,
+described under "Ranker rate and picture width" below, have make targets
+of their own.
 
 ================ ===========================================================
 Run              What it shows
@@ -48,15 +62,21 @@ apb              every register, unmapped and read-only accesses, a commit
                  during a commit
 wide             a 4096x72 picture: every line-buffer word and the MPM
                  queue at 64 groups
+sof_clear_all    the clear of STATUS.SOF_ERROR against discards, commits
+                 and both resets (``sof_clear`` and ``sof_clear_resets``
+                 in one run)
 ================ ===========================================================
 
 Figures from the workload run: 88 cycles per block sustained, bus latency
-2 cycles.
+2 cycles. Release 1.0 gave them at 1.0 ns, and the CI run of commit
+377c6d7 gave the same at 909 ps, with the clear taking effect at clk edge
+3 and seen in STATUS from 11 pclk cycles after the write.
 
 The sign-off command also takes the activity for its power check from the
 workload run. The sign-off configuration names no run for power, so the
 command uses the bench run named ``workload`` and runs ``+test=workload`` on
-the final netlist over its whole length (92,990 ns in run 007).
+the final netlist over its whole length (92,990 ns at 1.0 ns in run 007).
+At 909 ps the run on the RTL lasted 85 us in the CI run of commit 377c6d7.
 
 Ranker rate and picture width
 =============================
@@ -67,7 +87,11 @@ must not read. The second is long for gate-level simulation, which the
 sign-off command repeats on two netlists from four start states. The
 ``wide`` run took about 350 s each time there in run 007, and this one is
 1.7 times as long. Both targets run the four-state simulator (see ``tools/``)
-and fail unless the run ends with ``BENCH PASS``.
+and fail unless the run ends with ``BENCH PASS``. They pass no period, so the
+testbench runs at its default of 1.0 ns. The figures below are counted in
+cycles and come from release 1.0's RTL. Neither target is part of CI or
+of the sign-off, and no run of them on the sources of release 2.0 is
+recorded yet.
 
 ``make ranker-rate`` runs the workload with ``RANKER_PROBE`` defined. The
 testbench then counts the cycles in which a lane result reaches the ranker
@@ -99,9 +123,9 @@ cycles per block, record 32 on    88.00        sustained
 ================================= ============ ==========================
 
 At 3840 samples wide the block therefore keeps the specification's 88
-cycles per block, against the 128.6 that 4K60 allows. The sustained run
-counts the ranker's input too (499,200 costs, 330,240 right after another,
-longest run 3).
+cycles per block, against the 128.6 that 4K60 allows at 1.0 GHz and the
+141.5 at 1.1 GHz. The sustained run counts the ranker's input too (499,200
+costs, 330,240 right after another, longest run 3).
 
 Each check was seen to fail once. The ranker check failed with
 ``+ranker_least=44033``. The sustained run failed with its limit lowered to
@@ -111,9 +135,21 @@ flipped in a copy of the case, and without the case folder.
 Mutants and coverage
 ====================
 
-The sign-off command's mutant check caught 28 of 30 mutants over all
-modules and 17 of 20 in control logic (bars 85% and 70%). Coverage over
-all runs is 100% of lines and 99.8% of branches.
+The sign-off command draws mutants over all modules and in control logic
+(bars 85% and 70%) and measures line and branch coverage over all bench
+runs (bar 90% each). Release 1.0 was signed off at 1.0 ns with 11 runs,
+ECO 1 at 1.0 ns with the 12 runs of release 1.1, and the CI run of commit
+377c6d7 ran the same 12 at 909 ps:
+
+=================== ================= ================= =================
+Figure              Release 1.0       Release 1.1       CI run of commit
+                    (run 010)         (run 017)         377c6d7
+=================== ================= ================= =================
+Mutants, all        28 of 30 (93.3%)  29 of 30 (96.7%)  29 of 30 (96.7%)
+Mutants, control    17 of 20 (85%)    17 of 20 (85%)    17 of 20 (85%)
+Lines               100%              100%              100% (1,195)
+Branches            99.8%             99.8%             99.8% (461 of 462)
+=================== ================= ================= =================
 
 Survivors were answered as follows. Two (a dropped queue group in the MPM
 store, and line-buffer address bit 4 stuck at 0) showed that no case was
@@ -132,8 +168,15 @@ change no output that the specification defines:
   fresher by up to 4 clk cycles, inside the 10 pclk cycles that the
   interface allows.
 
+The four survivors of the CI run of commit 377c6d7 are of these kinds:
+lane 2's rounding constant, the ingest's picture-start flag, and two of
+lane 1's valid bits held high during reset. The status crossing's wait
+counter was not drawn in that run.
+
 The one uncovered branch is the saturation of a histogram bin, which no
-8x8 block reached in a random search (see the specification).
+8x8 block reached in a random search (see the specification). It is the
+one branch of 462 left uncovered in the CI run of commit 377c6d7
+(``gradient_unit.sv`` line 302).
 
 Own checks
 ==========
@@ -156,7 +199,8 @@ outputs.
 ``make four-state`` runs the ``reset_core`` run in the four-state
 simulator, where the testbench fails on any unknown control output. It
 passes on the RTL, and failed on a copy of the record queue with the reset
-of ``rec_last`` removed.
+of ``rec_last`` removed. It passes no period, so it runs at the
+testbench's default of 1.0 ns, not at 909 ps.
 
 ``make slvt-share`` counts cells by threshold voltage against the limit of
 32%: 2.28% SLVT on the placed design of runs/002, 3.86% on the final layout
@@ -174,11 +218,11 @@ OCV derates. On run 005's layout clk read 239 to 305 ps at SS (skew 66 ps)
 and 139 to 179 ps at FF. It failed, as it should, with the skew limit
 lowered to 30 ps.
 
-``make exceptions`` lists every exception and case value of each sign-off
-mode, as the timer holds them after reading the mode's SDC on the final
-netlist, and fails if any of them reaches a pin of the mode ranker. A path
-exception reaches the ranker when it names a ranker pin, cell or net, or
-when the paths that its own ``-from``, ``-through`` and ``-to`` select
+``make ranker-exceptions`` lists every exception and case value of each
+sign-off mode, as the timer holds them after reading the mode's SDC on the
+final netlist, and fails if any of them reaches a pin of the mode ranker.
+A path exception reaches the ranker when it names a ranker pin, cell or
+net, or when the paths that its own ``-from``, ``-through`` and ``-to`` select
 include one through a ranker pin. A disabled arc reaches it when it names
 a ranker cell or pin or the library cell of one. A case value reaches it
 when it makes a ranker pin constant that the tie cells alone do not. The
@@ -225,10 +269,7 @@ The SDC sets no slew limit on clock paths (``set_max_transition
 reports the worst clock slew (30 ps in run 005).
 
 Gate-level simulation runs inside the sign-off command (``gatesim``), on
-the synthesized and the final netlists. CI runs the scan shift, SLVT and
-four-state targets on the placed design; it does not route, so the
-utilization of the final layout and the clock trees are measured only by
-``make signoff``.
+the synthesized and the final netlists.
 
 Equivalence
 ===========
@@ -264,8 +305,9 @@ can never be seen:
   that could leave it (the gradient unit's bin read and the lane's window
   read) are padded with zeros since commit d52eb7d.
 
-Runs on the same placed design (synthesis through placement in 88 s on four
-threads), each with four threads:
+Runs on the same placed design of release 1.0's sources at 1.0 ns
+(synthesis through placement in 88 s on four threads), each with four
+threads:
 
 ======================================= ================ ======== =======
 Run                                     Result           Time     Memory
@@ -285,20 +327,81 @@ differ, the first at a tile buffer address pin
 The check covers the placed netlist only. The routed netlist is checked by
 the sign-off command.
 
+Continuous integration
+======================
+
+``scripts/ci.sh`` runs on every landing. Every step runs even if one
+before it failed, and any failure fails CI:
+
+================ ===========================================================
+Step             What it runs
+================ ===========================================================
+model            the reference model's unit tests
+cases            the case generator, failing if a case differs from the
+                 committed ``tests/cases``
+signoff-function ``signoff run signoff/rmd-1100.toml --only
+                 lock,design,bench,mutants,coverage``
+flow-place       ``make ci-place``: synthesis through placement, then
+                 ``check-place`` (the flow's rules, the floorplan and scan
+                 targets, and ``signoff run --early`` on the placed DEF),
+                 ``check-sources`` and ``equiv``
+four-state       ``make four-state``
+scan-sim         ``make scan-sim`` on the placed and stitched netlist
+slvt-share       ``make slvt-share`` on the placed design
+================ ===========================================================
+
+CI does not route. The utilization of the final layout, the clock trees,
+the ranker's checks on the final layout, the scan enable paths and
+gate-level simulation are therefore measured only by ``make signoff``.
+
+The CI run of commit 377c6d7 passed every step in 11 minutes:
+
+================ ===========================================================
+Step             Result
+================ ===========================================================
+model            30 tests passed
+cases            current
+signoff-function lock 3 of 3, design 14 of 14, bench 16 of 16, coverage 3
+                 of 3 and mutants 2 of 2 items passed (figures under
+                 "Mutants and coverage")
+flow-place       flow check passed (constraints, endpoints, macros and
+                 supplies), utilization 47.1% with 16 chains of 933 to 934
+                 flops, the early sign-off passed (lock, placement,
+                 exceptions, constrained, sdc), feed points current, and
+                 the placed netlist equivalent to the RTL with x left free
+four-state       ``BENCH PASS`` (``reset_core`` at 1.0 ns)
+scan-sim         16 chains, 14,940 scan flops, 1,932 shift cycles
+slvt-share       8.83% SLVT (5,831 of 66,012 placed cells)
+================ ===========================================================
+
 ECO 1
 =====
 
 ECO 1 makes STATUS.SOF_ERROR write-1-to-clear (specification, "Status and
-its clear"). The sources of release 1.0 in ``rtl/``, ``tb/`` and ``model/``
-are not changed. ``eco/eco1.patch`` holds the RTL and testbench change,
-and ``make eco-sources`` applies it to a copy in ``build/eco1/src`` and
-writes the design description that the ECO's sign-off configuration
-(``signoff/rmd_eco1.toml``) reads. The model needs no change, since the
-bench keeps the status registers' expectations itself.
+its clear"). In release 1.1 the sources of release 1.0 in ``rtl/``, ``tb/``
+and ``model/`` stayed unchanged. ``eco/eco1.patch`` held the RTL and
+testbench change, and ``make eco-sources`` applied it to a copy in
+``build/eco1/src`` and wrote the design description that the ECO's
+sign-off configuration (``signoff/rmd_eco1.toml``) read. The model needed
+no change, since the bench keeps the status registers' expectations
+itself.
 
-The patched bench changes the APB test (a write to STATUS completes
-without error and reads zero) and adds two directed runs, which the
-sign-off bench runs together as ``+test=sof_clear_all``:
+For release 2.0 the patch is folded into ``rtl/`` and ``tb/``, and the
+testbench is the locked one of release 1.1. Main has no ``eco/`` folder.
+The patch, its broken copies, ``make eco-broken`` and the ECO's sign-off
+configuration stay in release 1.1's commit 9e1e139 and the commits before
+it (for example ``git show 9e1e139:eco/eco1.mk``).
+
+This section keeps the record of how the clear was verified in release
+1.1, where each run below was made. On main the clear is covered by the
+bench run ``sof_clear_all``, which runs in every CI and every sign-off at
+909 ps. The broken copies, the probe of the clear path and the ECO's scan
+checks were run on release 1.1's sources and layout only, and are not run
+on main.
+
+The bench of release 1.1 changed the APB test (a write to STATUS
+completes without error and reads zero) and added two directed runs,
+which the sign-off bench runs together as ``+test=sof_clear_all``:
 
 ==================== ==========================================================
 Run                  Cases
@@ -321,12 +424,20 @@ Run                  Cases
                      first access after each reset
 ==================== ==========================================================
 
-Both runs passed in Verilator and in the four-state simulator, and
-``signoff run signoff/rmd_eco1.toml --only design,bench`` passed on the
-patched sources (bench 16 of 16 items). The clear acted at clk edge 3
-after the access phase in every trial (``bench_clear_latency_clk_edges``
-3). ``sof_clear_all`` now simulates 66 us, against 57 us before the STATUS
-case below was extended, and takes 1.1 to 1.4 s in Verilator.
+In release 1.1 both runs passed in Verilator and in the four-state
+simulator, and ``signoff run signoff/rmd_eco1.toml --only design,bench``
+passed on the patched sources (bench 16 of 16 items). The clear acted at
+clk edge 3 after the access phase in every trial
+(``bench_clear_latency_clk_edges`` 3). At 1.0 ns ``sof_clear_all``
+simulated 66 us, against 57 us before the STATUS case below was extended,
+and took 1.1 to 1.4 s in Verilator.
+
+On main at 909 ps, ``signoff run signoff/rmd-1100.toml --only
+design,bench`` passed 14 of 14 design items and 16 of 16 bench items on
+the sources of commit 377c6d7 and the commits before it. In the CI run of
+commit 377c6d7 ``sof_clear_all`` simulated 64 us in 0.8 s and gave the
+same figures as release 1.1 (``bench_clear_latency_clk_edges`` 3,
+``bench_clear_status_pclk_cycles`` 11).
 
 STATUS latency
 --------------
@@ -337,11 +448,11 @@ cycles after the write's access phase and odd trials from 3, and the 48
 trials read each offset from 2 to 14 exactly 24 times. A random wait of 0
 to 7 pclk cycles before each clear moves it against the status handshake,
 and pclk drifts against clk from one trial to the next (a whole clk period
-every 38 pclk cycles). The figure ``bench_clear_status_pclk_cycles`` is the
-first offset from which every read returned SOF_ERROR as cleared. A read
-at 11 cycles or later that still returns the flag from before the clear
-fails the run, and so does a read that returns it again after a cleared
-one.
+every 38 pclk cycles at 1.0 ns, and about every 34 at 909 ps). The figure
+``bench_clear_status_pclk_cycles`` is the first offset from which every
+read returned SOF_ERROR as cleared. A read at 11 cycles or later that
+still returns the flag from before the clear fails the run, and so does a
+read that returns it again after a cleared one.
 
 ============================= == == == == == == == == == == == == ==
 Offset (pclk cycles)          2  3  4  5  6  7  8  9  10 11 12 13 14
@@ -349,24 +460,28 @@ Offset (pclk cycles)          2  3  4  5  6  7  8  9  10 11 12 13 14
 Reads still showing the flag  24 24 24 24 22 18 13 5  7  0  0  0  0
 ============================= == == == == == == == == == == == == ==
 
-The figure is 11 at one pclk cycle of resolution, which is the
-specification's bound with no cycle to spare: a read 10 cycles after the
-write still showed the flag in 7 of 24 trials, as the 10-cycle status age
-allows. Both simulators gave the same counts. In a longer trial of 400
-clears (200 reads at each offset), 13 to 17% of the reads at 10 cycles and
-none at 11 or later showed the flag, so 24 reads at 10 cycles miss the
-worst case with a chance of about 2%. The bench before this change read
-every two cycles over 8 trials and reported 12 at that resolution.
+The table is from release 1.1 at 1.0 ns. The figure is 11 at one pclk
+cycle of resolution, which is the specification's bound with no cycle to
+spare: a read 10 cycles after the write still showed the flag in 7 of 24
+trials, as the 10-cycle status age allows. Both simulators gave the same
+counts, and the CI run of commit 377c6d7 gave the same counts again in
+Verilator at 909 ps. In a longer trial of 400 clears (200 reads at each
+offset), 13 to 17% of the reads at 10 cycles and none at 11 or later
+showed the flag, so 24 reads at 10 cycles miss the worst case with a
+chance of about 2%. The bench before this change read every two cycles
+over 8 trials and reported 12 at that resolution.
 
 Broken copies
 -------------
 
-``make eco-broken`` applies each patch in ``eco/broken/`` to a fresh copy
-of the patched sources and runs the run that the patch names in the
-four-state simulator and in Verilator, with the build, compile and run
-options of the sign-off bench. It fails unless every broken copy fails in
-both simulators and the unbroken sources pass in both. It passed on the
-committed patch and broken copies, in about 12 minutes.
+These runs were made on release 1.1's sources, and none of them is run
+on main, where ``eco/`` no longer exists. ``make eco-broken`` applied each
+patch in ``eco/broken/`` to a fresh copy of the patched sources and ran
+the run that the patch names in the four-state simulator and in
+Verilator, with the build, compile and run options of the sign-off bench.
+It failed unless every broken copy failed in both simulators and the
+unbroken sources passed in both. It passed on the committed patch and
+broken copies, in about 12 minutes.
 
 Two of the broken copies cannot be seen at the ports. The core reset
 clears SOF_ERROR itself, and no beat is accepted after it until the
@@ -377,11 +492,13 @@ through the APB reset gives the same single rising edge as the correct
 pulse. The bench therefore has a check of the four clear flops inside
 ``config_sync``, compiled only with ``CLEAR_PROBE`` because the sign-off
 bench must not reach inside the design (it also runs on the netlists).
+The check is still in the locked testbench, but no target on main builds
+it, so the sign-off bench prints that the clear path was not checked.
 With the probe, ``clear_request`` must be low after every pclk edge of the
 APB reset and high for one pclk cycle at most, and the synchronizer's
 output, ``clear_request_seen`` and the clear into ingest must be low after
-every clk edge of the core reset. ``make eco-broken`` builds the bench
-with the probe and requires the unbroken runs to print that it checked
+every clk edge of the core reset. ``make eco-broken`` built the bench
+with the probe and required the unbroken runs to print that it checked
 the clear path.
 
 =========================================== ==================== ========== ========== ============
@@ -423,9 +540,10 @@ whose checks of the resets are the same.
 Mutants in the new logic
 ------------------------
 
-The last full sign-off of the ECO drew 31 mutants over all modules (one
-set aside) and 20 in control logic, with the bench before this change. Two of them lie in
-the patch's hunks, and both were caught:
+The last full sign-off of the ECO in release 1.1 drew 31 mutants over
+all modules (one set aside) and 20 in control logic, with the bench before
+the STATUS case was extended. Two of them lay in the patch's hunks, and
+both were caught:
 
 ====== ============================ ===================================== ======== ==================
 Mutant Place                        Change                                Verdict  Run
@@ -438,36 +556,50 @@ Mutant Place                        Change                                Verdic
        that changes line 261
 ====== ============================ ===================================== ======== ==================
 
-No other mutant lies in a line that the patch adds or changes, and none
-of the new logic survived, so no test was added for a mutant.
+No other mutant lay in a line that the patch adds or changes, and none
+of the new logic survived, so no test was added for a mutant. The CI run
+of commit 377c6d7 drew the same two mutants on release 2.0's sources
+(``config_sync.sv`` line 154, one line lower there, and ``apb_regs.sv``
+line 258) and caught them with ``sof_clear_all`` and ``clamp``.
 
 Scan chains of the ECO
 ----------------------
 
-The ECO puts its four new flops into chains 8 to 10 (the pclk flop into
-chain 9, beside the pclk flops) and hands one flop of chain 8 to chain 11,
-so that the chains stay at 933 and 934 flops. Four of the new links run
-108.6 to 137.2 um along the row at y = 95 um; each is driven through a
-buffer beside its driving cell and repeaters on the way (runs/016). The
-own check ``make eco-scan-sim`` shifts a pattern through all 16 chains of
-the ECO's routed netlist, buffers included, with the kit's cell models
-(runs 017 and 018: 933 to 934 flops, 1,932 cycles).
-``make eco-scan-links`` reports every scan net that the ECO drew or
-changed, with sign-off's parasitics: its worst slew and capacitance at SS
+This describes release 1.1's layout. Release 2.0 builds its layout from
+the RTL, and the flow stitches the four flops of the clear with every
+other flop (specification, "Scan"), so ``make scan-sim`` covers them in
+CI and in the sign-off. The ECO's own scan checks below are not run on
+main.
+
+The ECO put its four new flops into chains 8 to 10 (the pclk flop into
+chain 9, beside the pclk flops) and handed one flop of chain 8 to chain 11,
+so that the chains stayed at 933 and 934 flops. Four of the new links run
+108.6 to 137.2 um along the row at y = 95 um, and each was driven
+through a buffer beside its driving cell and repeaters on the way (run
+016). The own check ``make eco-scan-sim`` shifted a pattern through all
+16 chains of the ECO's routed netlist, buffers included, with the kit's
+cell models (runs 017 and 018: 933 to 934 flops, 1,932 cycles).
+``make eco-scan-links`` reported every scan net that the ECO drew or
+changed, with sign-off's parasitics (its worst slew and capacitance at SS
 and FF, the shift hold at its scan inputs and the func setup at its
-driver. It is a report, not a check: the slew, capacitance and slack
-limits are judged by the sign-off command.
+driver). It was a report, not a check, since the slew, capacitance and
+slack limits are judged by the sign-off command.
 
 Not run
 -------
 
-The recorded sign-off of run 017 and the release run 018 ran the changed
-bench on the patched RTL and on the ECO's netlists (bench 16 of 16 items,
-gatesim 24 of 24), with coverage of 100% of lines and 99.8% of branches
-and 96.7% and 85% of the mutants caught (run 017), and the shift
-simulation passed through all 16 chains of the ECO's netlist in both. The probe runs only in ``make eco-broken``, not in the
-sign-off bench, and its check that each reset was seen at least once has
-not been seen to fail.
+In release 1.1 the recorded sign-off of run 017 and the release run 018
+ran the changed bench on the patched RTL and on the ECO's netlists (bench
+16 of 16 items, gatesim 24 of 24), with coverage of 100% of lines and
+99.8% of branches and 96.7% and 85% of the mutants caught (run 017), and
+the shift simulation passed through all 16 chains of the ECO's netlist in
+both. The probe ran only in ``make eco-broken``, not in the sign-off
+bench, and its check that each reset was seen at least once has not been
+seen to fail.
 
-``signoff run signoff/rmd_eco1.toml --only lock,design,bench`` runs in CI
-on every landing.
+On main, CI runs ``sof_clear_all`` in the sign-off bench at 909 ps on
+every landing, in place of release 1.1's ``signoff run
+signoff/rmd_eco1.toml --only lock,design,bench``. The broken copies, the
+probe, ``make eco-scan-sim`` and ``make eco-scan-links`` are not run on
+main. No full sign-off of release 2.0 is recorded here yet, so the bench
+has not yet been run on release 2.0's netlists.
