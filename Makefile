@@ -9,6 +9,8 @@ PYTHON    ?= python3
 SIGNOFF_CONFIG ?= signoff/rmd-1100.toml
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The testbench's clk period, as the sign-off bench runs it
+CLK_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
