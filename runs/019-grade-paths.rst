@@ -38,7 +38,7 @@ folder and ``$R10`` holds release 1.0's ``constraints/`` from
     GRADE_OUT=func_1000_ff.tsv GRADE_EXPECTED=246.7 openroad -no_splash -no_init -threads 2 -exit scripts/grade_paths.tcl
   python3 scripts/grade_paths.py func_1000.tsv --retimed func_909.tsv --csv runs/019-grade-paths-endpoints.csv
 
-The constraints at 909 ps are those of commit 42b4d6b, which differ from
+The constraints at 909 ps are those of commit 55cb485, which differ from
 release 1.0's only in the clk period and the crossings' maximum delay.
 Each run took under 2 minutes.
 
