@@ -1,1 +1,18 @@
 name,figure,value
+rmd-1100,bench_bus_latency_cycles,2
+rmd-1100,bench_clear_latency_clk_edges,3
+rmd-1100,bench_clear_status_pclk_cycles,11
+rmd-1100,bench_cycles_per_block,88
+rmd-1100,cell_area_um2,11041.4
+rmd-1100,core_area_um2,33208.4
+rmd-1100,die_area_um2,34258.9
+rmd-1100,excepted_endpoints,298
+rmd-1100,exceptions,5
+rmd-1100,hold_slack_ns,0.007325
+rmd-1100,max_delays_ns,0.909
+rmd-1100,period_ns,0.909
+rmd-1100,power_mw,64.6729
+rmd-1100,setup_slack_ns,0.033116
+rmd-1100,synth_cells,56807
+rmd-1100,timed_endpoints,77824
+rmd-1100,wire_length_um,1.07843e+06
