@@ -522,8 +522,7 @@ The plan for release 2.0 was reviewed before work on the grade began, by
 a reviewer who had the requirements and the whole plan and recomputed its
 budgets at 909 ps. Each case was checked against the run records and the
 RTL. The fixes are in the specification ("The 1.1 GHz grade (release
-2.0)") and in the grade's locked limits. Where the covering run belongs to
-the grade and has not been made yet, the entry says so.
+2.0)") and in the grade's locked limits.
 
 .. list-table::
    :header-rows: 1
@@ -548,10 +547,10 @@ the grade and has not been made yet, the entry says so.
        lane the change registers the residual before the row transform,
        after ``residual_original``, and the new stage's valid joins the
        lane's busy signal.
-     - the grade's placed and routed reports of the lanes at SS (run
-       records of release 2.0, not made yet), and testbench run
-       ``workload`` (88 cycles per block, one cost per cycle into the
-       ranker)
+     - the placed cones against release 1.0's margins (runs/020: every
+       lane cone at +20 ps or more, so no RTL change), the routed lanes at
+       SS (runs/022, worst +33.1 ps), and testbench run ``workload`` (88
+       cycles per block, one cost per cycle into the ranker)
    * - G2
      - Only the lanes' worst five endpoints were listed, yet every path
        under +91 ps at 1,000 ps fails at 909 ps. Release 1.0's records
@@ -563,8 +562,8 @@ the grade and has not been made yet, the entry says so.
      - high
      - The first step lists every endpoint under +120 ps in release 1.0's
        reports at SS, grouped by cone, with the step planned for each.
-     - that list in the grade's first run record, and setup at SS on the
-       grade's routed layout (run records of release 2.0, not made yet)
+     - runs/019 (252 endpoints in 20 cones, 40 failing at 909 ps), and
+       setup at SS on the grade's routed layout (runs/022)
    * - G3
      - The source ports were budgeted to a register, but ``src_data``
        drives the tile buffers' data pins and ``src_valid`` their enable,
@@ -576,9 +575,9 @@ the grade and has not been made yet, the entry says so.
      - The specification budgets these paths at 429 ps. If they stay
        short, the accepted beat is registered in ``tile_ingest``, one more
        cycle of write latency that the port does not show.
-     - the source-to-SRAM paths at SS and FF in the grade's placed and
-       routed reports (run records of release 2.0, not made yet), and
-       testbench runs ``backpressure`` and ``edges``
+     - the source-to-SRAM paths placed at +31.3 ps (runs/020) and meeting
+       setup at SS and hold at FF (+7.4 ps) on the routed layout
+       (runs/022), and testbench runs ``backpressure`` and ``edges``
    * - G4
      - The minimum ``rst_n`` of 32 clk cycles rested on 32 ns spanning
        three pclk edges. At 909 ps the reset lasts 29.1 ns, and a level
@@ -592,7 +591,7 @@ the grade and has not been made yet, the entry says so.
        samples the 29.1 ns reset cleanly. The specification counts it edge
        by edge.
      - testbench runs ``reset_core``, ``reset_apb``, ``reset_sweep`` and
-       ``sof_clear_resets`` at 909 ps
+       ``sof_clear_resets`` at 909 ps (runs/022)
    * - G5
      - The grade's locked limits gave ``rst_n`` and the scan ports 30% of
        the period in func (272.7 ps) instead of release 1.0's 300 ps,
@@ -602,6 +601,8 @@ the grade and has not been made yet, the entry says so.
      - low
      - The locked limits give those ports 300 ps in func. The outline,
        pins and pin order are held by the sign-off's frozen check against
-       a pins-only view of release 1.1's layout.
-     - the sdc and frozen checks of the grade's sign-off run (run records
-       of release 2.0, not made yet)
+       a pins view of release 1.1's layout, and the flow places the pins
+       from that view.
+     - the sdc and frozen checks of the grade's sign-off (runs/021 and
+       runs/022; trial b of runs/020 failed the frozen check before the
+       outline and pins were fixed)

@@ -27,6 +27,10 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 016 7bc6846 ECO GDS (m)    +50.5     0        +6.8      none     not run 16,646     016-eco1-scan-links.rst
 017 305d0d6 sign-off (n)   +50.5     0        +6.8      none     0       16,646     017-eco1-signoff-pass.rst
 018 a76c80e release (n)    +50.5     0        +6.8      none     0       16,646     018-release-1.1.rst
+019 a76c80e timed (o)      -40.1     -389.7   +6.8      not run  not run 16,641     019-grade-paths.rst
+020 3504e46 GDS (p)        +33.1     0        +7.3      none (c) not run 16,811     020-grade-closure.rst
+021 377c6d7 sign-off (q)   passed    passed   passed    none     0       not run    022-grade-signoff.rst
+022 2d74db3 sign-off (r)   +33.1     0        +7.3      none     0       16,811     022-grade-signoff.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -65,3 +69,15 @@ Notes:
   ``make eco-trial-check`` (every check that a layout change moves).
 * (n) release 1.0 (SIGNOFF PASS, figures as run 010) and ECO 1 (SIGNOFF
   PASS, under the release bars in run 018); the figures are the ECO's.
+* (o) release 1.0's routed layout of run 018 timed at 909 ps with its
+  sign-off parasitics (``scripts/grade_paths.tcl``); the figures are
+  release 1.0's at the grade's period, not a layout of the grade.
+* (p) trial layouts of the grade in the working build (trials a to e),
+  judged at placement and, for trials b and e, by the sign-off checks
+  slack and electrical; the figures are trial e's, whose final DEF equals
+  run 022's.
+* (q) rehearsal of the record run on trial c's layout: SIGNOFF PASS and
+  every own check passing; that layout was replaced, so no figure was
+  recorded.
+* (r) release 2.0 (level ``rmd-1100``, 909 ps), SIGNOFF PASS with every
+  own check passing; the figures are recorded in ``signoff.csv``.

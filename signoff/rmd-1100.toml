@@ -46,7 +46,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where chain 14 passes from the pclk flops to the clk flops in scan shift"
+reason = "lockup latch where the chain that holds the pclk flops passes on to clk flops in scan shift"
 
 [[allow]]
 what = "unread_input"
