@@ -3,18 +3,20 @@ Integration notes
 =================
 
 ``rmd_top`` is one flat hard block of 260.01 x 131.76 um with four SRAM
-macros inside. It runs on two clocks, ``clk`` at 1.0 GHz and ``pclk`` at
-100 MHz, from one supply, and takes power from the chip's bump lattice
-through M9 straps. This page gives what the chip needs to place, connect,
-clock, power and program it. The ports and registers are in the interface
-description, "rmd_top interface".
+macros inside. It runs on two clocks, ``clk`` at up to 1.1 GHz (909 ps)
+and ``pclk`` at 100 MHz, from one supply, and takes power from the chip's
+bump lattice through M9 straps. The ports and registers are in the
+interface description, "rmd_top interface".
 
-The hand-off is release 1.1 (release run 018), which is release 1.0 with
-ECO 1. Every figure below comes from run 010, release 1.0's signed-off
-layout, and each table says so; the section "Release 1.1 (ECO 1)" gives
-what the ECO changes, and every other figure holds for release 1.1 within
-1.1 ps of slack (runs/017). Figures that rest on the SRAMs' typical-only
-views are estimates.
+The hand-off is release 2.0. It is the same block closed at 1.1 GHz,
+built from the RTL and testbench of release 1.1 and placed in release
+1.1's outline and pins (specification, "The 1.1 GHz grade (release
+2.0)"). Its figures come from run 022, the recorded sign-off of commit
+2d74db3 from a clean clone, which passed every check of the sign-off
+command and all of our own checks. The release run (run 023) rebuilt the
+same final layout byte for byte, and the hand-off views are built from
+its database. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 Pins
 ====
@@ -22,7 +24,10 @@ Pins
 Pins sit on the edges that face their partners. The bus pins are on M6,
 one a track, at the same heights on both sides, so the motion search's bus
 can pass straight over the chip's floorplan. Every other signal pin is on
-M5. Positions are pin centres from the block's origin (run 010 abstract).
+M5. Places, layers and pin order are those of release 1.1, and the
+sign-off's frozen check holds them to a pins-only view of release 1.1's
+layout (0 changes in run 022). Positions are pin centres from the block's
+origin, read from run 022's final DEF.
 
 ================================ ====== ===== ======================
 Pins                             Edge   Layer Position (um)
@@ -47,80 +52,91 @@ Clocks
 
 ``clk`` and ``pclk`` are asynchronous to each other in operation. Each has
 its own tree from its port. The pclk tree's root is delayed to the mean
-arrival of clk, so the two trees end at about the same latency. We measured
-the insertion delay from each clock port to the registers on the final
-layout, with the port driven by a BUFx4 and without the OCV derates (run
-010):
+arrival of clk, so the two trees end at about the same latency. Our clock
+check measured the insertion delay from each clock port to the registers
+and SRAM clock pins of run 022's final layout, with the port driven by a
+BUFx4 and without the OCV derates. The mean is sign-off's clock arrival at
+the registers in the same run, and it is the point that the port budgets
+count from.
 
 ====== ====== ============ ============ ============= ============
 Clock  Corner Earliest     Latest       Mean, budgets Limit
 ====== ====== ============ ============ ============= ============
-clk    SS     226.3 ps     258.0 ps     242.8 ps      350 ps
-pclk   SS     236.5 ps     257.7 ps     246.5 ps      350 ps
-clk    FF     139.6 ps     162.7 ps     153.0 ps      250 ps
-pclk   FF     135.7 ps     151.9 ps     145.4 ps      250 ps
+clk    SS     234.2 ps     258.5 ps     247.7 ps      350 ps
+pclk   SS     239.3 ps     260.1 ps     250.1 ps      350 ps
+clk    FF     146.8 ps     166.2 ps     157.2 ps      250 ps
+pclk   FF     140.6 ps     153.5 ps     147.2 ps      250 ps
 ====== ====== ============ ============ ============= ============
 
-The skew is 31.7 ps for clk and 21.2 ps for pclk at SS, and 23.1 ps and
-16.2 ps at FF. The chip should balance the registers that talk to the
-block against the mean, which is what the port budgets count from. The
-means are those of the written constraints, and sign-off's own
-measurement agrees within 0.1 ps (242.9 ps for clk at SS).
+The skew is 24.3 ps for clk and 20.8 ps for pclk at SS, and 19.4 ps and
+13.0 ps at FF, against the specification's 80 ps. Sign-off measured the
+same layout with its settings in run 022. The widest spread of register
+clock arrivals it found is 21.0 ps (pclk at SS), every register at a port
+lies within 8.5 ps of its clock's mean, and the worst slew at a clock pin
+is 23.2 ps at TT. The chip should balance the registers that talk to the
+block against the mean.
 
 The Liberty views carry the insertion delay as clock tree path arcs,
-measured from an ideal edge at the pin, so they leave out the BUFx4 and
-read lower than the table. The difference is about 22 ps for clk and 6 ps
-for pclk at SS, and 8 ps and 3 ps at FF, because the clk pin loads the
-driver with 12.1 fF and the pclk pin with 0.7 fF. The rising arcs of clk
-span 204.7 to 235.0 ps at SS and 132.2 to 154.4 ps at FF.
+measured from an ideal edge at the pin. They leave out the BUFx4 that the
+table includes, so they read lower than the table. Release 2.0's views
+are built from the release run's database (Hand-off views), so their arcs
+belong to this layout and not to release 1.1's.
 
 Port budgets
 ============
 
 A port budget is the time the chip may spend outside the block, counted
-from the mean clock arrival at the block's registers. The written
-constraints carry each budget as a plain delay on the clock edge at the
-port. An input delay is the budget plus the mean arrival, and an output
-delay is the budget less the mean arrival. Minimum delays are the mean
-arrival for inputs and its negative for outputs. For example, ``bus_in_data``
-has 450 ps outside, so its maximum input delay is 450 + 242.8 = 692.8 ps at
-SS.
+from the mean clock arrival at the block's registers. Release 2.0 keeps
+the budgets of release 1.1 in picoseconds, so the chip's side of every
+port is unchanged and the block's side gives up the 91 ps of the shorter
+period (specification, "Budgets at 909 ps"). The inside share below is the
+period less the budget and the setup uncertainty (30 ps on clk, 300 ps on
+pclk). The source inputs also lose the tile buffers' 50 ps setup, because
+``src_data`` and ``src_valid`` drive the macros' pins without a register.
 
-============================= ====== ========= ============= ============= =======
-Ports                         Clock  Budget    Delay, SS     Delay, FF     Shift
-============================= ====== ========= ============= ============= =======
-``src_valid``, ``src_sof``,   clk    400 ps    642.8 ps      553.0 ps      3 ns
+============================= ====== ========= ================ =======
+Ports                         Clock  Budget    Inside at 909 ps Shift
+============================= ====== ========= ================ =======
+``src_valid``, ``src_sof``,   clk    400 ps    429 ps           3 ns
 ``src_data`` (in)
-``src_ready`` (out)           clk    400 ps    157.2 ps      247.0 ps      3 ns
-``rec_ready`` (in)            clk    500 ps    742.8 ps      653.0 ps      3 ns
-``rec_valid``, ``rec_last``,  clk    500 ps    257.2 ps      347.0 ps      3 ns
+``src_ready`` (out)           clk    400 ps    479 ps           3 ns
+``rec_ready`` (in)            clk    500 ps    379 ps           3 ns
+``rec_valid``, ``rec_last``,  clk    500 ps    379 ps           3 ns
 ``rec_data`` (out)
-``bus_in_*`` (in)             clk    450 ps    692.8 ps      603.0 ps      3 ns
-``bus_out_*`` (out)           clk    450 ps    207.2 ps      297.0 ps      3 ns
-``rst_n``, ``scan_en``,       clk    300 ps    542.8 ps      453.0 ps      3 ns
+``bus_in_*`` (in)             clk    450 ps    429 ps           3 ns
+``bus_out_*`` (out)           clk    450 ps    429 ps           3 ns
+``rst_n``, ``scan_en``,       clk    300 ps    579 ps           3 ns
 ``scan_in`` (in)
-``scan_out`` (out)            clk    300 ps    57.2 ps       147.0 ps      3 ns
-APB inputs                    pclk   4 ns      4246.5 ps     4145.4 ps     3 ns
-APB outputs                   pclk   4 ns      3753.5 ps     3854.6 ps     3 ns
-``presetn`` (in)              pclk   3 ns      3246.5 ps     3145.4 ps     3 ns
-============================= ====== ========= ============= ============= =======
+``scan_out`` (out)            clk    300 ps    579 ps           3 ns
+APB inputs                    pclk   4 ns      5.7 ns           3 ns
+APB outputs                   pclk   4 ns      5.7 ns           3 ns
+``presetn`` (in)              pclk   3 ns      6.7 ns           3 ns
+============================= ====== ========= ================ =======
 
-The delays are those of the functional constraints written from run 010's
-database. In scan shift every port has 3 ns (30% of the 10 ns tester
-period) outside, and the shift constraints resolve it the same way
-(3242.8 ps for an input on clk at SS).
+The written constraints carry each budget as a plain delay on the clock
+edge at the port. An input delay is the budget plus the mean arrival, and
+an output delay is the budget less the mean arrival. Minimum delays are
+the mean arrival for inputs and its negative for outputs. For example,
+``bus_in_data`` has 450 ps outside, so with run 022's mean of 247.7 ps its
+maximum input delay is 697.7 ps at SS. In scan shift every port has 3 ns
+(30% of the 10 ns tester period) outside, and the shift constraints
+resolve it the same way.
 
 Resets
 ======
 
 Both resets are synchronized inside the block and act synchronously, so
 both clocks must run while a reset is low. ``rst_n`` must be low for at
-least 32 clk cycles and ``presetn`` for at least 4 pclk cycles. Either
-reset may be applied alone or with the other, and in either order. The
-specification describes what a reset of one domain alone does to the
-other (Clocks and resets, A reset of one domain alone). After ``rst_n``
-alone, ``src_ready`` stays low until the core has fetched the last
-committed configuration again.
+least 32 clk cycles, which is 29.1 ns at 909 ps, and ``presetn`` for at
+least 4 pclk cycles (40 ns). These are release 1.1's cycle counts. At
+909 ps the core reset alone no longer spans three pclk edges, and the
+specification shows that the reset and the status holdoff together still
+cover the pclk side ("Reset lengths at 909 ps"). Either reset may be
+applied alone or with the other, and in either order. The specification
+describes what a reset of one domain alone does to the other (Clocks and
+resets, "A reset of one domain alone"). After ``rst_n`` alone,
+``src_ready`` stays low until the core has fetched the last committed
+configuration again.
 
 Scan
 ====
@@ -129,16 +145,19 @@ Every flop of the block is a scan flop on one of 16 chains, stitched by
 location. Once the clock tree is built, each chain is ordered again along
 the tree's leaves, so the order of the flops in a chain follows the clock
 tree and not the placement alone. A chain keeps its ports, flops and
-length (specification, Scan). Test patterns must therefore be generated
-from the final netlist, ``rmd_top.v`` of the views.
+length (specification, Scan). Release 2.0's layout was built anew, so the
+order of the flops in each chain differs from release 1.1's. Test patterns
+must be generated from release 2.0's final netlist, ``rmd_top.v`` of its
+views, and patterns of release 1.1 cannot be reused.
 
 =============== ==========================================================
-Item            Value
+Item            Value (run 022)
 =============== ==========================================================
 Chains          16, ``scan_in[i]`` to ``scan_out[i]``
-Length          933 or 934 flops (run 010)
+Length          934 flops in chains 0 to 11, 933 in chains 12 to 15,
+                14,940 in all
 Lockup latch    ``scan_lockup_9``, a latch on pclk in chain 9, after the
-                310 pclk flops at the head of that chain and before its
+                311 pclk flops at the head of that chain and before its
                 clk flops
 Shift mode      ``scan_en`` at 1, one 100 MHz tester clock on both ``clk``
                 and ``pclk`` in phase
@@ -146,47 +165,52 @@ Clock gates     test enable on ``scan_en``, so they pass the clock in shift
 =============== ==========================================================
 
 A chain therefore needs 934 shift cycles to load. The shift simulation of
-run 010 passed a pattern through every chain of the final netlist in 1,932
+run 022 passed a pattern through every chain of the final netlist in 1,932
 cycles.
 
 The shift constraints set no case on ``scan_en``. It is timed as an input
-on the tester clock with its 3 ns shift budget (Port budgets), and its paths
-to the 14,936 scan flop SE pins and the 160 clock gates' test enables get
-setup and hold checks. In run 010 the worst of them had 6,269.4 ps of
-setup slack and 154.2 ps of hold slack at SS. The chip's own shift timing
-should treat ``scan_en`` the same way and not hold it at 1 by a case
-value. With such a case OpenSTA passes no clock edge through the clock
-gates, and every register behind a gate drops out of the analysis.
+on the tester clock with its 3 ns shift budget, and its paths to the
+14,940 scan flop SE pins and the 160 clock gates' test enables get setup
+and hold checks. In run 022 the worst of them had 6,192.3 ps of setup
+slack (a clock gate of the MPM store) and 96.9 ps of hold slack at SS. The
+chip's shift timing should treat ``scan_en`` the same way and not hold it
+at 1 by a case value. With such a case OpenSTA passes no clock edge
+through the clock gates, and every register behind a gate drops out of the
+analysis.
 
 Power
 =====
 
 The supply pins are VDD and VSS as vertical M9 straps 1.6 um wide, VSS at
-x = 5 + 10k um and VDD at x = 10 + 10k um. The block's grid is designed for
-a bump lattice of 50 um per rail, with VSS bumps at (5 + 50i, 3 + 50j) um
-and VDD bumps at (30 + 50i, 28 + 50j) um in the block's coordinates. Each
-bump sits on a 16 um pad that joins the straps of its rail under it. The
-chip must place the block on that lattice, or else feed the straps at least
-as closely.
+x = 5 + 10k um and VDD at x = 10 + 10k um, as in release 1.1. The block's
+grid is designed for a bump lattice of 50 um per rail, with VSS bumps at
+(5 + 50i, 3 + 50j) um and VDD bumps at (30 + 50i, 28 + 50j) um in the
+block's coordinates. Each bump sits on a 16 um pad that joins the straps
+of its rail under it. The chip must place the block on that lattice, or
+else feed the straps at least as closely.
 
 The IR-drop limit of 3% per rail (21 mV) is the block's share, from the
 pads down. The drop in the bumps, the pads and the chip's grid adds to it,
-so the chip's own budget must leave room for both.
+so the chip's budget must leave room for both.
 
-======================================== =====================
-Figure (run 010)                         Value
-======================================== =====================
-static drop, VDD                         2.27% (15.9 mV)
-static drop, VSS                         1.80% (12.6 mV)
-power at the sustained workload          58.7 mW (estimate)
-of which the four SRAMs                  30.4 mW (estimate)
-of which the clock network               5.2 mW
-of which leakage                         0.7 mW
-======================================== =====================
+======================================== ===============================
+Figure (run 022)                         Value
+======================================== ===============================
+static drop, VDD                         2.49% (17.4 mV), worst at tile
+                                         buffer 0 (``u_tile_buffer0``)
+static drop, VSS                         1.81% (12.7 mV)
+power at the sustained workload, TT      64.7 mW (estimate)
+of which the four SRAMs                  33.3 mW (estimate)
+of which the registers                   13.7 mW
+of which the combinational logic         11.8 mW
+of which the clock network               5.8 mW
+leakage, included in the above           0.7 mW
+======================================== ===============================
 
-The SRAMs' power is their Liberty figure plus the specification's 5 mW for
-each 256x128 macro and 4 mW for the 64x256 macro, so the power and the
-drop are estimates.
+The SRAMs' power is their Liberty figure (12.4 mW) plus the
+specification's 5.5 mW for each 256x128 macro and 4.4 mW for the 64x256
+macro, which are the 1.0 GHz figures scaled to the clock. The power and
+the drop are therefore estimates.
 
 Programming sequence
 ====================
@@ -198,58 +222,51 @@ Programming sequence
 
 For a sequence of pictures, steps 1 to 3 for picture P+1 can run while
 P is still streaming. Settings committed after P's ``src_sof`` never reach
-P.
+P. A write of 0x4 to STATUS before step 4 makes SOF_ERROR report that
+picture alone.
 
-Release 1.1 (ECO 1)
-===================
+Status and its clear
+====================
 
-Release 1.1 is release 1.0 with ECO 1, which makes STATUS.SOF_ERROR
-write-1-to-clear (interface, "Registers"). For the chip:
+STATUS.SOF_ERROR is write-1-to-clear (interface, "Registers"). ECO 1
+brought this into release 1.1, and release 2.0 has it in its RTL. Every
+write to STATUS completes with ``pslverr`` low. Writing 1 to bit 2 clears
+SOF_ERROR, and a STATUS read whose access phase is 11 pclk cycles or more
+after the write returns it as cleared, unless a new discard has set it
+again. The testbench measured 11 pclk cycles in run 022, so the bound
+has no cycle to spare. Release 1.0 answered a write to STATUS with
+``pslverr`` high, and software that relied on that error must change.
 
-* Ports, pins and their places are unchanged. The ECO adds no port, and
-  the sign-off command holds pins, pin order and outline to those of
-  release 1.0.
-* A write to STATUS now completes with ``pslverr`` low, where release 1.0
-  gave an error. Software that relied on that error must change. Writing
-  1 to bit 2 clears SOF_ERROR, and the clear shows in STATUS from 11 pclk
-  cycles after the write.
-* Step 4 of the programming sequence may be preceded by a write of
-  0x4 to STATUS, so that SOF_ERROR afterwards reports only that picture.
-* The ECO adds 58 cells and removes 6 (fillers aside): four flops, among
-  them a two-flop synchronizer from pclk to clk, their next-state logic,
-  two port inverters and 13 scan buffers. The new crossing path is bounded
-  like the others, so the chip's constraints need nothing new.
-* The scan chain order changes in chains 8 to 11, and test patterns must
-  be generated from release 1.1's netlist. Chains 0 to 11 hold 934 flops
-  and chains 12 to 15 hold 933 (release 1.0: chains 0 to 7 held 934):
+The clear crosses into clk through a two-flop synchronizer and is bounded
+like the other crossings, by one clk period (909 ps), so the chip's
+constraints need nothing new for it.
 
-  ===== ================================================================
-  Chain Change
-  ===== ================================================================
-  8     ``u_config_sync/u_sync_clear_request/meta`` and ``q`` between
-        ``u_block_fetch/gen_row[2].row_samples[50]`` and ``row_samples[18]``;
-        ``gen_lane[0].u_lane/interp_samples[131]`` leaves
-  9     ``u_config_sync/clear_request`` (pclk) between
-        ``u_config_sync/config_snapshot[15]`` and ``u_apb_regs/prdata[16]``
-  10    ``u_config_sync/clear_request_seen`` between
-        ``u_config_sync/u_sync_config_request/q`` and ``holdoff[4]``
-  11    ``gen_lane[0].u_lane/interp_samples[131]`` between
-        ``u_lane_scheduler/ref_raw[132]`` and ``ref_raw[216]``
-  ===== ================================================================
+Changes from release 1.1
+========================
 
-  Four of these links run 109 to 137 um and pass through 3 or 4 buffers
-  each, which adds no flop and no shift cycle.
-* The views of release 1.1 come from the ECO layout and its sign-off
-  parasitics: ``make eco-views`` built them from the database of the
-  release run (runs/018) into ``build/eco1/views``, one session a corner,
-  with the same files as the table under "Hand-off views", and ``make
-  eco-views-check`` read them back: abstract 260.01 x 131.76 um with 1,404
-  signal pins for 1,404 ports and supply pins VDD and VSS, both Liberty
-  views with 1,415 pins, no net with a load lacking parasitics, and 50.5 ps
-  of setup at sign-off's worst endpoint against 50.5 ps at sign-off. The
-  ``scan_in[9]`` crossing reads as for release 1.0 (283.3 ps through the
-  view without exceptions, 38.4 ps of hold). These are the views to use;
-  release 1.0's remain valid for a chip that keeps release 1.0.
+Release 1.1 was release 1.0 with ECO 1, the write-1-to-clear of
+STATUS.SOF_ERROR, signed off at 1.0 GHz in its release run (run 018).
+Chips that carry it keep its views and the integration notes of commit
+9e1e139, from which it builds. For the chip, release 2.0 differs from it
+as follows:
+
+* ``clk`` runs at up to 1.1 GHz (909 ps) in operation. ``pclk`` and scan
+  shift stay at 100 MHz.
+* The port budgets keep their picoseconds, so the chip's timing at the
+  ports is unchanged. The clk mean arrival at SS is 247.7 ps (run 022)
+  against 243.1 ps (run 018), and the chip balances its port registers
+  against the new mean.
+* The bound on the paths between the clocks is one clk period, now 909 ps.
+* Outline, pins and pin order are unchanged.
+* Power at the workload is 64.7 mW (run 022) against 58.7 mW (run 018),
+  and the static drop on VDD is 2.49% against 2.27%. The bumps and
+  straps are unchanged.
+* The minimum reset lengths are unchanged in cycles.
+* The chains keep their ports and lengths, but their order differs, so
+  test patterns must come from release 2.0's netlist.
+* STATUS behaves as in release 1.1.
+* The views are new, built from release 2.0's release run. Release 1.1's
+  views do not describe this layout.
 
 Hand-off views
 ==============
@@ -261,11 +278,10 @@ sign-off run, ``VIEW_SPEF_SLOW`` and ``VIEW_SPEF_FAST`` can name the
 flow's own extraction instead. Each timing view and each set of
 constraints is written in a session that holds only its own corner,
 because with both corners loaded the fast view takes the slow corner's
-clock-to-output delays. The views below were built by ``make views`` from
-the release database (run 011) and its sign-off parasitics. Run 011 rebuilt
-the netlist and layout of run 010 exactly (the same DEF and netlist), and
-its abstract, timing views, constraints and netlist are the same files as
-those built from run 010.
+clock-to-output delays. Release 2.0's views are built by ``make views``
+from the database of the release run (run 023) and its sign-off
+parasitics, and ``make views-check`` reads them back. The final DEF of
+run 023 is byte for byte that of run 022.
 
 ============================ ==================================================
 View                         Content
@@ -292,82 +308,65 @@ on the clock port would be counted into every arc. They hold the
 functional mode only, with ``scan_en`` at 0. Scan shift at the chip is
 timed from the netlist, the parasitics and the shift constraints.
 
-``make views-check`` reads the views back. The views of the release
-database passed (run 011; the run 010 views gave the same figures):
+``make views-check`` reads the abstract with the kit's LEF and both
+Liberty views, and times the netlist, the parasitics and the written
+constraints at SS. It fails if the abstract's signal pins differ from the
+netlist's ports (1,404 in run 022), or if any net with a load has no
+parasitics (nets without a load have no wire). It also fails if the slack
+at the endpoint of sign-off's worst setup path differs from sign-off's by
+more than 2 ps, or if the worst slack of the views lies further below
+sign-off's. The 2 ps cover the rounding of the written delays, since
+netlist, parasitics, libraries and derates are sign-off's own.
 
-========================================= ======================================
-Check                                     Result (run 011 database)
-========================================= ======================================
-abstract read with the kit's LEF          260.01 x 131.76 um, 1,404 signal pins
-                                          for 1,404 ports, supply pins VDD, VSS
-both Liberty views read                   no error, 1,415 pins each
-worst setup slack, func at SS, netlist,   50.9 ps, against 50.9 ps at sign-off
-SPEF and written constraints
-========================================= ======================================
-
-The check times the endpoint of sign-off's worst setup path and fails if
-its slack differs from sign-off's by more than 2 ps, which covers the
-rounding of the written delays, since netlist, parasitics, libraries and
-derates are sign-off's own. It also fails if the worst slack of the views
-lies further below sign-off's, if any net with a load has no parasitics
-(nets without a load have no wire), or if the abstract's signal pins
-differ from the netlist's ports. Where the worst path
-starts or ends at a port, the tolerance grows by 5% of the mean arrival plus
-5 ps. Sign-off places a budget on the late arrival of the register nearest
-the mean, which carries the 5% derate, while the written constraints place
-it on the mean, 17.0 ps earlier at SS. Sign-off therefore reads input
-paths that much tighter and output paths that much looser than the written
-constraints do (``scan_in[9]`` 332.1 ps against 349.1 ps, ``rec_data[0]``
-261.5 ps against 244.5 ps). In run 010 the worst path lies inside the
-block, between two registers of lane 0, so the 2 ps tolerance applied.
+Where the worst path starts or ends at a port, the tolerance grows by 5%
+of the mean arrival plus 5 ps. Sign-off places a budget on the late
+arrival of the register nearest the mean, which carries the 5% derate,
+while the written constraints place it on the mean. Sign-off therefore
+reads input paths tighter and output paths looser than the written
+constraints do. In run 022 the worst setup path at SS lies inside the
+block, in lane 1, so the 2 ps tolerance applies.
 
 Where the views differ from the block
 -------------------------------------
 
 The timing views cannot carry the block's exceptions between the clocks
 (the set_max_delay of one clk period without clock latency, and the false
-path for hold). Only one port arc crosses between the clocks. ``scan_in[9]``
-is timed on clk and feeds ``u_rst_apb/meta``, the first of the pclk flops
-at the head of chain 9, so the views give it setup and hold arcs on
-``pclk``. ``make views-check`` times that arc in the block and through the
-slow view, with the view as the only cell of a netlist under the same
-constraints (run 010 database, SS):
-
-======================================== ============ ========== ==========
-Reading                                  Block        Slow view  Difference
-======================================== ============ ========== ==========
-setup, the block's exceptions applied    349.1 ps     582.7 ps   +233.6 ps
-at the view's pins
-setup, no exception between the clocks   349.1 ps     283.5 ps   -65.6 ps
-hold, no exception between the clocks    not checked  38.2 ps
-======================================== ============ ========== ==========
+path for hold). Only one port arc crosses between the clocks.
+``scan_in[9]`` is timed on clk and feeds ``u_rst_apb/meta``, the first of
+the pclk flops at the head of chain 9 (run 022's netlist), so the views
+give it setup and hold arcs on ``pclk``. ``make views-check`` times that
+arc in the block and through the slow view, with the view as the only
+cell of a netlist under the same constraints.
 
 The view's setup arc has the pclk insertion delay taken off already. A
 set_max_delay without clock latency at the chip then leaves that delay out
-a second time, and the arc reads 233.6 ps looser than in the block. The
-chip must not apply the block's clock-to-clock exceptions to the view's
-pins. Timed without them, the arc is 65.6 ps tighter than in the block,
-since it carries the 300 ps setup uncertainty of pclk, which the pclk
-insertion delay inside the arc only partly offsets. The arc also gets a
-hold check that the block does not have. Every other arc of the views
-stays within one clock, where the block has no exception.
+a second time, and the arc reads looser than in the block. The chip must
+not apply the block's clock-to-clock exceptions to the view's pins. Timed
+without them, the arc is tighter than in the block, since it carries the
+300 ps setup uncertainty of pclk, which the pclk insertion delay inside
+the arc only partly offsets. The arc also gets a hold check that the block
+does not have. Every other arc of the views stays within one clock, where
+the block has no exception.
 
 Limits of the sign-off
 ======================
 
-Run 010 passed every check of the sign-off command. These parts of it
+Run 022 passed every check of the sign-off command. These parts of it
 stand on less than the whole design or on estimates:
 
-* The DRC deck ran on a sample of 76 of the die's 378 windows. A
-  further 51,431 markers lie in 14 rules that the kit's stock blocks break
-  as well, and were not judged.
+* The DRC deck ran on a sample of 76 of the die's 378 windows. A further
+  49,747 markers lie in 14 rules that the kit's stock blocks break as
+  well, and were not judged.
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 * The SRAMs have typical-only views, so every path through them carries a
   10% derate at both corners, and their timing, the power and the IR drop
   are estimates.
-* The equivalence of the final netlist with the RTL rests 1,702 of 46,284
+* The comparison of the netlist with the RTL rests 1,707 of 46,296
   compare points on 64 random runs of 20,000 cycles. The formal proof of
-  the placed netlist against the synthesized netlist covers the whole
+  the final netlist against the synthesized netlist covers the whole
   design.
+* The router leaves one spacing marker on M4 between the abstracts of the
+  line buffer and tile buffer 1, which the sign-off's routing check does
+  not count (run 020, the layout that run 022 rebuilt).
 * No chip-level timing has been run with these views.

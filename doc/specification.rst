@@ -569,7 +569,7 @@ The insertion limit keeps the chip's clock balancing within one buffer
 stage of what it gives its own registers; the skew limit holds the SRAM
 clock pins, which sit on single leaf buffers, within reach of the
 registers around them. Port budgets count from the mean arrival at the
-registers (integration notes, Clocks and resets), so the chip balances its
+registers (integration notes, Clocks), so the chip balances its
 own registers against that mean latency.
 
 The clk tree is planned from its sink map. Of its 14,626 sinks, 11,100

@@ -142,8 +142,8 @@ Chains
 
 The chains were stitched anew, so their order differs from release 1.1's.
 Chains 0 to 11 hold 934 flops and chains 12 to 15 hold 933. The 311 pclk
-flops stand at the head of chain 9, ahead of ``scan_lockup_9`` (chain 14
-in release 1.0).
+flops stand at the head of chain 9, ahead of ``scan_lockup_9``, as the
+310 of release 1.0 did.
 
 What was not checked
 ====================
