@@ -326,6 +326,17 @@ reads input paths tighter and output paths looser than the written
 constraints do. In run 022 the worst setup path at SS lies inside the
 block, in lane 1, so the 2 ps tolerance applies.
 
+On the views of run 023 the read-back passed::
+
+  Worst setup slack, func at SS: 33.1 ps at sign-off's worst endpoint here, 33.1 ps at sign-off, difference -0.0 ps (tolerance 2.0); worst here 33.1 ps
+  LEF: rmd_top 260.01 x 131.76 um, 1404 signal pins against 1404 ports of the netlist, supply pins VDD, VSS
+  Liberty: rmd_top_slow/rmd_top, 1415 pins
+  Liberty: rmd_top_fast/rmd_top, 1415 pins
+  VIEWS READ-BACK PASS
+
+Every net with a load carries parasitics. The 75 drivers without
+parasitics drive no load.
+
 Where the views differ from the block
 -------------------------------------
 
@@ -345,7 +356,27 @@ not apply the block's clock-to-clock exceptions to the view's pins. Timed
 without them, the arc is tighter than in the block, since it carries the
 300 ps setup uncertainty of pclk, which the pclk insertion delay inside
 the arc only partly offsets. The arc also gets a hold check that the block
-does not have. Every other arc of the views stays within one clock, where
+does not have. On run 023's views the arc reads as follows:
+
+==================================== ============ ============
+``scan_in[9]`` at SS                 In the block Through the
+                                                  slow view
+==================================== ============ ============
+setup, constraints as written        +246.6 ps    +476.6 ps
+setup, without the clock-to-clock    +246.6 ps    -730.5 ps
+exceptions
+hold, without those exceptions       none         +51.1 ps
+==================================== ============ ============
+
+Without the exceptions the setup reading is far below release 1.0's
+(+283.5 ps on run 010's views). That is the period, not the layout. The
+timer takes the tightest pair of edges of two clocks that it treats as
+related, and at 909 ps and 10 ns a clk edge (11 x 909 = 9,999 ps) comes
+1 ps before a pclk edge, where at 1,000 ps the edges met. In operation the
+clocks are asynchronous and ``scan_in`` is idle, so that reading has no
+meaning. The arc matters in scan shift alone, where both clocks carry the
+tester's clock in one phase, and the chip times it there with the shift
+constraints. Every other arc of the views stays within one clock, where
 the block has no exception.
 
 Limits of the sign-off
@@ -369,4 +400,5 @@ stand on less than the whole design or on estimates:
 * The router leaves one spacing marker on M4 between the abstracts of the
   line buffer and tile buffer 1, which the sign-off's routing check does
   not count (run 020, the layout that run 022 rebuilt).
-* No chip-level timing has been run with these views.
+* No chip-level timing has been run with these views. Their read-back
+  times the netlist with the written constraints and parasitics alone.
