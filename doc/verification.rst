@@ -87,11 +87,13 @@ must not read. The second is long for gate-level simulation, which the
 sign-off command repeats on two netlists from four start states. The
 ``wide`` run took about 350 s each time there in run 007, and this one is
 1.7 times as long. Both targets run the four-state simulator (see ``tools/``)
-and fail unless the run ends with ``BENCH PASS``. They pass no period, so the
-testbench runs at its default of 1.0 ns. The figures below are counted in
+and fail unless the run ends with ``BENCH PASS``. They pass the sign-off
+bench's period (909 ps for release 2.0). The figures below are counted in
 cycles and come from release 1.0's RTL. Neither target is part of CI or
-of the sign-off, and no run of them on the sources of release 2.0 is
-recorded yet.
+of the sign-off. On release 2.0's sources at 909 ps ``make sustained``
+gave 88.00 cycles per block in both tile rows and from record 32 to the
+last, and ``make ranker-rate`` counted 66,560 costs, 44,032 of them in the
+cycle after another, with runs of at most 3 cycles.
 
 ``make ranker-rate`` runs the workload with ``RANKER_PROBE`` defined. The
 testbench then counts the cycles in which a lane result reaches the ranker
@@ -139,7 +141,8 @@ The sign-off command draws mutants over all modules and in control logic
 (bars 85% and 70%) and measures line and branch coverage over all bench
 runs (bar 90% each). Release 1.0 was signed off at 1.0 ns with 11 runs,
 ECO 1 at 1.0 ns with the 12 runs of release 1.1, and the CI run of commit
-377c6d7 ran the same 12 at 909 ps:
+377c6d7 ran the same 12 at 909 ps. The recorded sign-off of release 2.0
+(run 022) gave the same four figures as that CI run:
 
 =================== ================= ================= =================
 Figure              Release 1.0       Release 1.1       CI run of commit
@@ -199,8 +202,9 @@ outputs.
 ``make four-state`` runs the ``reset_core`` run in the four-state
 simulator, where the testbench fails on any unknown control output. It
 passes on the RTL, and failed on a copy of the record queue with the reset
-of ``rec_last`` removed. It passes no period, so it runs at the
-testbench's default of 1.0 ns, not at 909 ps.
+of ``rec_last`` removed. It runs at the sign-off bench's period, 909 ps
+for release 2.0 (from commit d24b0bb; before it, at the testbench's
+default of 1.0 ns).
 
 ``make slvt-share`` counts cells by threshold voltage against the limit of
 32%: 2.28% SLVT on the placed design of runs/002, 3.86% on the final layout
@@ -601,5 +605,7 @@ On main, CI runs ``sof_clear_all`` in the sign-off bench at 909 ps on
 every landing, in place of release 1.1's ``signoff run
 signoff/rmd_eco1.toml --only lock,design,bench``. The broken copies, the
 probe, ``make eco-scan-sim`` and ``make eco-scan-links`` are not run on
-main. No full sign-off of release 2.0 is recorded here yet, so the bench
-has not yet been run on release 2.0's netlists.
+main. The recorded sign-off of release 2.0 (run 022) and its release run
+(run 023) ran the whole bench, ``sof_clear_all`` included, on the RTL and,
+in the gate-level check, on the synthesized and final netlists from four
+start states each, and all 24 gate-level items passed.
