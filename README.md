@@ -16,8 +16,12 @@ Release 2.0 is the hand-off: the same block closed at 1.1 GHz (`clk` at
 1.1, in release 1.1's outline, pins and pin order. Its recorded sign-off
 (runs/022: `make signoff SIGNOFF_ARGS=--record` from a clean clone of
 commit 2d74db3) ended **SIGNOFF PASS** on level `rmd-1100`, with every own
-check passing. The figures below come from that run unless a row says
-otherwise. What release 2.0 changes for the chip is in the integration
+check passing, and its release run (runs/023: `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of commit 4ca8732) passed under
+the release bars with the record compared, on the same layout. The
+hand-off views were built from the release run's database and read back
+(33.1 ps at sign-off's worst endpoint, as at sign-off). The figures below
+come from run 022 unless a row says otherwise. What release 2.0 changes for the chip is in the integration
 notes, and the tools that run each step are named in tools/README.rst.
 
 ## Targets and results (release 2.0)
@@ -38,7 +42,7 @@ notes, and the tools that run each step are named in tools/README.rst.
 | Clock insertion and skew | at most 350 ps (SS) and 250 ps (FF), skew at most 80 ps | clk 234 to 259 ps (SS), skew 24 ps; 147 to 166 ps (FF), skew 19 ps; pclk skew 20.8 and 13.0 ps | own check in runs/022 |
 | Scan chains | 16, within one flop | 933 to 934 flops; shift simulation through all 16 chains passed | own check in runs/022 |
 | Scan enable in shift | timed, no violation | hold +96.9 ps to the scan flops, +220.4 ps to the clock gates | own check in runs/022 |
-| Slew, capacitance, routing, DRC, LVS | clean | passed; 0 router violations; DRC on sampled windows (below); LVS by tracing | runs/022 |
+| Slew, capacitance, routing, DRC, LVS | clean | passed; 0 router violations; DRC clean on every sampled window (runs/023 counts them); LVS by tracing | runs/022, runs/023 |
 | Mutants caught | 85% and 70% | 96.7% and 85% | runs/022 |
 | Coverage | 90% lines and branches | 100% and 99.8% | runs/022 |
 | Power, sustained workload | | 64.7 mW at 1.1 GHz (estimate: SRAM views are typical only) | runs/022 |
