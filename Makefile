@@ -149,9 +149,9 @@ signoff: $(RESULTS)/6_final.odb
 	done; \
 	exit $$status
 
-# The pins-only view of release 1.1's layout that the sign-off's frozen check
+# The pins view of release 1.1's layout that the sign-off's frozen check
 # holds the outline, pins and pin order to (signoff/rmd-1100.toml). It is
-# made once from release 1.1's 6_final.def (README, "Release 1.1"), given as
+# made once from release 1.1's 6_final.def (README, "Earlier releases"), given as
 # RELEASE_11_DEF, and committed.
 PINS_VIEW := signoff/release-1.1-pins.def
 .PHONY: pins-view

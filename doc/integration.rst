@@ -25,7 +25,7 @@ Pins sit on the edges that face their partners. The bus pins are on M6,
 one a track, at the same heights on both sides, so the motion search's bus
 can pass straight over the chip's floorplan. Every other signal pin is on
 M5. Places, layers and pin order are those of release 1.1, and the
-sign-off's frozen check holds them to a pins-only view of release 1.1's
+sign-off's frozen check holds them to a pins view of release 1.1's
 layout (0 changes in run 022). Positions are pin centres from the block's
 origin, read from run 022's final DEF.
 

@@ -900,9 +900,13 @@ The clock trees keep their insertion and skew limits (Clock trees).
 The grade takes release 1.1's place in the core's floorplan, so its
 outline and its pins' places, layers and order must not move. The locked
 die area alone would not hold them. The sign-off's frozen check therefore
-compares the layout with a pins-only view of release 1.1's layout
+compares the layout with a pins view of release 1.1's layout
 (``signoff/release-1.1-pins.def``, written by ``scripts/pins_view.py``),
-which holds the die, the rows and the pins. Since the outline stays, any
+which holds the die, the rows, the pins and the four macros. The check
+reads its start as a netlist and cannot run on one without cells, so the
+macros, which stay in place, go with the pins. The flow takes the outline
+from its settings and places every signal pin from the same view. Since
+the outline stays, any
 upsizing and SLVT cells must fit under the final utilization of 60% (Pins).
 Release 1.0 ended at 50.1% (run 010).
 
