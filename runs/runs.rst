@@ -31,6 +31,7 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 020 3504e46 GDS (p)        +33.1     0        +7.3      none (c) not run 16,811     020-grade-closure.rst
 021 377c6d7 sign-off (q)   passed    passed   passed    none     0       not run    022-grade-signoff.rst
 022 2d74db3 sign-off (r)   +33.1     0        +7.3      none     0       16,811     022-grade-signoff.rst
+023 4ca8732 release (s)    +33.1     0        +7.3      none     0       16,811     023-release-2.0.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -81,3 +82,6 @@ Notes:
   recorded.
 * (r) release 2.0 (level ``rmd-1100``, 909 ps), SIGNOFF PASS with every
   own check passing; the figures are recorded in ``signoff.csv``.
+* (s) release 2.0 under the release bars with the record compared, on the
+  layout of run 022 (same final DEF); the DRC count covers further draws
+  on that layout.

@@ -42,7 +42,7 @@ notes, and the tools that run each step are named in tools/README.rst.
 | Clock insertion and skew | at most 350 ps (SS) and 250 ps (FF), skew at most 80 ps | clk 234 to 259 ps (SS), skew 24 ps; 147 to 166 ps (FF), skew 19 ps; pclk skew 20.8 and 13.0 ps | own check in runs/022 |
 | Scan chains | 16, within one flop | 933 to 934 flops; shift simulation through all 16 chains passed | own check in runs/022 |
 | Scan enable in shift | timed, no violation | hold +96.9 ps to the scan flops, +220.4 ps to the clock gates | own check in runs/022 |
-| Slew, capacitance, routing, DRC, LVS | clean | passed; 0 router violations; DRC clean on every sampled window (runs/023 counts them); LVS by tracing | runs/022, runs/023 |
+| Slew, capacitance, routing, DRC, LVS | clean | passed; 0 router violations; DRC clean on 347 of the die's 378 windows over 20 draws (31 unchecked, named in runs/023); LVS by tracing | runs/022, runs/023 |
 | Mutants caught | 85% and 70% | 96.7% and 85% | runs/022 |
 | Coverage | 90% lines and branches | 100% and 99.8% | runs/022 |
 | Power, sustained workload | | 64.7 mW at 1.1 GHz (estimate: SRAM views are typical only) | runs/022 |
@@ -89,7 +89,8 @@ release 2.0 layout, the grade's review findings G1 to G5, and the list of
 release 1.0's endpoints that the period moved.
 
 Open, as limits of the sign-off rather than misses: the DRC deck runs on
-sampled windows of 10 um. The rtl check rests part of its compare points
+sampled windows of 10 um, and 31 of the die's 378 windows, most over the
+tile and record buffers, have not been checked on this layout (runs/023). The rtl check rests part of its compare points
 on random cycles, while equivalence of the placed netlist is proved in CI.
 ASAP7 has no LVS deck, so wires are traced to pins. Power and IR drop are
 estimates, since the SRAM views are typical only. No chip-level timing has
