@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_bit.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_64x256.sv",
     "rtl/apb_regs.sv",

@@ -43,6 +43,7 @@ module apb_regs
   localparam logic [9:0] ADDR_FILTER2 = 10'h008;
 
   localparam logic [15:0] BLOCK_ID = 16'h524d;
+  localparam logic [7:0] REVISION = 8'h21;
   localparam logic [8:0] RESET_WIDTH_M1 = 9'd479;
   localparam logic [8:0] RESET_HEIGHT_M1 = 9'd269;
   localparam logic [19:0] RESET_LAMBDA = 20'd24;
@@ -87,6 +88,7 @@ module apb_regs
   logic [31:0] filter1;
   logic filter2;
 
+  logic [7:0] revision;
   logic [31:0] read_value;
 
   // address decode
@@ -222,12 +224,21 @@ module apb_regs
   assign cfg_regs.height_m1 = height_m1;
   assign cfg_regs.width_m1 = width_m1;
 
+  // revision, one tie pair a bit
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    revision_bit #(
+      .VALUE(REVISION[bit_index])
+    ) u_bit (
+      .value(revision[bit_index])
+    );
+  end
+
   // read data
   always_comb begin
     read_value = '0;
     if (!error) begin
       if (sel_id) begin
-        read_value = {BLOCK_ID, 12'd0, 4'(LANES)};
+        read_value = {BLOCK_ID, revision, 4'd0, 4'(LANES)};
       end
       if (sel_status) begin
         read_value = {status_pictures, 13'd0, status_sof_error, status_configured, status_busy};

@@ -2,6 +2,7 @@ rtl/rmd_pkg.sv
 rtl/clock_gate.sv
 rtl/sync_cell.sv
 rtl/reset_sync.sv
+rtl/revision_bit.sv
 rtl/sram_256x128.sv
 rtl/sram_64x256.sv
 rtl/apb_regs.sv
@@ -20,4 +21,5 @@ rtl/rmd_top.sv
 rtl/macros/fakeram_256x128.sv
 rtl/macros/fakeram7_64x256.sv
 tb/icg_cell.sv
+tb/tie_cells.sv
 tb/rmd_tb.sv

@@ -35,7 +35,12 @@ module rmd_tb;
   localparam logic [31:0] MASK_PIC_SIZE = 32'h01ff_01ff;
   localparam logic [31:0] MASK_VALUE = 32'h000f_ffff;
   localparam logic [31:0] MASK_FILTER2 = 32'h0000_0001;
-  localparam logic [31:0] MASK_ID = 32'hffff_000f;
+  localparam logic [31:0] MASK_ID = 32'hffff_ff0f;
+
+  // ID contents and the answer to a write to ID
+  localparam logic [15:0] BLOCK_ID = 16'h524d;
+  localparam logic [7:0] REVISION = 8'h21;
+  localparam bit ID_WRITE_ERROR = 1'b1;
 
   // configuration {filter, discount, lambda, height_m1, width_m1}
   localparam logic [122:0] RESET_CONFIG = {65'd0, 20'd0, 20'd24, 9'd269, 9'd479};
@@ -391,6 +396,23 @@ module rmd_tb;
     if (value !== expected_value)
       fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, value,
                      expected_value));
+  endtask
+
+  function automatic bit id_valid(input logic [31:0] value);
+    return value[31:16] === BLOCK_ID && value[15:8] === REVISION && value[3:0] >= 3 && value[3:0] <= 4 &&
+           (value & ~MASK_ID) === 32'h0;
+  endfunction
+
+  // write to ID, read back unchanged
+  task automatic id_write(input logic [31:0] write_data, input string what);
+    logic [31:0] value_before;
+    logic [31:0] value_after;
+    apb_read(ADDR_ID, value_before);
+    write_checked(ADDR_ID, write_data, ID_WRITE_ERROR, what);
+    apb_read(ADDR_ID, value_after);
+    if (!id_valid(value_before) || value_after !== value_before)
+      fail($sformatf("%s: ID reads 0x%08h before the write of 0x%08h and 0x%08h after", what, value_before,
+                     write_data, value_after));
   endtask
 
   task automatic program_config(input logic [122:0] config_value);
@@ -1173,7 +1195,7 @@ module rmd_tb;
         check_config_registers(RESET_CONFIG, "registers after the APB reset");
         apb_check(ADDR_CTRL, 32'h0, "CTRL after the APB reset");
         apb_read(ADDR_ID, value);
-        if (value[31:16] !== 16'h524d) fail($sformatf("ID reads 0x%08h after the APB reset", value));
+        if (!id_valid(value)) fail($sformatf("ID reads 0x%08h after the APB reset", value));
       end
     join
     wait_records(record_total, limit, $sformatf("case %s across an APB reset", name));
@@ -1357,7 +1379,7 @@ module rmd_tb;
 
     // reset values
     apb_read(ADDR_ID, value);
-    if (value[31:16] !== 16'h524d || value[3:0] < 3 || value[3:0] > 4 || (value & ~MASK_ID) !== 0)
+    if (!id_valid(value))
       fail($sformatf("ID reads 0x%08h", value));
     else
       $display("ID 0x%08h, %0d lanes", value, value[3:0]);
@@ -1396,11 +1418,12 @@ module rmd_tb;
       apb_read(holes[i], value, 1'b1);
       if (value !== 32'h0) fail($sformatf("unmapped address 0x%03h reads 0x%08h", holes[i], value));
     end
-    write_checked(ADDR_ID, 32'h0, 1'b1, "ID written");
+    id_write(32'h0, "ID written with zero");
+    id_write(32'hffff_ffff, "ID written with all ones");
     status_write(32'hffff_ffff, "STATUS written with all ones");
     status_write(32'h0, "STATUS written with zero");
     apb_read(ADDR_ID, value);
-    if (value[31:16] !== 16'h524d) fail($sformatf("ID reads 0x%08h after a write", value));
+    if (!id_valid(value)) fail($sformatf("ID reads 0x%08h after writes", value));
     apb_check(ADDR_STATUS, 32'h2, "STATUS after writes to read-only registers");
     apb_write(ADDR_CTRL, 32'hffff_fffe);
     apb_check(ADDR_STATUS, 32'h2, "STATUS after CTRL written without COMMIT");
@@ -1900,7 +1923,7 @@ module rmd_tb;
     set_sof_error("writes without a clear");
     apb_read(ADDR_STATUS, status_before);
     foreach (keep[i]) status_write(keep[i], "STATUS written with bit 2 at zero");
-    write_checked(ADDR_ID, SOF_ERROR_BIT, 1'b1, "ID written with bit 2");
+    id_write(SOF_ERROR_BIT, "ID written with bit 2");
     apb_write(ADDR_CTRL, SOF_ERROR_BIT);
     write_checked(ADDR_STATUS | 12'h3, SOF_ERROR_BIT, 1'b0, "STATUS written at an unaligned address", 1'b1);
     repeat (CLEAR_STATUS_AGE) @(posedge pclk);
@@ -1912,10 +1935,13 @@ module rmd_tb;
     apb_read(ADDR_STATUS, status_before);
     foreach (keep[i]) status_write(keep[i], "STATUS written with bit 2 at zero");
     apb_write(ADDR_CTRL, SOF_ERROR_BIT);
+    id_write(SOF_ERROR_BIT, "ID written with bit 2");
+    id_write(32'hffff_ffff, "ID written with all ones");
     repeat (CLEAR_STATUS_AGE) @(posedge pclk);
     apb_read(ADDR_STATUS, status_after);
     if (status_after !== status_before)
-      fail($sformatf("STATUS 0x%08h before writes with bit 2 at zero, 0x%08h after", status_before, status_after));
+      fail($sformatf("STATUS 0x%08h before writes with bit 2 at zero and to ID, 0x%08h after", status_before,
+                     status_after));
   endtask
 
   task automatic test_sof_clear();
