@@ -112,8 +112,14 @@ written as 1 clears SOF_ERROR (specification, "Status and its clear");
 bit 2 written as 0, and every other bit, is ignored, so BUSY, CONFIGURED
 and PICTURES stay read-only. The read data of a write are zero. In
 release 1.0 a write to STATUS completed with ``pslverr`` high and no
-effect. ID stays read-only: a write to it completes with ``pslverr``
-high.
+effect. ID stays read-only: in releases up to 2.1 a write to it completes
+with ``pslverr`` high and has no effect.
+
+From release 2.2 (release 2.1 with ECO 2) a write to ID completes with
+``pslverr`` low. Its data are ignored and ID reads back unchanged, so a
+boot routine that writes the whole register table, ID included, sees no
+bus error. The change was made in metal alone, and REVISION tells the two
+releases apart.
 
 Registers
 =========
@@ -122,6 +128,8 @@ Registers
 Address Name      Bits  Access Reset     Meaning
 ======= ========= ===== ====== ========= ====================================
 0x000   ID        31:16 RO     0x524d    block identifier
+0x000   ID        15:8  RO     0x21      REVISION: 0x21 in release 2.1,
+                                         0x22 in release 2.2, zero before
 0x000   ID        3:0   RO     LANES     prediction lanes
 0x004   CTRL      0     WO     0         COMMIT: write 1 to send a snapshot
 0x008   STATUS    0     RO     1         BUSY: a commit is not yet delivered
