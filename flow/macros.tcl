@@ -43,11 +43,40 @@ set x [$core xMin]
 put_macro $tile0 $x $top MY
 set x [grid_up [expr {$x + $width + $channel}] [$core xMin] $site_width]
 put_macro $tile1 $x $top R0
-set x [grid_up [expr {$x + $width}] [$core xMin] $site_width]
-put_macro $line $x $top MY
 
-# Record buffer on the south edge, past the line buffer's halo
-set x [grid_up [expr {$x + $width + 2 * $halo}] [$core xMin] $site_width]
+# Spacing of the facing obstructions
+# The technology spaces an obstruction by its own width, not by the layer's
+# minimum width, so the two macros' M4 obstructions count as wide metal and
+# need 72 nm, not 24 nm.
+set min_spacing_obstructions [expr {[[[ord::get_db] getTech] getUseMinSpacingObs] eq "ON"}]
+set spacing 0
+foreach inst [list $tile1 $line] {
+  foreach box [[$inst getMaster] getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    set obstruction_width [expr {min([$box getDX], [$box getDY])}]
+    if {$min_spacing_obstructions} {
+      set obstruction_width [$layer getWidth]
+    }
+    set parallel_length [expr {max([$box getDX], [$box getDY])}]
+    set spacing [expr {max($spacing, [$layer getSpacing $obstruction_width $parallel_length])}]
+  }
+}
+
+# Line buffer back to back with tile buffer 1
+# The macro width is not a whole number of sites, so the two cannot abut on
+# the placement grid. The line buffer takes the first site that clears the
+# obstruction spacing, 74 nm from tile buffer 1 and one site past flush.
+set flush [grid_up [expr {$x + $width}] [$core xMin] $site_width]
+set x [grid_up [expr {$x + $width + $spacing}] [$core xMin] $site_width]
+put_macro $line $x $top MY
+puts [format "Line buffer %.3f um from tile buffer 1, obstruction spacing %.3f um" \
+  [microns [expr {[[$line getBBox] xMin] - [[$tile1 getBBox] xMax]}]] [microns $spacing]]
+
+# Record buffer on the south edge, past the line buffer's halo. It is measured
+# from the flush position to keep its place, so the two halos overlap by less
+# than one site, where no cell fits anyway.
+set x [grid_up [expr {$flush + $width + 2 * $halo}] [$core xMin] $site_width]
 put_macro $record $x [$core yMin] R0
 
 foreach inst [list $tile0 $tile1 $line $record] {
