@@ -28,7 +28,7 @@ include tools/tools.mk
 
 FLOORPLAN_INPUTS := flow/config.mk flow/util.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/macros_on_track.tcl \
 	flow/regions.tcl flow/pdn.tcl flow/pins.tcl constraints/flow.sdc constraints/common.sdc signoff/release-1.1-pins.def
-PLACE_INPUTS := flow/scan_stitch.tcl flow/region_members.tcl flow/place_repair.tcl flow/slvt_cones.tcl tools/tools.mk
+PLACE_INPUTS := flow/scan_stitch.tcl flow/spares.tcl flow/revision_ties.tcl flow/region_members.tcl flow/place_repair.tcl flow/slvt_cones.tcl tools/tools.mk
 
 .PHONY: all synth floorplan place check-place report-place ci-place ci clean FORCE
 all: place
@@ -74,6 +74,7 @@ check-place: $(RESULTS)/3_place.odb
 	$(ORFS) CHECKED_DB=3_place.odb run RUN_SCRIPT=flow/check_flow.tcl
 	$(ORFS) FLOORPLAN_DEF=$(RESULTS)/2_floorplan.odb.def \
 	  PLACED_DEF=$(RESULTS)/3_place.odb.def run RUN_SCRIPT=scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory spares CHECK_STAGE=3_place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb.def
 
 # Worst paths by unit, the ranker's loop, region fill, congestion and a picture
@@ -140,7 +141,7 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final
 # own sign-off and checks (eco/eco2.mk). Each check runs even if the one
 # before failed, and any failure fails the target. SIGNOFF_ARGS=--record
 # writes runs/signoff.csv.
-OWN_CHECKS := scan-sim slvt-share four-state utilization clocks ranker-exceptions ranker-loop scan-enable
+OWN_CHECKS := scan-sim slvt-share four-state utilization clocks ranker-exceptions ranker-loop scan-enable spares
 signoff: $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-sources
 	@status=0; \
@@ -250,7 +251,7 @@ SCAN_NETLIST ?= $(RESULTS)/$(CHECK_STAGE).odb.v
 SCAN_LIBS := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
 
-.PHONY: scan-sim slvt-share four-state
+.PHONY: scan-sim slvt-share four-state spares
 scan-sim: $(RESULTS)/$(CHECK_STAGE).odb
 	$(ORFS) $(CHECK_STAGE).odb.v
 	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --work $(BUILD_DIR)/scan_sim --simulator "$(SCAN_SIM_CMD)" \
@@ -259,6 +260,13 @@ scan-sim: $(RESULTS)/$(CHECK_STAGE).odb
 slvt-share: $(RESULTS)/$(CHECK_STAGE).odb
 	$(ORFS) $(CHECK_STAGE).odb.def
 	$(PYTHON) scripts/slvt_share.py $(RESULTS)/$(CHECK_STAGE).odb.def
+
+# Spare groups within reach of every cell, complete, dont_touch and tied,
+# and the revision ties side by side. SPARES_DROP=g050 leaves a group out,
+# or SPARES_DROP=g050_nand2_1 one cell, which must fail.
+spares: $(RESULTS)/$(CHECK_STAGE).odb
+	$(ORFS) SPARES_STAGE=$(CHECK_STAGE) SPARES_DROP=$(SPARES_DROP) run RUN_SCRIPT=scripts/check_spares.tcl \
+	  RUN_LOG_NAME_STEM=check_spares_$(CHECK_STAGE)
 
 four-state:
 	@mkdir -p $(BUILD_DIR)

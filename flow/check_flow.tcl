@@ -32,8 +32,30 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 sta::with_output_to_variable setup_issues {
   check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -multiple_clock -generated_clocks
 }
-if {[string trim $setup_issues] ne ""} {
-  lappend failures "timing setup:\n$setup_issues"
+
+# Spare flops have their clock pin on their group's tie, so they show as
+# unclocked registers. They hold no state of the design and are left out.
+set kept {}
+set section {}
+set section_spares 0
+set spare_pins 0
+foreach line [concat [split $setup_issues "\n"] [list "Warning:"]] {
+  if {[string match Warning:* $line]} {
+    if {[llength $section] > 1 || ([llength $section] == 1 && $section_spares == 0)} {
+      lappend kept {*}$section
+    }
+    set section [list $line]
+    set section_spares 0
+  } elseif {[regexp {^\s*spare_g[0-9]+_flop_[0-9]+/[A-Z]+\s*$} $line]} {
+    incr spare_pins
+    incr section_spares
+  } elseif {[string trim $line] ne ""} {
+    lappend section $line
+  }
+}
+puts "Spare flops: $spare_pins pins with tied clocks left out of the unclocked and unconstrained lists"
+if {[llength $kept]} {
+  lappend failures "timing setup:\n[join $kept \n]"
 }
 
 # Macros: fixed, R0 or MY, on the placement grid, inside the core, apart

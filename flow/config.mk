@@ -83,7 +83,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # spread over the whole core
 export PLACE_DENSITY          = 0.52
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL   = flow/region_members.tcl
+# Spare groups and the revision ties go in before detailed placement, and
+# then every cell joins the region it stands in (flow/spares.tcl).
+export PRE_DETAIL_PLACE_TCL   = flow/spares.tcl
 export POST_DETAIL_PLACE_TCL  = flow/place_repair.tcl
 # SLVT on the failing cones before the setup repair (flow/slvt_cones.tcl), in
 # ps of slack at placement and percent of the cells. The cap leaves room in

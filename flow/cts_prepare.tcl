@@ -18,6 +18,23 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
 
+# Spare flops keep their clock pins on their group's tie, so they are no
+# sinks of the tree.
+set spare_sinks 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_g*_flop_* [$inst getName]]} continue
+  incr spare_flops
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$driver eq "" || ![string match TIELO* [master_of [$driver getInst]]]} {
+    incr spare_sinks
+  }
+}
+if {$spare_sinks} {
+  error "$spare_sinks spare flops have their clock pin off their tie"
+}
+puts "Spare flops: $spare_flops, clock pins tied low, no sinks of the tree"
+
 # Tree and repair buffers join no group, and detailed placement would move
 # those that land inside a region out of it, tens of microns away. Every cell
 # is placed by now, so the regions are dissolved and each cell stays near

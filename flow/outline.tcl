@@ -3,6 +3,27 @@
 # The floorplan step repairs timing without reading the barred cells itself.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Revision tie pairs kept whole
+# The floorplan removes dead logic and gives every tie load its own tie cell
+# next, so the open tie of each bit would go and the used one could be
+# replaced. Both cells and the used net are marked first.
+source flow/util.tcl
+set revision_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^u_apb_regs/g_revision\[[0-9]+\]\.u_bit/u_(high|low)$} [plain_name $inst]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  incr revision_ties
+}
+if {$revision_ties != 16} {
+  error "Found $revision_ties revision tie cells, not 16"
+}
+puts "Revision ties: $revision_ties cells and their nets dont_touch"
+
 if {[info exists ::env(CORE_AREA)] && $::env(CORE_AREA) ne ""} {
   return
 }

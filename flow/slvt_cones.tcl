@@ -22,7 +22,7 @@ proc slvt_round {margin} {
       set cells [get_cells -quiet -of_objects $pin]
       if {$cells eq ""} continue
       set inst [sta::sta_to_db_inst $cells]
-      if {$inst eq "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      if {$inst eq "NULL" || [$inst isFixed] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
       set fast [slvt_master [$inst getMaster]]
       if {$fast eq "NULL"} continue
       $inst swapMaster $fast

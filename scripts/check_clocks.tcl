@@ -23,6 +23,21 @@ if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
 }
 
 set failures {}
+
+# Spare flops have their clock pin on their group's tie, so they are no sinks
+# of either tree and stay out of insertion delay and skew.
+source flow/util.tcl
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_g*_flop_* [$inst getName]]} continue
+  incr spare_flops
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$driver eq "" || ![string match TIELO* [master_of [$driver getInst]]]} {
+    lappend failures "spare flop [$inst getName] has its clock pin off its tie"
+  }
+}
+puts "Spare flops: $spare_flops, clock pins tied low, no sinks of clk or pclk"
+
 foreach corner {slow fast} {
   foreach clock {clk pclk} {
     with_output_to_variable text {

@@ -369,12 +369,28 @@ proc gate_loads {net} {
   lsort -unique $found
 }
 
-set domain [dict create]
-foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
-    dict set domain $inst [clock_port [[$inst findITerm CLK] getNet]]
+# Spare flops have scan enable and clock on a tie cell, so they are on no
+# chain and are left out of the flops that the chains must hold.
+proc is_tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
   }
+  set driver [driver_of $net]
+  expr {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
 }
+
+set domain [dict create]
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} continue
+  if {[is_tied [$inst findITerm SE]]} {
+    incr spare_flops
+    continue
+  }
+  dict set domain $inst [clock_port [[$inst findITerm CLK] getNet]]
+}
+puts "Spare flops with scan enable tied: $spare_flops, on no chain and left out of the chain count"
 set sync_inputs {rst_n presetn}
 set first_stages [dict create]
 dict for {inst clock} $domain {

@@ -60,12 +60,18 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set final_area 0.0
+set spare_area 0.0
+set spares 0
 set cells 0
 set macros 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[counted $master]} {
     set final_area [expr {$final_area + [area_of $master]}]
+    if {[string match spare_g* [$inst getName]]} {
+      set spare_area [expr {$spare_area + [area_of $master]}]
+      incr spares
+    }
     if {[$master isBlock]} {
       incr macros
     } else {
@@ -80,6 +86,8 @@ puts [format "Core %.2f x %.2f um (%.0f um2)" [um [$core dx]] [um [$core dy]] $c
 puts [format "Floorplan: %.0f um2 of cells and macros, utilization %.1f%% (target %.0f%%)" $start_area $start $start_target]
 puts [format "Final: %.0f um2 in %d cells and %d macros, utilization %.1f%% (at most %.0f%%)" \
   $final_area $cells $macros $final $final_ceiling]
+puts [format "Spare cells: %d, %.1f um2, %.2f points of the final utilization, counted like any other cell" \
+  $spares $spare_area [expr {100.0 * $spare_area / $core_area}]]
 
 set failures {}
 if {abs($start - $start_target) > $start_tolerance} {

@@ -192,6 +192,20 @@ foreach class $classes {
 puts [format "%s %10d" $line [dict size $by_class]]
 puts "Hold buffers: [llength $hold_buffers], serving ends of more than one class: $mixed, unclassified [llength $unclassified]"
 
+# Spare cells take their inputs from their group's tie and time no path, so
+# they are neither hold buffers nor ends that one serves.
+set spares 0
+set spare_hold 0
+foreach inst [$block getInsts] {
+  if {![string match spare_g* [$inst getName]]} continue
+  incr spares
+  set net [input_net $inst]
+  if {$net ne "NULL" && [driver_of $net] ne "" && [is_hold_buffer [[driver_of $net] getInst]]} {
+    incr spare_hold
+  }
+}
+puts "Spare cells: $spares, left out of the classes; spares fed by a hold buffer: $spare_hold"
+
 # Scan links by clock relation: each pair of consecutive flops on a chain,
 # from the QN of one to the SI of the next through buffers and the lockup
 # latch, with the hold buffers on the link
@@ -282,6 +296,9 @@ puts [format "%-12s %8d %16d %13d" total [tcl::mathop::+ {*}[dict values $links]
 set failures {}
 if {[llength $hold_buffers] == 0} {
   lappend failures "no hold buffer in $stage"
+}
+if {$spare_hold} {
+  lappend failures "$spare_hold spare cells fed by a hold buffer"
 }
 if {[llength $unclassified]} {
   puts "unclassified [llength $unclassified]"

@@ -251,7 +251,11 @@ def main():
             parities.append(parity)
     except ValueError as problem:
         sys.exit(f"SCAN SHIFT FAIL: {problem}")
-    flops = sum(bool(SCAN_FLOP.match(cell)) for cell, _ in instances.values())
+    # Spare flops have their scan enable on a tie cell and belong to no chain.
+    tied = {pins["L"] for cell, pins in instances.values() if cell.startswith("TIELO") and "L" in pins}
+    spares = sum(bool(SCAN_FLOP.match(cell)) and pins.get("SE") in tied for cell, pins in instances.values())
+    flops = sum(bool(SCAN_FLOP.match(cell)) for cell, _ in instances.values()) - spares
+    print(f"{spares} spare scan flops with scan enable tied low are on no chain and left out of the count")
     print(f"traced {args.chains} chains, {sum(lengths)} of {flops} scan flops, lengths {min(lengths)} to {max(lengths)}")
     if sum(lengths) != flops:
         sys.exit(f"SCAN SHIFT FAIL: {flops - sum(lengths)} scan flops are on no chain")

@@ -8,6 +8,7 @@ import sys
 
 CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_g\d+_")
 
 
 def masters(path):
@@ -17,8 +18,8 @@ def masters(path):
         section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
         if not section:
             sys.exit(f"{path}: no COMPONENTS section")
-        return re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M)
-    return re.findall(r"^\s*([A-Za-z]\w*_ASAP7_75t_\w+)\s+\S+\s*\(", text, re.M)
+        return [(master, name) for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(1), re.M)]
+    return re.findall(r"^\s*([A-Za-z]\w*_ASAP7_75t_\w+)\s+(\S+)\s*\(", text, re.M)
 
 
 def main():
@@ -29,10 +30,13 @@ def main():
 
     # Tap and fill cells carry no logic, so they are left out of the count.
     counts = collections.Counter()
-    for master in masters(args.design):
+    spares = collections.Counter()
+    for master, name in masters(args.design):
         found = CELL.search(master)
         if found and not PHYSICAL.match(master):
             counts[found.group(1)] += 1
+            if SPARE.match(name.lstrip("\\")):
+                spares[found.group(1)] += 1
     total = sum(counts.values())
     if total == 0:
         sys.exit(f"SLVT SHARE FAIL: no standard cells in {args.design}")
@@ -40,6 +44,8 @@ def main():
     share = 100.0 * counts["SL"] / total
     names = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
     print(", ".join(f"{names[vt]} {count}" for vt, count in sorted(counts.items())) + f" of {total} cells")
+    # Spare cells are placed cells like any other, so they count on both sides.
+    print(f"spare cells counted: {sum(spares.values())}, of them SLVT {spares['SL']}")
     verdict = "PASS" if share <= args.limit else "FAIL"
     print(f"SLVT SHARE {verdict}: {share:.2f}% against at most {args.limit:g}%")
     return verdict == "FAIL"
