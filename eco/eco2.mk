@@ -146,3 +146,5 @@ eco2-views-check:
 eco2-picture: $(ECO2_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory picture RESULTS=$(ECO2_RESULTS) REPORTS=$(WORK)/reports/asap7/rmd/eco2 FLOW_VARIANT=eco2 \
 	  -o $(ECO2_RESULTS)/6_final.odb
+eco2-spares:
+	$(ECO2_ORFS) SPARES_STAGE=6_final run RUN_SCRIPT=scripts/check_spares.tcl RUN_LOG_NAME_STEM=check_spares_6_final

@@ -216,13 +216,20 @@ for {set bit 0} {$bit < 8} {incr bit} {
   puts [format "Revision bit %d now %d: %s moved from %s to %s" $bit $value [$net getName] [$from getName] [$to getName]]
 }
 
-# Only the touched nets lose their wires
+# A touched net that lost a connection loses its wire, since the old wire
+# still reaches the pin that left it. A net that only gained connections
+# keeps its wire, and the router adds the branches to the new pins.
 set rerouted {}
 foreach name [lsort [dict keys $touched]] {
   set net [dict get $touched $name]
+  set now [connections $net]
+  set lost [lmap pin [dict get $original $name] {expr {$pin in $now ? [continue] : $pin}}]
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {[llength $lost] && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    puts "Wire of $name taken out, for [llength $lost] lost connections"
+  } elseif {$wire ne "NULL"} {
+    puts "Wire of $name kept, for new branches only"
   }
   lappend rerouted $name
 }
