@@ -321,4 +321,11 @@ scan-enable: $(RESULTS)/6_final.odb
 	$(ROUTE_ORFS) SIGNOFF_SPEF=$(abspath $(SIGNOFF_SPEF)) run RUN_SCRIPT=scripts/scan_enable_paths.tcl \
 	  RUN_LOG_NAME_STEM=scan_enable_paths
 
+# Cost of one spare gate stage in the ranker's insert loop on the final
+# layout, for the loop's margin for a metal fix (specification, Timing of a
+# spare stage). An estimate on placement parasitics; nothing is saved.
+.PHONY: ranker-spare-stage
+ranker-spare-stage: $(RESULTS)/6_final.odb
+	$(ROUTE_ORFS) RANKER_LOOP="$(RANKER_LOOP)" run RUN_SCRIPT=scripts/ranker_spare_stage.tcl RUN_LOG_NAME_STEM=ranker_spare_stage
+
 include eco/eco2.mk
