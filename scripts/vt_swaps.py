@@ -37,12 +37,14 @@ def main():
     stages = [(path, components(path)) for path in args.defs]
     print(f"{'stage':40s} {'cells':>7s} {'SLVT':>7s} {'share':>7s} {'to SLVT':>8s} {'to LVT':>7s} {'resized':>8s} {'added':>7s} {'removed':>8s}")
     previous = None
+    units = {}
     for path, cells in stages:
         slvt = sum(1 for _, vt in cells.values() if vt == "SL")
         share = 100.0 * slvt / len(cells) if cells else 0.0
         row = f"{path.split('/')[-1]:40s} {len(cells):7d} {slvt:7d} {share:6.2f}%"
         if previous is not None:
             to_slvt = to_lvt = resized = 0
+            units = {}
             for name, (base, vt) in cells.items():
                 if name not in previous:
                     continue
@@ -51,12 +53,17 @@ def main():
                     to_slvt += 1
                 elif old_vt == "SL" and vt == "L":
                     to_lvt += 1
+                    unit = name.replace("\\", "").split("/")[0]
+                    units[unit] = units.get(unit, 0) + 1
                 elif old_base != base:
                     resized += 1
             added = len(set(cells) - set(previous))
             removed = len(set(previous) - set(cells))
             row += f" {to_slvt:8d} {to_lvt:7d} {resized:8d} {added:7d} {removed:8d}"
         print(row)
+        if previous is not None and units:
+            ranked = sorted(units.items(), key=lambda item: -item[1])[:6]
+            print(" " * 41 + "to LVT by unit: " + ", ".join(f"{unit} {count}" for unit, count in ranked))
         previous = cells
 
 
