@@ -32,7 +32,11 @@ def die_windows(gds):
     return {(column, row) for column in range(columns) for row in range(rows)}
 
 
-def cut(config, seed, out, expected, timeout):
+def cut(config, seed, out, expected, timeout, reuse=False):
+    folder = os.path.join(out, "drc")
+    if reuse and os.path.isdir(folder) and len([name for name in os.listdir(folder)
+                                                if name.startswith("window") and name.endswith(".gds")]) == expected:
+        return windows_of(out, planned=True)
     log = open(out + ".log", "w")
     process = subprocess.Popen(["signoff", "run", config, "--only", "drc", "--seed", str(seed), "-j", "1", "--out", out],
                                stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
@@ -66,6 +70,7 @@ def main():
     parser.add_argument("--expected", type=int, default=76, help="windows that a run cuts")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--reuse", action="store_true", help="read a seed's earlier probe folder instead of cutting again")
     args = parser.parse_args()
 
     every = die_windows(args.gds)
@@ -78,7 +83,8 @@ def main():
     pending = list(args.seeds)
     from concurrent.futures import ThreadPoolExecutor
     with ThreadPoolExecutor(args.jobs) as pool:
-        futures = {seed: pool.submit(cut, args.config, seed, os.path.join(args.work, f"seed{seed}"), args.expected, args.timeout)
+        futures = {seed: pool.submit(cut, args.config, seed, os.path.join(args.work, f"seed{seed}"), args.expected, args.timeout,
+                                     args.reuse)
                    for seed in pending}
         for seed, future in futures.items():
             plans[seed] = future.result()
