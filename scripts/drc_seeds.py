@@ -71,9 +71,12 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--reuse", action="store_true", help="read a seed's earlier probe folder instead of cutting again")
+    parser.add_argument("--windows", nargs="*", help="cover only these windows, each as COLUMN,ROW")
     args = parser.parse_args()
 
     every = die_windows(args.gds)
+    if args.windows:
+        every = {tuple(int(part) for part in window.strip("()").split(",")) for window in args.windows}
     covered = set()
     for folder in args.done:
         covered |= windows_of(folder, planned=True)
@@ -92,10 +95,10 @@ def main():
 
     chosen = []
     while True:
-        best = max(plans, key=lambda seed: len(plans[seed] - covered), default=None)
-        if best is None or not plans[best] - covered:
+        best = max(plans, key=lambda seed: len((plans[seed] & every) - covered), default=None)
+        if best is None or not (plans[best] & every) - covered:
             break
-        gain = plans[best] - covered
+        gain = (plans[best] & every) - covered
         covered |= gain
         chosen.append(best)
         print(f"take seed {best}: {len(gain)} new windows, {len(covered & every)} of {len(every)}")
