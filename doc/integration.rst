@@ -8,15 +8,24 @@ and ``pclk`` at 100 MHz, from one supply, and takes power from the chip's
 bump lattice through M9 straps. The ports and registers are in the
 interface description, "rmd_top interface".
 
-The hand-off is release 2.0. It is the same block closed at 1.1 GHz,
-built from the RTL and testbench of release 1.1 and placed in release
-1.1's outline and pins (specification, "The 1.1 GHz grade (release
-2.0)"). Its figures come from run 022, the recorded sign-off of commit
-2d74db3 from a clean clone, which passed every check of the sign-off
-command and all of our own checks. The release run (run 023) rebuilt the
-same final layout byte for byte, and the hand-off views are built from
-its database. Figures that rest on the SRAMs' typical-only views are
-estimates.
+The signed-off hand-off is release 2.0. It is the same block closed at
+1.1 GHz, built from the RTL and testbench of release 1.1 and placed in
+release 1.1's outline and pins (specification, "The 1.1 GHz grade
+(release 2.0)"). Its figures come from run 022, the recorded sign-off of
+commit 2d74db3 from a clean clone, which passed every check of the
+sign-off command and all of our own checks. The release run (run 023)
+rebuilt the same final layout byte for byte, and the hand-off views are
+built from its database. Figures that rest on the SRAMs' typical-only
+views are estimates.
+
+Release 2.1 is release 2.0 with spare cells and a revision number that a
+metal change can move, and it is the base meant for tape-out. Release 2.2
+is release 2.1 changed by ECO 2 in metal alone. The closure of release
+2.1 will be recorded as run 024, the recorded sign-off of release 2.1 with
+ECO 2 as run 025 and the release run as run 026, and none of them has been
+made yet. "Releases 2.1 and 2.2" says
+what they change for the chip. Each section below names the release that
+its figures belong to, and a note without a release holds for all three.
 
 Pins
 ====
@@ -24,9 +33,10 @@ Pins
 Pins sit on the edges that face their partners. The bus pins are on M6,
 one a track, at the same heights on both sides, so the motion search's bus
 can pass straight over the chip's floorplan. Every other signal pin is on
-M5. Places, layers and pin order are those of release 1.1, and the
-sign-off's frozen check holds them to a pins view of release 1.1's
-layout (0 changes in run 022). Positions are pin centres from the block's
+M5. Places, layers and pin order are those of release 1.1 in releases 2.0,
+2.1 and 2.2. The sign-off's frozen check holds releases 2.0 and 2.1 to a
+pins view of release 1.1's layout (0 changes in run 022), and release 2.2
+to release 2.1's final layout. Positions are pin centres from the block's
 origin, read from run 022's final DEF.
 
 ================================ ====== ===== ======================
@@ -52,9 +62,12 @@ Clocks
 
 ``clk`` and ``pclk`` are asynchronous to each other in operation. Each has
 its own tree from its port. The pclk tree's root is delayed to the mean
-arrival of clk, so the two trees end at about the same latency. Our clock
-check measured the insertion delay from each clock port to the registers
-and SRAM clock pins of run 022's final layout, with the port driven by a
+arrival of clk, so the two trees end at about the same latency. The spare
+flops of release 2.1 have their clock pins tied and are no sinks of
+either tree. Release 2.1 builds its trees anew, so its arrivals come with
+run 025 and its own views. For release 2.0, our clock check measured the
+insertion delay from each clock port to the registers and SRAM clock pins
+of run 022's final layout, with the port driven by a
 BUFx4 and without the OCV derates. The mean is sign-off's clock arrival at
 the registers in the same run, and it is the point that the port budgets
 count from.
@@ -86,8 +99,8 @@ Port budgets
 ============
 
 A port budget is the time the chip may spend outside the block, counted
-from the mean clock arrival at the block's registers. Release 2.0 keeps
-the budgets of release 1.1 in picoseconds, so the chip's side of every
+from the mean clock arrival at the block's registers. Releases 2.0 to 2.2
+keep the budgets of release 1.1 in picoseconds, so the chip's side of every
 port is unchanged and the block's side gives up the 91 ps of the shorter
 period (specification, "Budgets at 909 ps"). The inside share below is the
 period less the budget and the setup uncertainty (30 ps on clk, 300 ps on
@@ -117,8 +130,9 @@ The written constraints carry each budget as a plain delay on the clock
 edge at the port. An input delay is the budget plus the mean arrival, and
 an output delay is the budget less the mean arrival. Minimum delays are
 the mean arrival for inputs and its negative for outputs. For example,
-``bus_in_data`` has 450 ps outside, so with run 022's mean of 247.7 ps its
-maximum input delay is 697.7 ps at SS. In scan shift every port has 3 ns
+``bus_in_data`` has 450 ps outside, so with the mean of release 2.0 (run
+022), 247.7 ps, its maximum input delay is 697.7 ps at SS. The views of
+each release carry its own mean. In scan shift every port has 3 ns
 (30% of the 10 ns tester period) outside, and the shift constraints
 resolve it the same way.
 
@@ -148,10 +162,12 @@ tree and not the placement alone. A chain keeps its ports, flops and
 length (specification, Scan). Release 2.0's layout was built anew, so the
 order of the flops in each chain differs from release 1.1's. Test patterns
 must be generated from release 2.0's final netlist, ``rmd_top.v`` of its
-views, and patterns of release 1.1 cannot be reused.
+views, and patterns of release 1.1 cannot be reused. The chains of
+releases 2.1 and 2.2 keep the count and lengths below ("Releases 2.1 and
+2.2" gives what changes).
 
 =============== ==========================================================
-Item            Value (run 022)
+Item            Release 2.0 (run 022)
 =============== ==========================================================
 Chains          16, ``scan_in[i]`` to ``scan_out[i]``
 Length          934 flops in chains 0 to 11, 933 in chains 12 to 15,
@@ -194,7 +210,7 @@ pads down. The drop in the bumps, the pads and the chip's grid adds to it,
 so the chip's budget must leave room for both.
 
 ======================================== ===============================
-Figure (run 022)                         Value
+Figure, release 2.0 (run 022)            Value
 ======================================== ===============================
 static drop, VDD                         2.49% (17.4 mV), worst at tile
                                          buffer 0 (``u_tile_buffer0``)
@@ -210,7 +226,9 @@ leakage, included in the above           0.7 mW
 The SRAMs' power is their Liberty figure (12.4 mW) plus the
 specification's 5.5 mW for each 256x128 macro and 4.4 mW for the 64x256
 macro, which are the 1.0 GHz figures scaled to the clock. The power and
-the drop are therefore estimates.
+the drop are therefore estimates. The spare cells of release 2.1 have
+every input tied and draw leakage alone, which run 025's power figure will
+include.
 
 Programming sequence
 ====================
@@ -229,7 +247,8 @@ Status and its clear
 ====================
 
 STATUS.SOF_ERROR is write-1-to-clear (interface, "Registers"). ECO 1
-brought this into release 1.1, and release 2.0 has it in its RTL. Every
+brought this into release 1.1, and releases 2.0 to 2.2 have it in their
+RTL. Every
 write to STATUS completes with ``pslverr`` low. Writing 1 to bit 2 clears
 SOF_ERROR, and a STATUS read whose access phase is 11 pclk cycles or more
 after the write returns it as cleared, unless a new discard has set it
@@ -268,6 +287,113 @@ as follows:
 * The views are new, built from release 2.0's release run. Release 1.1's
   views do not describe this layout.
 
+Releases 2.1 and 2.2
+====================
+
+Release 2.1 adds spare cells and a revision number to release 2.0, and
+release 2.2 is release 2.1 with ECO 2, made in metal alone (specification,
+"Spares and the metal revision (releases 2.1 and 2.2)"). Both keep the
+clocks, port budgets, reset lengths and register map of release 2.0, with
+the exceptions below.
+
+Telling the releases apart
+--------------------------
+
+Software reads ID (address 0x000) and looks at REVISION in bits 15:8.
+Bits 31:16 still read 0x524d and bits 3:0 the lane count.
+
+======== ================= ==============================================
+REVISION Release           A write to ID
+======== ================= ==============================================
+0x00     2.0 and earlier   completes with ``pslverr`` high, no effect
+0x21     2.1               completes with ``pslverr`` high, no effect
+0x22     2.2               completes with ``pslverr`` low, data ignored,
+                           ID unchanged
+======== ================= ==============================================
+
+ECO 2 exists for the chip's boot code, which writes the block's whole
+register table, ID included, while the chip's interconnect reports
+``pslverr`` as a bus error. On release 2.1 that write still gives the
+error. Every other register behaves as in release 2.0. ``pslverr`` is
+still driven by a pclk register, so the APB port timing does not change.
+
+Release 2.1
+-----------
+
+* Outline, pins and pin order are release 1.1's, held by the frozen check
+  against the pins view of release 1.1's layout.
+* Spare groups cover the core (below). Their inputs are tied, so they draw
+  leakage alone. Release 2.1 has 1,540 spare cells in 110 groups and
+  ends at 51.0% utilization, 0.45 points of it in spares.
+* The scan chains keep their count and lengths (16 chains of 933 and 934
+  flops, 14,940 in all). The spare flops are on no chain. The layout is
+  built anew, so the order within a chain may differ from release 2.0's,
+  and test patterns must come from release 2.1's netlist.
+* The clock trees are built anew, and the views of release 2.1 carry its
+  own clock arrivals.
+* Inside the block, the line buffer stands one site further from tile
+  buffer 1 than in release 2.0 (74 nm apart), and the router's spacing
+  marker between them is gone. Nothing at the ports
+  changes.
+
+Release 2.2
+-----------
+
+* The base layers are release 2.1's. Every cell, fill included, stays
+  where it was, with the same master. The sign-off's frozen check holds
+  the base layers, pins, pin order and outline, and the M8 and M9 wires,
+  to release 2.1's final layout.
+* Only the changed metal and via masks are made again. The changed
+  wires lie on M1 to M4 and V1 to V3, so M5 to M9, V4 to V9 and every
+  layer below M1 keep release 2.1's masks (run 025 measured them on the
+  recorded layouts).
+* ECO 2 uses two spare gates and no spare flop, and no scan net is among
+  the eight nets that it routes again. The chains therefore keep their
+  count, lengths and order. The capture logic of the ``pslverr`` flop has
+  changed, though, so test patterns must come from release 2.2's netlist.
+* The views of release 2.2 will be built from the ECO's database and its
+  own sign-off parasitics (``make eco2-views``).
+
+Spares and metal fixes
+----------------------
+
+Every cell of release 2.1 lies within 15 um of a spare group (11.78 um at
+worst), so a later fix can be made in metal alone.
+A group holds two NAND2, two NOR2, two inverters, a buffer, an AOI21, an
+OAI21, an XOR2, an AND2, an OR2, a scan flop and a tie cell. The groups
+beside the ranker and in the lanes are SLVT, the others LVT.
+
+========================== ==================================================
+Units                      Groups near them
+========================== ==================================================
+``apb_regs``,              one at the centre of each unit, and the grid
+``config_sync``            groups of the north band round them
+``tile_ingest``            a column of groups in the ingest channel between
+                           the tile buffers (5 groups)
+SRAM macros                a column along every macro face (16 groups)
+mode ranker, record queue  one at the centre of each unit, SLVT beside the
+                           ranker
+prediction lanes           the grid groups inside each lane's region, SLVT
+everything else            a grid of at most 18 um
+========================== ==================================================
+
+A request for a metal fix must give:
+
+* the logic to change, as a change to release 2.1's RTL or as equations
+  over the block's named registers and ports,
+* for every new state bit, its clock and clock gate (those of the logic it
+  joins), its reset and reset value, and whether it must be scanned, since
+  a spare flop stays off the chains unless the fix stitches it,
+* the units that the change touches, so that we take the groups near
+  them. A change in the ranker's insert loop must also fit the loop's
+  margin for a spare stage (specification, "Timing of a spare stage").
+
+We answer with the spares used, the nets routed again and the layers whose
+wires changed, read from the two routed layouts. A fix in metal alone
+keeps the base layers, so the chip remakes only the masks of those layers.
+A fix that needs more cells than the groups near its logic hold cannot be
+made in metal alone.
+
 Hand-off views
 ==============
 
@@ -281,7 +407,9 @@ because with both corners loaded the fast view takes the slow corner's
 clock-to-output delays. Release 2.0's views are built by ``make views``
 from the database of the release run (run 023) and its sign-off
 parasitics, and ``make views-check`` reads them back. The final DEF of
-run 023 is byte for byte that of run 022.
+run 023 is byte for byte that of run 022. The views of releases 2.1 and
+2.2 will come from the release run (run 026) in the same way, those of
+release 2.2 through ``make eco2-views`` and ``make eco2-views-check``.
 
 ============================ ==================================================
 View                         Content
@@ -382,12 +510,16 @@ the block has no exception.
 Limits of the sign-off
 ======================
 
-Run 022 passed every check of the sign-off command. These parts of it
-stand on less than the whole design or on estimates:
+Run 022 passed every check of the sign-off command for release 2.0. These
+parts of it stand on less than the whole design or on estimates:
 
 * The DRC deck ran on a sample of 76 of the die's 378 windows. A further
   49,747 markers lie in 14 rules that the kit's stock blocks break as
-  well, and were not judged.
+  well, and were not judged. With the further draws of the release run
+  (run 023), 347 of the 378 windows were checked clean, and its record
+  names the 31 left out. The base of release 2.1, which is taped out, is
+  to get DRC over every window of the die, or each window left out is to
+  be named with its reason.
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 * The SRAMs have typical-only views, so every path through them carries a
@@ -399,6 +531,8 @@ stand on less than the whole design or on estimates:
   design.
 * The router leaves one spacing marker on M4 between the abstracts of the
   line buffer and tile buffer 1, which the sign-off's routing check does
-  not count (run 020, the layout that run 022 rebuilt).
+  not count (run 020, the layout that run 022 rebuilt). From release 2.1
+  the two stand 74 nm apart, and the router leaves no marker there
+  (run 024).
 * No chip-level timing has been run with these views. Their read-back
   times the netlist with the written constraints and parasitics alone.

@@ -14,6 +14,9 @@ The target is ASAP7 at 1.0 GHz (slow corner, 0.63 V, 100 C), one flat block
 of about 50,000 placed cells and four SRAM macros. Each encoder core of the
 transcoder carries one, and it must keep up with a 4K60 stream. Release 2.0
 is the same block closed at 1.1 GHz ("The 1.1 GHz grade (release 2.0)").
+Release 2.1 adds spare cells and a revision number that a metal change can
+move, and release 2.2 is the first change made on it in metal alone
+("Spares and the metal revision (releases 2.1 and 2.2)").
 
 This document is the specification. The reference model in ``model/``
 follows it bit for bit, and the testbench checks the RTL against that
@@ -753,6 +756,16 @@ the macro row, with the ranker and record queue above it and the record
 pins below. Macros are placed by script in R0 or MY on the placement grid
 with 2 um halos.
 
+The line buffer and tile buffer 1 stand back to back, but not abutted.
+Both abstracts obstruct M1 to M4 up to their edges, and the technology
+spaces an obstruction by its own width (``USEMINSPACING OBS OFF``), so the
+two M4 obstructions count as wide metal and must be 72 nm apart. The macro
+width of 16.72 um is not a whole number of 54 nm sites either, so the two
+cannot abut on the placement grid, and the nearest site left a 20 nm gap,
+which the router marked. From release 2.1 the line buffer stands one site
+further east, 74 nm from tile buffer 1 (x = 46.872 um), which is the first
+site that clears 72 nm. The record buffer keeps its place.
+
 The bus crosses west to east on M6 in a north band of about 42 um, with its
 544 pins a side on M6 tracks in that band (34.8 um at one pin a track).
 Rank 1 sits in a fenced column east of the line buffer and rank 2 in a
@@ -904,7 +917,9 @@ compares the layout with a pins view of release 1.1's layout
 (``signoff/release-1.1-pins.def``, written by ``scripts/pins_view.py``),
 which holds the die, the rows, the pins and the four macros. The check
 reads its start as a netlist and cannot run on one without cells, so the
-macros, which stay in place, go with the pins. The flow takes the outline
+macros go with the pins. The check compares only the outline, the pins and
+the pin order, so the line buffer's move by one site in release 2.1
+(Floorplan) is no change to it. The flow takes the outline
 from its settings and places every signal pin from the same view. Since
 the outline stays, any
 upsizing and SLVT cells must fit under the final utilization of 60% (Pins).
@@ -1069,3 +1084,299 @@ For the chip, release 2.0 differs from release 1.1 as follows:
   within one flop of each other, but their order may differ from
   release 1.1. Test patterns must come from release 2.0's netlist.
 * The outline, the pins and the pin order are those of release 1.1.
+
+Spares and the metal revision (releases 2.1 and 2.2)
+====================================================
+
+Release 2.1 is release 2.0 with spare logic and a metal-programmable
+revision number in its base layers, and it is the layout that would be
+taped out. Release 2.2 (ECO 2) is the first change made on it in metal
+alone. Both are closed at 909 ps on level ``rmd-1100`` under the grade's
+locked limits, in release 1.1's outline, pins and pin order, and every
+other target of release 2.0 still holds. The sign-off configuration of
+release 2.1 is ``signoff/rmd-1100.toml`` and that of ECO 2 is
+``signoff/rmd-1100-eco2.toml``, and ``make signoff`` builds release 2.1
+and then ECO 2 on its routed database.
+
+Spare groups
+------------
+
+A spare group holds 14 cells. Groups in most of the block use LVT cells,
+mostly of the weakest drives. Groups beside the ranker and in the lanes
+use SLVT cells of x1 and x2 drive (Timing of a spare stage, below). The
+flop and the tie are LVT in every group.
+
+======== ============== ============== ===== ===========================================
+Type     LVT group      SLVT group     Count Used for
+======== ============== ============== ===== ===========================================
+nand2    NAND2xp5       NAND2x1        2     general logic
+nor2     NOR2xp33       NOR2x1         2     general logic
+inv      INVx1          INVx1          2     a complement, or a reset value of 1
+buf      BUFx4          BUFx2          1     a long wire or an added load
+aoi21    AOI21xp5       AOI21x1        1     a term joined into an and-or
+oai21    OAI21xp5       OAI21x1        1     a term joined into an or-and
+xor2     XOR2xp5        XOR2x1         1     a compare or a parity
+and2     AND2x2         AND2x2         1     a qualifier or a synchronous reset
+or2      OR2x2          OR2x2          1     a qualifier or a synchronous reset
+flop     SDFHx1         SDFHx1         1     a new state bit
+tielo    TIELOx1        TIELOx1        1     ties every input of the group
+======== ============== ============== ===== ===========================================
+
+The flop is the scan flop that the flow's scan swap makes. The tie drives
+every input of its group, the flop's clock, scan enable and scan input
+included, so an unused spare never switches and draws leakage only. The
+gates, the tie and the tie net are dont_touch, so no repair sizes, moves,
+swaps or buffers them. The flop is left free, because the clock tree
+builder stops on a dont_touch flop. Its tied clock keeps it off the tree
+and its tied scan enable keeps it off the chains, so the 16 chains still
+hold 933 to 934 flops.
+
+Groups are added after global placement and the scan stitch, before
+detailed placement. The cells of a group stand in two rows of about equal
+width round the group's point, inside the row and the unit region or bus
+fence that the point lies in, and join that region, so that the legalizer
+does not push them out.
+
+Release 2.1 has 110 groups, 67 LVT and 43 SLVT, with 1,540 cells and
+150.5 um2, which is 2.25% of its 68,481 standard cells (taps and fill not
+counted). Its final utilization is 51.0%, of which the spares take 0.45
+points, well under the 60% allowed (Pins). Release 2.0 ended at 50.6%.
+The table gives the count of each cell.
+
+============================ ===== ==========
+Cell                         Count Area (um2)
+============================ ===== ==========
+NAND2xp5, NOR2xp33 (LVT)     134   7.81 each
+INVx1 (LVT)                  134   5.86
+BUFx4 (LVT)                  67    6.84
+AOI21xp5, OAI21xp5 (LVT)     67    4.88 each
+XOR2xp5 (LVT)                67    8.79
+AND2x2, OR2x2 (LVT)          67    5.86 each
+NAND2x1, NOR2x1 (SLVT)       86    7.52 each
+INVx1 (SLVT)                 86    3.76
+BUFx2 (SLVT)                 43    3.13
+AOI21x1, OAI21x1 (SLVT)      43    5.02 each
+XOR2x1 (SLVT)                43    7.52
+AND2x2, OR2x2 (SLVT)         43    3.76 each
+SDFHx1 (LVT, every group)    110   40.09
+TIELOx1 (LVT, every group)   110   4.81
+============================ ===== ==========
+
+Placement by coverage
+---------------------
+
+Every standard cell must lie within 15 um, in a straight line, of a spare
+group on the final layout, clock-tree and hold buffers included. A group's
+place is the bounding box of its cells, and a cell's distance is measured
+from its centre to the nearest point of that box.
+
+A plain grid cannot meet this beside the macros. On an open 20 um grid the
+farthest point is 14.1 um from a group, so every grid point that falls in a
+macro or its halo leaves cells beyond 15 um. With the grid at (10, 10) um,
+for example, the columns at x = 10, 30 and 50 um fall in the three north
+macros, and a ``tile_ingest`` cell at (19, 129) um in the ingest channel is
+52 um from the nearest group. Groups are therefore placed by coverage, in
+this order:
+
+1. One group at the mean position of the cells of each of ``apb_regs``,
+   ``config_sync``, the mode ranker and the record queue.
+2. A column along every macro face, 2.5 um past the halo, with points at
+   most 18 um apart. A face that looks across a gap of less than 18 um at
+   another macro for most of its length gets its column in the middle of
+   the gap, which the facing macro shares. That is the ingest channel
+   between the tile buffers.
+3. A grid over the core of 15 columns 17.15 um apart and 8 rows 16.13 um
+   apart. A point is dropped where it falls off the rows (in a macro or its
+   halo) or within 9 um of a group already placed.
+4. A group wherever a point of every fourth row, taken at 1 um steps, is
+   still more than 14 um from the centre of every group.
+
+The placement aims at 14 um from a group's centre, which leaves room for
+the legalizer's moves under the 15 um of the rule. In release 2.1 this
+gave 4 groups beside the units, 16 along macro faces, 5 in the ingest
+channel, 82 on the grid and 3 in the last step, and the worst distance on
+the final layout was 11.78 um (a fill cell), with no cell beyond 15 um.
+
+Naming
+------
+
+A spare cell is named ``spare_gNNN_TYPE_N``, with the group's number, its
+type from the table above and its number within the type (for example
+``spare_g050_nand2_1``). The group's tie net is ``spare_gNNN_tie``. Groups
+are numbered in order of x, and of y at equal x. An ECO script finds the
+spares by these names, and a spare counts as taken once its output drives a
+load.
+
+Using a spare in an ECO
+-----------------------
+
+An ECO takes gates from the group nearest to the logic that it changes,
+and from an SLVT group in the lanes and beside the ranker. It moves the
+used inputs and the output from the tie to the design's nets, and leaves
+every unused input on the tie. The cells stay dont_touch, so the ECO lifts
+the attribute for each connection and sets it again. No cell is added,
+removed, moved or resized, and the fill stays.
+
+A spare flop needs more care, because it must join a clock domain, a reset
+and, if wanted, a chain:
+
+* Its clock is the clock and gate of the logic that it joins. A new state
+  bit of ``apb_regs``, for example, takes the gated pclk of its APB
+  register bank from the group beside ``apb_regs``, never the nearest clk
+  leaf. On a clk leaf it would sample pclk data at 909 ps without a
+  synchronizer.
+* Its synchronous reset is built from spare gates, as the RTL's flops have
+  theirs. An AND2 of the next state with ``prst_n`` gives a reset value of
+  0, and an OR2 with the complement of ``prst_n`` gives 1. A plain flop
+  would be unknown after ``presetn``.
+* Its scan enable and scan input stay on the tie, so it captures D in
+  every mode, and the ECO reports it as unscanned unless it stitches it
+  into a chain.
+
+Note that ``make clocks`` fails on a spare flop whose clock pin has left
+its tie, so an ECO that clocks a spare flop must also count that flop as a
+sink in the check.
+
+Timing of a spare stage
+-----------------------
+
+The ranker's insert loop had +53.4 ps at SS in release 2.0 (run 022). A
+metal fix inside it adds a gate stage and up to 30 um of detour, and an
+LVT NAND2xp5 or NOR2xp33 at SS and 0.63 V costs on the order of that whole
+margin. Once the base layers are fixed, no upsizing or threshold swap can
+win it back. The same holds for the lanes' failing cones of the grade. A
+group is therefore SLVT when its point lies in a lane's region, when it is
+the group placed beside the ranker, or when most cells in the 15 um square
+round its point belong to the ranker or a lane. Its 12 gates then count
+towards the 32% SLVT share like any other cell.
+
+A metal fix may add a stage to the insert loop only if the loop keeps a
+slack of 0 ps or more at SS on the changed layout, as ``make
+ranker-loop`` measures it. The margin for such a stage is the loop's slack
+at SS on release 2.1's final layout with one SLVT NAND2x1 of the nearest
+group added in the loop, wires included. The closure of release 2.1 (run
+024) records it.
+
+Revision bits
+-------------
+
+ID bits 15:8 are REVISION, which is read-only. It reads 0x21 in release
+2.1, 0x22 in release 2.2, and zero in release 2.0 and before (interface,
+"Registers"). Each bit comes from its own wrapper ``revision_bit``, which
+holds a TIEHIx1 and a TIELOx1. The bit's net sits on the cell that gives
+its value, and the other cell's output is left open. The wrapper's cells are dont_touch and
+its output stays a net, so synthesis does not fold the constant into the
+read mux. The floorplan step marks the 16 tie cells and their nets
+dont_touch before it removes dead logic and gives each tie load its own
+tie cell, since that would remove the open tie. Before detailed placement
+each pair is fixed side by side beside the read-mux gate that its bit
+drives.
+
+A metal change moves a bit by moving its net from one tie's output to the
+other's. The tie that lets go keeps an open net of its own, so the netlist
+still holds both cells.
+
+=============== === === === === === === === ===
+Bit             7   6   5   4   3   2   1   0
+=============== === === === === === === === ===
+Release 2.1     0   0   1   0   0   0   0   1
+Release 2.2     0   0   1   0   0   0   1   0
+=============== === === === === === === === ===
+
+How our checks treat spares
+---------------------------
+
+Spares carry no function until an ECO uses them, and every check that
+counts cells, scan flops or clock sinks says how it treats them in a line
+of its log:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Check
+     - Spares
+     - Line printed
+   * - ``make spares``
+     - Every group complete for its threshold, gates and tie dont_touch,
+       every input of an unused spare on its group's tie, every cell within
+       15 um. The revision ties present, dont_touch, side by side, one of
+       each pair driving the read logic. Spares in use are listed.
+     - ``Spare groups: N (L LVT, S SLVT), C cells, A um2, P% of T
+       standard cells``, ``Worst distance: ...``, ``Spares in use: N``,
+       ``Revision ties: 16, REVISION reads 0x21``
+   * - placement repair
+     - The SLVT swap skips dont_touch cells, and the step fails if the swap
+       or the setup repair changed or removed a spare.
+     - ``Spare cells: N, none swapped, resized or removed by the SLVT swap
+       and setup repair``
+   * - flow check (CI)
+     - The spare flops' pins show as unclocked and unconstrained, and are
+       left out of those lists.
+     - ``Spare flops: N pins with tied clocks left out of the unclocked
+       and unconstrained lists``
+   * - clock tree preparation, ``make clocks``
+     - Spare flops are no sinks. Both fail if a spare flop's clock pin is
+       off its tie.
+     - ``Spare flops: N, clock pins tied low, no sinks of the tree`` (of
+       clk or pclk)
+   * - floorplan check (chains), ``make scan-sim``
+     - Scan flops whose scan enable is on a tie are on no chain and are
+       left out of the flops that the chains must hold.
+     - ``Spare flops with scan enable tied: N, on no chain and left out of
+       the chain count``
+   * - ``make slvt-share``
+     - Counted like any other cell, in the SLVT cells and in the total.
+     - ``spare cells counted: N, of them SLVT S``
+   * - ``make utilization``
+     - Counted like any other cell.
+     - ``Spare cells: N, A um2, P points of the final utilization, counted
+       like any other cell``
+   * - ``make hold-buffers``
+     - Left out of the classes. The check fails if a hold buffer feeds a
+       spare, since a spare times no path.
+     - ``Spare cells: N, left out of the classes; spares fed by a hold
+       buffer: M``
+
+ECO 2 (release 2.2)
+-------------------
+
+ECO 2 is the first use of the spares. A write to ID completes with
+``pslverr`` low, its data are ignored, and ID stays read-only. REVISION
+reads 0x22, which moves bits 0 and 1. The chip's boot code writes the
+block's register table with ID in it, and the chip's interconnect reports
+``pslverr`` as a bus error, which is why the change is needed.
+
+The RTL change is a patch in ``eco/`` that the build applies to a copy of
+release 2.1's sources, and ``rtl/`` stays as it is, so that make rebuilds
+release 2.1's database. The new term is ``pslverr <= error & !status_write
+& !id_write``, with ``id_write = pwrite & sel_id``. On the routed database
+of release 2.1 the change is made as follows:
+
+* The two inputs come from nets that the layout already has. Every net
+  reached from ``pwrite`` and ``paddr[11:2]`` through logic is evaluated
+  over all values of those inputs, and the nets that carry ``pwrite``,
+  ``sel_id`` or their complements are kept. The layout holds the
+  complements (``!pwrite``, and "word address not 0", which is
+  ``!sel_id``), so the spare gate is an OR2. With the true values it
+  would be a NAND2.
+* In the group nearest the ``pslverr`` flop, the OR2x2 forms
+  ``!(pwrite & sel_id)``, and the AND2x2 joins it with the flop's old next
+  state and drives the flop's D pin.
+* Revision bits 0 and 1 move to their other tie cell.
+
+Eight nets are touched: the two nets that the OR2 reads, its output, the
+old and the new next state, the group's tie net, and the nets of revision
+bits 0 and 1. A net that lost a connection loses its wire and is routed
+again, since its old wire still reaches the pin that left it. A net that
+only gained one (the two nets that the OR2 reads) keeps its wire and gets
+a branch, so that the long ``!pwrite`` net is not routed anew up to M7. ECO 2 uses no spare flop. Its sign-off
+holds the base layers, pins, pin order and outline to release 2.1's final
+layout with the frozen check, keeps the M8 and M9 wires, and allows no
+cell added, removed, moved or resized and at most eight nets rerouted. The
+final netlist is compared with the synthesis of the patched RTL.
+
+On release 2.1 the group nearest the flop (g058) stands 3.3 um from it,
+no net other than the eight moves, and the changed wires lie on M1 to M4
+and V1 to V3. Run 025 records the sign-off of release 2.1 and of ECO 2 on
+it.

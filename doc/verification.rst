@@ -21,6 +21,12 @@ may name any item, those of the locked testbench included, and it is empty
 from commit 377c6d7 on. Releases 1.0 and 1.1 ran ``clk`` at 1.0 ns, and
 each figure below names the run that gave it.
 
+Release 2.1 keeps that configuration and period. Its testbench is no
+longer locked, since release 2.0 is released, and it checks the whole ID
+register with REVISION 0x21. ECO 2 (release 2.2) is verified on a patched
+copy of the sources with its own configuration,
+``signoff/rmd-1100-eco2.toml`` ("Release 2.1 and ECO 2").
+
 Testbench runs
 ==============
 
@@ -187,9 +193,9 @@ Own checks
 The sign-off command makes the checks that the specification names, and
 the project writes no copy of them. These short scripts cover the targets
 that it does not measure. ``make signoff`` runs the command and then every
-script below on the final layout; each runs even if one before it failed,
-and any failure fails the target. Each was seen to fail once, on the bad
-input named here.
+script below on the final layout, and then does the same for ECO 2 on its
+layout. Each runs even if one before it failed, and any failure fails the
+target. Each was seen to fail once, on the bad input named here.
 
 ``make scan-sim`` traces the 16 chains of a stitched netlist and shifts a
 random sequence through all of them with the cells modelled from their
@@ -263,6 +269,33 @@ of setup and 82.9 ps of hold slack, and the clock gates 6,095 ps and
 194.5 ps (at FF, by hand, 52.0 ps and 113.4 ps of hold). It failed, as it
 should, with the earlier shift constraints that held the flops' SE pins at
 1, which left those pins untimed.
+
+``make spares`` checks the spare groups and the revision ties of a layout
+(specification, "Spares and the metal revision"). Every group must hold
+the whole content of its threshold, its gates and tie must be dont_touch,
+every input of an unused spare must sit on its group's tie, and every
+standard cell, taps and fill included, must lie within 15 um of a group's
+bounding box. The 16 revision ties must be present, dont_touch and side by
+side, with one of each pair driving the read logic, and the check prints
+REVISION as the ties give it. It reads the database, because DEF does not
+carry dont_touch. CI runs it on the placed layout (in ``check-place``),
+and ``make signoff`` on the final layouts of release 2.1 and ECO 2. On
+release 2.1's final layout it found:
+
+=============================== ===========================================
+Figure                          Release 2.1 (runs 024 and 025)
+=============================== ===========================================
+groups                          110 (67 LVT, 43 SLVT)
+spare cells                     1,540, 150.5 um2, 2.25% of 68,481 standard
+                                cells
+worst distance                  11.78 um (a fill cell), none beyond 15 um
+revision ties                   16, REVISION 0x21
+=============================== ===========================================
+
+It failed, as it should, with ``SPARES_DROP=g050``, which leaves group
+g050 out (worst distance 15.53 um, 14 cells beyond 15 um, run 024), and on
+an earlier build with one NAND2xp5 of that group left out, which it
+reported as missing from g050.
 
 ``make check-sources`` regenerates the grid's feed points from the
 floorplan and the bump lattice (specification, Power) and fails if
@@ -345,10 +378,15 @@ cases            the case generator, failing if a case differs from the
                  committed ``tests/cases``
 signoff-function ``signoff run signoff/rmd-1100.toml --only
                  lock,design,bench,mutants,coverage``
+eco2-bench       ``make eco2-sources``, then ``signoff run
+                 signoff/rmd-1100-eco2.toml --only design,bench`` on the
+                 patched copy (release 2.1 on)
+eco2-cross       ``make eco2-cross`` (release 2.1 on)
 flow-place       ``make ci-place``: synthesis through placement, then
                  ``check-place`` (the flow's rules, the floorplan and scan
-                 targets, and ``signoff run --early`` on the placed DEF),
-                 ``check-sources`` and ``equiv``
+                 targets, the spares check from release 2.1, and ``signoff
+                 run --early`` on the placed DEF), ``check-sources`` and
+                 ``equiv``
 four-state       ``make four-state``
 scan-sim         ``make scan-sim`` on the placed and stitched netlist
 slvt-share       ``make slvt-share`` on the placed design
@@ -378,6 +416,154 @@ scan-sim         16 chains, 14,940 scan flops, 1,932 shift cycles
 slvt-share       8.83% SLVT (5,831 of 66,012 placed cells)
 ================ ===========================================================
 
+Release 2.1 and ECO 2
+=====================
+
+Release 2.1 puts REVISION, 0x21, into ID bits 15:8 from the tie cells of
+eight ``revision_bit`` wrappers, and a write to ID is still an error.
+ECO 2 (release 2.2) answers a write to ID with ``pslverr`` low and reads
+REVISION 0x22. A testbench that expects either fails on the other, so
+``tb/`` holds release 2.1's expectations, and ``eco/eco2.patch`` changes
+them along with its hunks in ``rtl/apb_regs.sv``.
+
+The four-state simulator has no models of the kit's cells, so
+``tb/rmd_tb.f`` lists ``tb/tie_cells.sv`` beside ``tb/icg_cell.sv``. The
+sign-off bench writes its own models of the kit cells that the RTL
+instantiates, the tie cells included, and needs no file for them.
+
+ID checks
+---------
+
+Every check of ID now reads the whole register. The testbench constants
+``REVISION`` and ``ID_WRITE_ERROR`` (lines 42 and 43) give the expected
+REVISION and the expected answer to a write to ID, and ``MASK_ID`` is
+0xffff_ff0f. A read of ID passes only with 0x524d in bits 31:16, REVISION
+in bits 15:8, zero in bits 7:4 and 3 or 4 lanes in bits 3:0. Every write
+to ID must return zero read data and is framed by two reads of ID, which
+must be equal. In release 2.0's bench the reads after the APB reset and
+after the writes to ID checked bits 31:16 alone.
+
+================= =========== ================================================
+Run               Line        Check
+================= =========== ================================================
+``apb``           1383        ID after reset
+``reset_apb``     1198        ID after the APB reset
+``apb``           1421, 1422  writes of 0 and of all ones, ``pslverr`` as
+                              ``ID_WRITE_ERROR``, ID unchanged after each
+``apb``           1426        ID after those writes
+``sof_clear_all`` 1926        write of bit 2, ``pslverr`` as
+                              ``ID_WRITE_ERROR``, ID unchanged
+``sof_clear_all`` 1938, 1939  writes of bit 2 and of all ones among the
+                              writes that must not clear, with SOF_ERROR
+                              still set 10 pclk cycles later
+================= =========== ================================================
+
+The last row is new. The write at line 1926 is followed by a real clear,
+so an ID write that cleared SOF_ERROR would go unseen there. ECO 2's
+testbench hunk changes lines 42 and 43 alone (REVISION 0x22,
+``ID_WRITE_ERROR`` 0), and every other check and the 12 runs of the
+sign-off bench stay as they are.
+
+Each bench on the other's RTL
+-----------------------------
+
+``make eco2-sources`` copies ``rtl/``, ``tb/`` and ``model/`` to
+``build/eco2/src``, applies the patch, and writes the design description
+and file list that the ECO's sign-off bench reads. ``make eco2-four-state``
+runs ``reset_core`` on that copy. ``make eco2-cross`` runs ``apb``,
+``reset_apb`` and ``sof_clear_all`` in the four-state simulator with each
+testbench on its own RTL and on the other's. It fails unless both benches
+pass on their own RTL and every crossed run fails with a first error that
+names ID. It passed in 7 s:
+
+============= ======== ================= =============================================
+Testbench     RTL      Run               Result
+============= ======== ================= =============================================
+release 2.1   2.1      all three         ``BENCH PASS``
+release 2.1   ECO 2    ``apb``           ``ID reads 0x524d2203``
+release 2.1   ECO 2    ``reset_apb``     ``ID reads 0x524d2203 after the APB reset``
+release 2.1   ECO 2    ``sof_clear_all`` write of bit 2 to ID gave ``pslverr`` 0,
+                                         expected 1
+ECO 2         2.1      ``apb``           ``ID reads 0x524d2103``
+ECO 2         2.1      ``reset_apb``     ``ID reads 0x524d2103 after the APB reset``
+ECO 2         2.1      ``sof_clear_all`` write of bit 2 to ID gave ``pslverr`` 1,
+                                         expected 0
+ECO 2         ECO 2    all three         ``BENCH PASS``
+============= ======== ================= =============================================
+
+The target failed, as it should, with the patch's testbench hunk applied
+and its RTL hunks left out (six wrong results), and with
+``rtl/apb_regs.sv`` missing from the ECO's copy (a crossed run failed
+without an error that names ID). A copy of ECO 2's RTL in which a write of
+bit 2 to ID also clears SOF_ERROR passed ``apb`` and failed
+``sof_clear_all`` on the new check alone (STATUS 0x00000006 before the
+writes, 0x00000002 after). All 12 runs of each bench passed on its own RTL
+in the four-state simulator at 909 ps.
+
+Sign-off bench, mutants and coverage
+------------------------------------
+
+In Verilator through the sign-off command, release 2.0's bench failed on
+release 2.1's RTL in ``apb`` (``ID reads 0x524d2103``), as it should.
+Release 2.1 passed lock 2 of 2, design 14 of 14 and bench 16 of 16 items.
+ECO 2's patched copy passed design 14 of 14 and bench 16 of 16, through a
+configuration that held the bench alone, before the ECO's own
+configuration was written. Both gave release 2.0's figures: 88 cycles per
+block, a bus latency of 2 cycles, the clear at clk edge 3 and STATUS
+cleared from 11 pclk cycles on.
+
+The function checks with mutants and coverage
+(``signoff run signoff/rmd-1100.toml --only
+lock,design,bench,mutants,coverage``) passed on release 2.1's sources:
+
+=================== =============================
+Figure              Release 2.1
+=================== =============================
+Mutants, all        29 of 30 (96.7%), 1 set aside
+Mutants, control    17 of 20 (85%)
+Lines               100% (1,196 of 1,196)
+Branches            99.8% (463 of 464)
+=================== =============================
+
+Two mutants fell in ``apb_regs`` (``pslverr`` inverted, and the APB reset
+inverted in the reset of LAMBDA), and ``clamp`` caught both. None was
+drawn in ``revision_bit``. The four survivors are of the kinds explained
+under "Mutants and coverage", and the uncovered branch is still the
+saturation of a histogram bin.
+
+Layout of ECO 2
+---------------
+
+ECO 2 is a script on release 2.1's routed database (specification, "ECO 2
+(release 2.2)"). ``eco/eco2_nets.py`` finds the nets that the new term
+reads, ``eco/eco2_layout.tcl`` makes the change and routes the touched
+nets again, and ``eco/eco2_rerouted.py`` compares the two routed DEFs and
+lists every net whose wires changed, with the touched net that explains
+any other, and the layers of the changed wires and vias. That list is a
+measurement for the record. The ECO's sign-off holds the base layers,
+pins, pin order, outline and M8 and M9 wires to release 2.1's final
+layout, allows no cell added, removed, moved or resized and at most eight
+nets rerouted, and compares the final netlist with the synthesis of the
+patched RTL (``make eco2-synth``, with release 2.1's script and
+constraints). Our own checks then run on the ECO's layout
+(``eco2-own-checks``), the spares check among them, which lists the
+spares in use.
+
+On release 2.1 the ECO takes an OR2x2 and an AND2x2 of group g058, 3.3 um
+from the ``pslverr`` flop, touches eight nets and moves no other net. The
+changed wires lie on M1 to M4 and V1 to V3 (run 024). Run 025 records the
+full sign-off of release 2.1 and of ECO 2 on it.
+
+Not run
+-------
+
+Mutants and coverage were not run on ECO 2's patched copy, and no
+gate-level simulation of either release has been run yet. The crossed
+runs ran in the four-state simulator only. ``make sustained`` and ``make
+ranker-rate`` were not run on release 2.1. Of ECO 2's sign-off, only the
+design and bench checks and, on the working build's trial, the frozen and
+equivalence checks have run.
+
 ECO 1
 =====
 
@@ -391,9 +577,10 @@ no change, since the bench keeps the status registers' expectations
 itself.
 
 For release 2.0 the patch is folded into ``rtl/`` and ``tb/``, and the
-testbench is the locked one of release 1.1. Main has no ``eco/`` folder.
-The patch, its broken copies, ``make eco-broken`` and the ECO's sign-off
-configuration stay in release 1.1's commit 9e1e139 and the commits before
+testbench is the locked one of release 1.1. None of ECO 1's files is on
+main, whose ``eco/`` holds ECO 2 from release 2.1 on. The patch, its
+broken copies, ``make eco-broken`` and the ECO's sign-off configuration
+stay in release 1.1's commit 9e1e139 and the commits before
 it (for example ``git show 9e1e139:eco/eco1.mk``).
 
 This section keeps the record of how the clear was verified in release
@@ -479,8 +666,8 @@ Broken copies
 -------------
 
 These runs were made on release 1.1's sources, and none of them is run
-on main, where ``eco/`` no longer exists. ``make eco-broken`` applied each
-patch in ``eco/broken/`` to a fresh copy of the patched sources and ran
+on main, where ``eco/`` no longer holds ECO 1. ``make eco-broken``
+applied each patch in ``eco/broken/`` to a fresh copy of the patched sources and ran
 the run that the patch names in the four-state simulator and in
 Verilator, with the build, compile and run options of the sign-off bench.
 It failed unless every broken copy failed in both simulators and the

@@ -32,6 +32,8 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 021 377c6d7 sign-off (q)   passed    passed   passed    none     0       not run    022-grade-signoff.rst
 022 2d74db3 sign-off (r)   +33.1     0        +7.3      none     0       16,811     022-grade-signoff.rst
 023 4ca8732 release (s)    +33.1     0        +7.3      none     0       16,811     023-release-2.0.rst
+024 910c6c4 GDS (t)        +38.9 (f) 0        not run   none (c) 0 (d)   16,925     024-release-2.1-closure.rst
+025 dbccd08 sign-off (u)   +46.4     0        +4.9      none     0       16,925     025-release-2.1-eco2-signoff.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -85,3 +87,10 @@ Notes:
 * (s) release 2.0 under the release bars with the record compared, on the
   layout of run 022 (same final DEF); the DRC count covers further draws
   on that layout.
+* (t) release 2.1 in the working build (spares, revision ties, line
+  buffer one site further from tile buffer 1), judged at placement and by
+  the own checks on its final layout, and ECO 2 on it; the router left no
+  marker.
+* (u) release 2.1 (SIGNOFF PASS) and ECO 2 on its routed database
+  (SIGNOFF PASS), every own check passing on both; the figures are both
+  configurations', which agree but for the ECO's eight rerouted nets.

@@ -9,97 +9,105 @@ stream, records leave on a 64-bit stream, and a 544-bit bus for the motion
 search passes through with two register stages. The block is flat, on
 ASAP7, with four SRAM macros.
 
-![routed layout of release 2.0](runs/img/final_022.png)
+![routed layout of release 2.2](runs/img/final_025.png)
 
-Release 2.0 is the hand-off: the same block closed at 1.1 GHz (`clk` at
-909 ps at the slow corner), built from the RTL and testbench of release
-1.1, in release 1.1's outline, pins and pin order. Its recorded sign-off
-(runs/022: `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-commit 2d74db3) ended **SIGNOFF PASS** on level `rmd-1100`, with every own
-check passing, and its release run (runs/023: `make signoff
-SIGNOFF_ARGS=--release` from a clean clone of commit 4ca8732) passed under
-the release bars with the record compared, on the same layout. The
-hand-off views were built from the release run's database and read back
-(33.1 ps at sign-off's worst endpoint, as at sign-off). The figures below
-come from run 022 unless a row says otherwise. What release 2.0 changes for the chip is in the integration
-notes, and the tools that run each step are named in tools/README.rst.
+Release 2.2 is the hand-off. It is release 2.1, the base layers that carry
+110 groups of spare cells and a metal-programmable REVISION field in ID,
+changed by ECO 2 in metal alone: a write to ID now completes with
+`pslverr` low, and REVISION reads 0x22. Both are closed at 1.1 GHz (`clk`
+at 909 ps at the slow corner) on level `rmd-1100` in release 1.1's
+outline, pins and pin order. Their recorded sign-off (runs/025: `make
+signoff SIGNOFF_ARGS=--record` from a clean clone of commit dbccd08) ended
+**SIGNOFF PASS** for release 2.1 and for ECO 2 on its routed database, with
+every own check passing on both layouts. The release run under the
+release bars (runs/026) had not been made when this was written. The figures below come from run 025 unless a row says
+otherwise. What releases 2.1 and 2.2 change for the chip (REVISION, the ID
+write, the spares and how to ask for a metal fix, the masks that ECO 2
+remakes) is in the integration notes, and the tools that run each step are
+named in tools/README.rst.
 
-## Targets and results (release 2.0)
+## Targets and results (release 2.2 on release 2.1)
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Setup, both modes, SS, FF and TT | no violation at 909 ps | +33.1 ps worst (func, SS, lane 1's plane base into the residual) | runs/022 |
-| Hold, both modes, SS, FF and TT | no violation | +7.3 ps worst (FF, a scan input) | runs/022 |
-| Ranker insert loop | one cycle at 909 ps, no exception | +53.4 ps on the routed layout (func, SS, sign-off parasitics); no exception or case reaches the ranker | own checks in runs/022 |
-| Cycles per block, sustained | at most 88 | 88 (workload, and one 3840x128 picture at full rate) | sign-off bench in runs/022, `make sustained` |
-| Bus latency | exactly 2 cycles | 2 | sign-off bench in runs/022 |
-| Clear of SOF_ERROR seen in STATUS | from 11 pclk cycles | 11 | sign-off bench in runs/022 |
-| Outline, pins, pin order | those of release 1.1 | unchanged (frozen check against a pins view of release 1.1's layout); die 260.01 x 131.76 um | runs/022 |
-| Static IR drop per rail | 3%, macros at 5.5 and 4.4 mW | VDD 2.49%, VSS 1.81% (estimate) | runs/022 |
-| SLVT share of cells | at most 32% | 12.33% | own check in runs/022 |
-| Utilization | at most 60% final | 50.6%; core 257.31 x 129.06 um | own check in runs/022 |
-| Placed cells | about 50,000 planned | 67,983 (planned size corrected to about 62,000 before hold buffers and fill, specification) | runs/022 |
-| Clock insertion and skew | at most 350 ps (SS) and 250 ps (FF), skew at most 80 ps | clk 234 to 259 ps (SS), skew 24 ps; 147 to 166 ps (FF), skew 19 ps; pclk skew 20.8 and 13.0 ps | own check in runs/022 |
-| Scan chains | 16, within one flop | 933 to 934 flops; shift simulation through all 16 chains passed | own check in runs/022 |
-| Scan enable in shift | timed, no violation | hold +96.9 ps to the scan flops, +220.4 ps to the clock gates | own check in runs/022 |
-| Slew, capacitance, routing, DRC, LVS | clean | passed; 0 router violations; DRC clean on 347 of the die's 378 windows over 20 draws (31 unchecked, named in runs/023); LVS by tracing | runs/022, runs/023 |
-| Mutants caught | 85% and 70% | 96.7% and 85% | runs/022 |
-| Coverage | 90% lines and branches | 100% and 99.8% | runs/022 |
-| Power, sustained workload | | 64.7 mW at 1.1 GHz (estimate: SRAM views are typical only) | runs/022 |
-| Hold buffers | | 2,548 (release 1.0: 2,511) | `make hold-buffers` |
+| Target | Limit | Release 2.2 (ECO 2) | Release 2.1 | Source |
+|---|---|---|---|---|
+| Setup, both modes, SS, FF and TT | no violation at 909 ps | +46.4 ps worst, as release 2.1 | +46.4 ps worst (func, SS, lane 2's interpolation into the residual) | runs/025 |
+| Hold, both modes, SS, FF and TT | no violation | +4.9 ps worst, as release 2.1 | +4.9 ps worst (FF, `src_data[101]` into tile buffer 0) | runs/025 |
+| Ranker insert loop | one cycle at 909 ps, no exception | +61.8 ps | +61.8 ps (func, SS, sign-off parasitics); no exception or case reaches the ranker; a spare inverter in the loop costs about 44.8 ps | own checks in runs/025, runs/024 |
+| Cycles per block, sustained | at most 88 | 88 | 88 | sign-off bench in runs/025 |
+| Bus latency | exactly 2 cycles | 2 | 2 | sign-off bench in runs/025 |
+| Clear of SOF_ERROR seen in STATUS | from 11 pclk cycles | 11 | 11 | sign-off bench in runs/025 |
+| ID | REVISION 0x22 (2.2), 0x21 (2.1); write to ID | 0x22, `pslverr` low | 0x21, `pslverr` high | sign-off bench in runs/025, `make eco2-cross` |
+| Outline, pins, pin order | those of release 1.1 | unchanged, and base layers, M8 and M9 as release 2.1 (frozen check) | unchanged (frozen check against a pins view of release 1.1's layout); die 260.01 x 131.76 um | runs/025 |
+| Size of ECO 2 | no cell added, removed, moved or resized; nets rerouted at most the 8 touched | 0 cells added, removed, moved or resized; 8 nets rerouted, all touched; masks M1 to M4 and V1 to V3 | | runs/025 |
+| Spare groups | every cell within 15 um | 2 spares in use (group g058) | 110 groups, 1,540 cells, 150.5 um2; worst 11.78 um | own check in runs/025 |
+| Static IR drop per rail | 3%, macros at 5.5 and 4.4 mW | as release 2.1 | VDD 2.48%, VSS 1.80% (estimate) | runs/025 |
+| SLVT share of cells | at most 32% | 11.52% | 11.52% | own check in runs/025 |
+| Utilization | at most 60% final | 51.0% | 51.0% (0.45 points of it spares); core 257.31 x 129.06 um | own check in runs/025 |
+| Placed cells | about 50,000 planned | 68,481 | 68,481 (planned size corrected to about 62,000 before hold buffers and fill, specification) | runs/025 |
+| Clock insertion and skew | at most 350 ps (SS) and 250 ps (FF), skew at most 80 ps | as release 2.1 | clk 222 to 256 ps (SS), skew 34 ps; 141 to 164 ps (FF), skew 23 ps; pclk skew 20.7 and 13.8 ps | own check in runs/025 |
+| Scan chains | 16, within one flop | 933 to 934 flops; shift simulation passed | 933 to 934 flops; spare flops on no chain; shift simulation passed | own check in runs/025 |
+| Slew, capacitance, routing, DRC, LVS | clean | passed; DRC clean on the 76 windows of its own draw; LVS by tracing | passed; 0 router violations; DRC clean on the windows drawn so far; LVS by tracing | runs/025 |
+| Mutants caught | 85% and 70% | 96.7% and 85% (patched sources) | 96.7% and 85% | runs/025 |
+| Coverage | 90% lines and branches | 100% and 99.8% (patched sources) | 100% and 99.8% | runs/025 |
+| Power, sustained workload | | 64.5 mW (estimate) | 64.5 mW at 1.1 GHz (estimate: SRAM views are typical only) | runs/025 |
+| Hold buffers | | as release 2.1 | 2,587 (release 2.0: 2,548) | `make hold-buffers`, runs/024 |
 
-Release 1.0's figures beside these, and the worst paths by mode and
-corner, are in runs/022.
+Release 2.0's figures beside these are in runs/025.
 
-## How release 2.0 was closed
+## How release 2.1 and ECO 2 were made
 
-Run 019 timed release 1.0's layout at 909 ps: 40 endpoints failed, all in
-chains of full adders in the lanes, the gradient unit, the ranker's cost
-stage and the reference builder. Run 020 closed them at placement by
-swapping the cells of every failing cone to SLVT, before and again after
-the placement's setup repair, which had moved many of them back to LVT.
-Every cone then placed at +20 ps or more, so neither RTL fallback of the
-design review (G1, G3) was called for, and the RTL is release 1.1's. The
-outline is now given in the flow's settings and the pins are placed from
-a committed view of release 1.1's layout.
+Release 2.1 (runs/024) adds the revision ties, kept from the floorplan on
+and fixed side by side beside the read mux, and 110 spare groups placed by
+coverage after the scan stitch, SLVT beside the ranker and in the lanes.
+The line buffer now stands 74 nm from tile buffer 1, which clears the
+72 nm that the two macros' M4 obstructions need, and the router's marker
+between them is gone. Placement kept every cone at +21 ps or more, and the
+clock-tree and global-route repairs, inspected for threshold swaps, move
+cells both ways without costing the final slack. ECO 2 (eco/) is a patch
+of the RTL and testbench applied to a copy, and a script on release 2.1's
+routed database that joins an OR2 and an AND2 of the spare group nearest
+the `pslverr` flop into its next state and moves revision bits 0 and 1 to
+their other tie cell. It touches eight nets, and only those are routed
+again, on M1 to M4.
 
 ## Earlier releases
 
+Release 2.0 (the same block without spares and revision, REVISION reads
+0) builds from commit f51e5cf, whose lock check passes against the
+current lock:
+
+```
+git worktree add ../rmd-release-2.0 f51e5cf
+cd ../rmd-release-2.0
+make signoff          # release 2.0
+```
+
 Release 1.1 (release 1.0 with ECO 1, STATUS.SOF_ERROR write-1-to-clear)
-and release 1.0 were signed off at 1.0 GHz (runs/010, 011, 017 and 018).
-Main no longer builds them: ECO 1 is folded into `rtl/` and `tb/`, and its
-patch, layout scripts and configurations stay in the history. Both build
-from commit 9e1e139, the last commit before the grade:
-
-```
-git worktree add ../rmd-release-1.1 9e1e139
-cd ../rmd-release-1.1
-make signoff          # release 1.0, then ECO 1 on its routed database
-```
-
-The sign-off's lock check compares a checkout with the current lock, which
-now holds the testbench with ECO 1 folded in, so at 9e1e139 that one check
-fails (release 1.0's `tb/` is unpatched there). That build was not run
-again for release 2.0.
+and release 1.0 were signed off at 1.0 GHz (runs/010, 011, 017 and 018),
+and build from commit 9e1e139 in the same way (`make signoff` builds
+release 1.0, then ECO 1 on its routed database). At 9e1e139 the sign-off's
+lock check fails, because that commit lacks the grade's locked limits
+(signoff/rmd-1100.limits.toml), which the lock now holds; `signoff lock`
+there reports that one file missing. That build was not run again for
+release 2.1.
 
 ## What is closed and open
 
 Closed: every check of the sign-off command and every own check on the
-release 2.0 layout, the grade's review findings G1 to G5, and the list of
-release 1.0's endpoints that the period moved.
+layouts of release 2.1 and ECO 2, the review findings S1 to S5 and M1,
+and the issue's spare, revision, macro-gap and ECO items.
 
 Open, as limits of the sign-off rather than misses: the DRC deck runs on
-sampled windows of 10 um, and 31 of the die's 378 windows, most over the
-tile and record buffers, have not been checked on this layout (runs/023). The rtl check rests part of its compare points
-on random cycles, while equivalence of the placed netlist is proved in CI.
-ASAP7 has no LVS deck, so wires are traced to pins. Power and IR drop are
-estimates, since the SRAM views are typical only. No chip-level timing has
-used the hand-off views yet. The router leaves one marker inside the
-abstracts of two abutting macros, which the sign-off routing check does
-not count (runs/008). The STATUS latency of the clear equals its bound, 11
+sampled windows of 10 um, and the draws that cover the whole die are not
+all made yet. ASAP7 has no
+LVS deck, so wires are traced to pins. Power and IR drop are estimates,
+since the SRAM views are typical only. No chip-level timing has used the
+hand-off views yet. The STATUS latency of the clear equals its bound, 11
 pclk cycles, with no cycle to spare. The project's ranker-loop check loads
 one corner without clock reconvergence credit and reads lower than
-sign-off's settings would (runs/022).
+sign-off's settings would. The margin for a metal fix inside the ranker's
+loop is small: one spare inverter costs about 44.8 ps of the loop's
+61.8 ps (runs/024).
 
 ## Layout of the repository
 
@@ -108,14 +116,15 @@ sign-off's settings would (runs/022).
 | doc/ | specification (the plan, with floorplan and clocking), interface, integration notes, design review |
 | rtl/ | SystemVerilog, one module per file, with the macro models in rtl/macros/ |
 | model/ | reference model in Python and its unit tests |
-| tb/ | self-checking top-level testbench and the list of open items (tb/pending, empty) |
+| tb/ | self-checking top-level testbench of release 2.1, cell models for the simulator, and the list of open items (tb/pending, empty) |
+| eco/ | ECO 2: the patch of RTL and testbench, its make include, the layout script on release 2.1's routed database, and the scripts that find its nets and list its rerouted nets, changed layers and windows |
 | tests/cases/ | generated test inputs and expected records, with their generator |
 | constraints/ | SDC per mode (func, shift) and the flow's SDC |
-| flow/ | floorplan, macro, pin, region, power-grid, SLVT, scan, clock-tree, hold ECO and hand-off view scripts for OpenROAD-flow-scripts |
+| flow/ | floorplan, macro, pin, region, power-grid, SLVT, scan, spare-group, revision-tie, clock-tree, hold ECO and hand-off view scripts for OpenROAD-flow-scripts |
 | tools/ | tool-specific scripts, the make include, and which tool runs each step |
-| signoff/ | the grade's sign-off configuration, the locked limits, the feed points of the grid, and the pins view of release 1.1's layout |
+| signoff/ | the sign-off configurations of release 2.1 and ECO 2, the locked limits, the feed points of the grid, and the pins view of release 1.1's layout |
 | runs/ | table of runs and a record of each run that decided something |
-| scripts/ | the project's own checks (floorplan and scan targets, utilization, clock trees, hold buffers, ranker exceptions and loop, scan enable paths, view read-back, feed points, congestion map), the grade's endpoint list, the pins view and the CI script |
+| scripts/ | the project's own checks (floorplan and scan targets, spare groups, utilization, clock trees, hold buffers, ranker exceptions and loop, scan enable paths, view read-back, feed points, congestion map), the grade's endpoint list, the spare-stage estimate, threshold swaps by stage, the spare map, the DRC seed plan, the pins view and the CI script |
 
 ## Use
 
@@ -127,15 +136,21 @@ only its SIGNOFF PASS signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, cases up to date, sign-off of lock, design, testbench, mutants and coverage, then synthesis, floorplan and placement with their checks, the early sign-off of the placed layout, the feed points against the floorplan, equivalence of the placed netlist with the RTL, the four-state run, the scan shift simulation and the SLVT share |
+| `make ci` | the test command: model tests, cases up to date, sign-off of lock, design, testbench, mutants and coverage, ECO 2's sign-off bench on its patched copy, each release's bench on the other's RTL, then synthesis, floorplan and placement with their checks (spare groups among them), the early sign-off of the placed layout, the feed points against the floorplan, equivalence of the placed netlist with the RTL, the four-state run, the scan shift simulation and the SLVT share |
 | `make synth` | synthesis into build/rmd/synth |
 | `make place` | floorplan and placement into build/rmd/flow |
 | `make report-place` | worst paths by unit, region fill, congestion and a picture |
 | `make final` | clock tree, routing with the hold and slew ECO, fill and GDS into build/rmd/flow |
-| `make signoff` | every stage from synthesis to GDS, the feed-point check, the sign-off command, then the project's own checks on the final layout: scan shift simulation, SLVT share, four-state run, utilization, clock trees, exceptions on the ranker, the ranker loop and the scan enable paths (`SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` applies the release bars) |
+| `make signoff` | release 2.1 from synthesis to GDS, the feed-point check, the sign-off command, the project's own checks on the final layout (scan shift simulation, SLVT share, four-state run, utilization, clock trees, exceptions on the ranker, the ranker loop, the scan enable paths and the spare groups), then ECO 2 on release 2.1's routed database with its own sign-off and the same own checks (`SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` applies the release bars) |
+| `make eco2-final`, `make eco2-signoff` | ECO 2's patched sources, synthesis, layout change, final report and GDS into build/rmd/flow (variant eco2), and its sign-off with the own checks |
+| `make eco2-cross` | each release's testbench on the other's RTL, which must fail at ID |
+| `make spares` | spare groups and revision ties of a layout (`CHECK_STAGE=6_final`; `SPARES_DROP=g050` leaves a group out and must fail) |
+| `make ranker-spare-stage` | the cost of one spare inverter in the ranker's insert loop on the final layout |
 | `python3 scripts/drc_windows.py [--list] [--planned] RUN...` | distinct windows that DRC runs checked clean; with `--planned`, the windows a draw cut out, to choose seeds (never a result) |
-| `make views` | hand-off views for chip integration into build/rmd/views, after `make signoff` (integration notes) |
-| `make views-check` | reads every view back and times the netlist, parasitics and constraints against the sign-off run |
+| `make views`, `make eco2-views` | hand-off views of release 2.1 or release 2.2 for chip integration, after `make signoff` (integration notes) |
+| `make views-check`, `make eco2-views-check` | reads every view back and times the netlist, parasitics and constraints against the sign-off run |
+| `python3 scripts/drc_seeds.py CONFIG GDS --seeds ... --work DIR` | the sign-off DRC seeds whose windows cover the die, or given windows, from probe runs that are stopped once their windows are cut (a plan, never a result) |
+| `python3 eco/eco2_windows.py BASE_DEF ECO_DEF RUN...` | the windows that ECO 2 drew in, and which of them the DRC runs given checked clean |
 | `make hold-buffers` | hold buffers of the final layout by class and unit, and the scan links by clock relation |
 | `make ranker-rate`, `make sustained` | the ranker's input rate in the workload run, and one 3840x128 picture at full rate |
 | `make sources` | the grid's feed points under the chip's bumps, into signoff/sources.toml |
