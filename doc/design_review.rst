@@ -615,9 +615,9 @@ reviewer who had only the requirements and the plan and looked for faults
 of every kind. Each case was checked against the floorplan and the
 requirements, and the plan was fixed. No requirement was eased. Row M1 is
 a fault of the plan that came up later, when the router's marker between
-two macros was traced for the new floorplan. Run 024 (the closure of
-release 2.1), run 025 (the recorded sign-off of release 2.1 with ECO 2)
-and run 026 (the release run) have not been made yet.
+two macros was traced for the new floorplan. Run 024 is the closure of
+release 2.1, run 025 the recorded sign-off of release 2.1 with ECO 2 and
+run 026 the release run.
 
 .. list-table::
    :header-rows: 1
@@ -659,8 +659,8 @@ and run 026 (the release run) have not been made yet.
        that uses one connects it to the clock and gate of the logic it
        joins (the APB bank's gated pclk for ``apb_regs``), builds its reset
        from spare gates, and reports it as unscanned unless it stitches it.
-     - the specification's rule for spare flops. ECO 2 uses none, and run
-       025's record will say so.
+     - the specification's rule for spare flops. ECO 2 uses none, as run
+       025's record says.
    * - S3
      - Release 2.1 reads REVISION 0x21 and answers a write to ID with
        ``pslverr`` high, and ECO 2 reads 0x22 and answers it with

@@ -1252,10 +1252,15 @@ towards the 32% SLVT share like any other cell.
 
 A metal fix may add a stage to the insert loop only if the loop keeps a
 slack of 0 ps or more at SS on the changed layout, as ``make
-ranker-loop`` measures it. The margin for such a stage is the loop's slack
-at SS on release 2.1's final layout with one SLVT NAND2x1 of the nearest
-group added in the loop, wires included. The closure of release 2.1 (run
-024) records it.
+ranker-loop`` measures it. On release 2.1 the loop keeps +61.8 ps at SS
+with sign-off's parasitics (run 025). ``make ranker-spare-stage`` puts the
+nearest SLVT spare inverter, 9.4 um away, before the loop's worst endpoint
+and times the path on placement parasitics before and after. The stage
+costs 44.8 ps, wire and the slower slew at the flop included, which
+leaves about +17 ps for a one-stage fix (an estimate). A two-input spare
+with both inputs on the same net costs 67.5 ps, because it loads the
+driver twice, and would not fit on the worst path. A fix in the loop can
+therefore take one SLVT stage of single load, and no more (run 024).
 
 Revision bits
 -------------

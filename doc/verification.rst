@@ -557,12 +557,11 @@ full sign-off of release 2.1 and of ECO 2 on it.
 Not run
 -------
 
-Mutants and coverage were not run on ECO 2's patched copy, and no
-gate-level simulation of either release has been run yet. The crossed
-runs ran in the four-state simulator only. ``make sustained`` and ``make
-ranker-rate`` were not run on release 2.1. Of ECO 2's sign-off, only the
-design and bench checks and, on the working build's trial, the frozen and
-equivalence checks have run.
+Run 025 ran the whole sign-off of both configurations, mutants, coverage
+and gate-level simulation of the synthesized netlists among them, on
+release 2.1's sources and on ECO 2's patched copy. The crossed runs ran in
+the four-state simulator only. ``make sustained`` and ``make ranker-rate``
+were not run on release 2.1.
 
 ECO 1
 =====
