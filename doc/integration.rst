@@ -408,7 +408,8 @@ from the database of the release run (run 023) and its sign-off
 parasitics, and ``make views-check`` reads them back. The final DEF of
 run 023 is byte for byte that of run 022. The views of release 2.2, the
 hand-off, come from the release run (run 026) in the same way, through
-``make eco2-views`` and ``make eco2-views-check``.
+``make eco2-views`` and ``make eco2-views-check``, which write them into
+``build/eco2/views`` with the ECO's own sign-off parasitics.
 
 ============================ ==================================================
 View                         Content
