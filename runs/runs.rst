@@ -34,6 +34,7 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 023 4ca8732 release (s)    +33.1     0        +7.3      none     0       16,811     023-release-2.0.rst
 024 910c6c4 GDS (t)        +38.9 (f) 0        not run   none (c) 0 (d)   16,925     024-release-2.1-closure.rst
 025 dbccd08 sign-off (u)   +46.4     0        +4.9      none     0       16,925     025-release-2.1-eco2-signoff.rst
+026 a5f30d0 release (v)    +46.4     0        +4.9      none     0       16,925     026-release-2.2.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -94,3 +95,6 @@ Notes:
 * (u) release 2.1 (SIGNOFF PASS) and ECO 2 on its routed database
   (SIGNOFF PASS), every own check passing on both; the figures are both
   configurations', which agree but for the ECO's eight rerouted nets.
+* (v) releases 2.1 and 2.2 under the release bars with the record
+  compared, on the layouts of run 025 (same final DEFs); the DRC count
+  covers further draws on that layout.
