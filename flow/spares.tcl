@@ -1,6 +1,6 @@
 # Spare groups placed by coverage, and the revision ties, before detailed placement
 
-# The flow sources this file inside a proc, and the helpers below share these.
+# The flow sources this file inside a proc, and the procs below share these.
 global reach rows points bins cell_bins bin_size
 
 source flow/util.tcl

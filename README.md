@@ -98,8 +98,8 @@ release 2.1.
 ## What is closed and open
 
 Closed: every check of the sign-off command and every own check on the
-layouts of release 2.1 and ECO 2, the review findings S1 to S5 and M1,
-and the issue's spare, revision, macro-gap and ECO items.
+layouts of release 2.1 and ECO 2, and the review findings S1 to S5 and
+M1.
 
 Open, as limits of the sign-off rather than misses: the DRC deck runs on
 sampled windows of 10 um chosen by a seed, and 23 of the die's 378 windows
