@@ -517,9 +517,11 @@ parts of it stand on less than the whole design or on estimates:
   49,747 markers lie in 14 rules that the kit's stock blocks break as
   well, and were not judged. With the further draws of the release run
   (run 023), 347 of the 378 windows were checked clean, and its record
-  names the 31 left out. The base of release 2.1, which is taped out, is
-  to get DRC over every window of the die, or each window left out is to
-  be named with its reason.
+  names the 31 left out. On the base of release 2.1, which is taped out,
+  29 draws checked 367 of the 378 windows clean (run 026). The 11 left
+  lie over the tile, line and record buffers, and none of 40 seeds draws
+  them; run 026 names them. ECO 2 drew in 8 windows, and all 8 were
+  checked clean on its layout.
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 * The SRAMs have typical-only views, so every path through them carries a

@@ -57,38 +57,24 @@ draw of runs 025 and 026 (``drc_windows.py``)::
   build/signoff/drc_s17: 76 windows, 62 not seen before
   build/signoff/drc_s23: 76 windows, 50 not seen before
   build/signoff/drc_s10: 76 windows, 36 not seen before
-  build/signoff/drc_s5: 76 windows, 29 not seen before
-  build/signoff/drc_s39: 76 windows, 25 not seen before
-  build/signoff/drc_s9: 76 windows, 16 not seen before
-  build/signoff/drc_s18: 76 windows, 15 not seen before
-  build/signoff/drc_s27: 76 windows, 13 not seen before
-  build/signoff/drc_s14: 76 windows, 8 not seen before
-  build/signoff/drc_s22: 76 windows, 5 not seen before
-  build/signoff/drc_s11: 76 windows, 4 not seen before
-  build/signoff/drc_s15: 76 windows, 3 not seen before
-  build/signoff/drc_s34: 76 windows, 3 not seen before
-  build/signoff/drc_s2: 76 windows, 2 not seen before
-  build/signoff/drc_s36: 76 windows, 2 not seen before
-  build/signoff/drc_s8: 76 windows, 2 not seen before
-  build/signoff/drc_s26: 76 windows, 2 not seen before
+  ...
   build/signoff/drc_s31: 76 windows, 2 not seen before
-  distinct windows checked clean: 355
+  build/signoff/drc_s6: 76 windows, 1 not seen before
+  ...
+  build/signoff/drc_s25: 76 windows, 1 not seen before
+  distinct windows checked clean: 367
 
-Eighteen draws (seeds 17, 23, 10, 5, 39, 9, 18, 27, 14, 22, 11, 15, 34, 2,
-36, 8, 26 and 31) ran at two or three threads each, in 20 to 26 minutes a
-draw. That is 355 of the die's 378 windows, columns and rows of 10 um
-counted from the die's origin. These 23 have not been checked on this
-layout:
-
-* (0,6), (0,8), (1,7), (1,9), (1,11), (1,13), (3,12), (4,13), (5,7),
-  (7,2) and (8,4): no seed from 1 to 40 draws them. They lie over the
-  tile buffers and the line buffer (columns 0 to 5) and over the record
-  buffer (columns 7 and 8), where the GDS holds only the wires above the
-  macros, whose cells are empty.
-* (0,13), (1,5), (2,11), (5,5), (7,0), (8,0), (9,0), (9,1), (10,0),
-  (21,0), (26,11) and (26,12): each is drawn by a probed seed (6, 4, 30,
-  35, 12, 3, 20, 7, 19, 25) that adds one or two windows, and those ten
-  draws had not finished when this record was written.
+Twenty-eight draws ran besides the record's, every one clean: seeds 17,
+23, 10, 5, 39, 9, 18, 27, 14, 22, 11, 15, 34, 2, 36, 8, 26 and 31 at two
+or three threads, in 20 to 26 minutes a draw, and seeds 6, 4, 30, 35, 12,
+3, 20, 7, 19 and 25 at one thread, side by side, in about 47 minutes. That
+is 367 of the die's 378 windows, columns and rows of 10 um counted from
+the die's origin. These 11 have not been checked on this layout, because
+no seed from 1 to 40 draws them: (0,6), (0,8), (1,7), (1,9), (1,11),
+(1,13), (3,12), (4,13), (5,7), (7,2) and (8,4). They lie over the tile
+buffers and the line buffer (columns 0 to 5) and over the record buffer
+(columns 7 and 8), where the GDS holds only the wires and straps above
+the macros, whose cells are empty. Further seeds were not probed.
 
 ECO 2 drew in 8 windows: the old and new wires of its changed nets lie in
 (12,8), (13,8), (14,8), (15,8), (15,9), (15,10), (16,10) and (16,11).

@@ -50,7 +50,7 @@ named in tools/README.rst.
 | Placed cells | about 50,000 planned | 68,481 | 68,481 (planned size corrected to about 62,000 before hold buffers and fill, specification) | runs/025 |
 | Clock insertion and skew | at most 350 ps (SS) and 250 ps (FF), skew at most 80 ps | as release 2.1 | clk 222 to 256 ps (SS), skew 34 ps; 141 to 164 ps (FF), skew 23 ps; pclk skew 20.7 and 13.8 ps | own check in runs/025 |
 | Scan chains | 16, within one flop | 933 to 934 flops; shift simulation passed | 933 to 934 flops; spare flops on no chain; shift simulation passed | own check in runs/025 |
-| Slew, capacitance, routing, DRC, LVS | clean | passed; DRC clean on every window that the ECO drew in (8, seeds 13 and 1); LVS by tracing | passed; 0 router violations; DRC clean on 355 of the die's 378 windows over 19 draws (23 unchecked, named in runs/026); LVS by tracing | runs/025, runs/026 |
+| Slew, capacitance, routing, DRC, LVS | clean | passed; DRC clean on every window that the ECO drew in (8, seeds 13 and 1); LVS by tracing | passed; 0 router violations; DRC clean on 367 of the die's 378 windows over 29 draws (11 unchecked, named in runs/026); LVS by tracing | runs/025, runs/026 |
 | Mutants caught | 85% and 70% | 96.7% and 85% (patched sources) | 96.7% and 85% | runs/025 |
 | Coverage | 90% lines and branches | 100% and 99.8% (patched sources) | 100% and 99.8% | runs/025 |
 | Power, sustained workload | | 64.5 mW (estimate) | 64.5 mW at 1.1 GHz (estimate: SRAM views are typical only) | runs/025 |
@@ -102,10 +102,10 @@ layouts of release 2.1 and ECO 2, and the review findings S1 to S5 and
 M1.
 
 Open, as limits of the sign-off rather than misses: the DRC deck runs on
-sampled windows of 10 um chosen by a seed, and 23 of the die's 378 windows
-have not been checked on release 2.1's layout (runs/026). Eleven of them,
-over the tile, line and record buffers, are drawn by none of 40 seeds
-probed, and the other twelve each need a draw of its own. ASAP7 has no
+sampled windows of 10 um chosen by a seed, and 11 of the die's 378 windows,
+over the tile, line and record buffers, have not been checked on release
+2.1's layout, because none of the 40 seeds probed draws them (runs/026).
+ASAP7 has no
 LVS deck, so wires are traced to pins. Power and IR drop are estimates,
 since the SRAM views are typical only. No chip-level timing has used the
 hand-off views yet. The STATUS latency of the clear equals its bound, 11
