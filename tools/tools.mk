@@ -45,8 +45,3 @@ equiv: $(RESULTS)/3_place.odb
 	python3 tools/equiv_job.py $(EQUIV_DIR)/in/findings.txt $(EQUIV_X) $(EQUIV_THREADS) $(EQUIV_LIBS) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
 	tail -1 $(EQUIV_DIR)/run.log
-
-# The ECO's detailed route (eco/eco2_layout.tcl): laypnr cures antennas with
-# metal bridges alone (no diode or repeater is added, since the ECO may add
-# no cell) and routes without timing, so that no repeater is put in either.
-export ECO_ROUTE_ARGS := -bridge_antennas -no_timing
