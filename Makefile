@@ -136,11 +136,10 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final
 	$(ROUTE_ORFS) do-finish
 	$(ROUTE_ORFS) do-gds
 
-# Release 2.1 from synthesis to GDS, the sign-off command and the project's
-# own checks on its final layout, then ECO 2 on its routed database with its
-# own sign-off and checks (eco/eco2.mk). Each check runs even if the one
-# before failed, and any failure fails the target. SIGNOFF_ARGS=--record
-# writes runs/signoff.csv.
+# From synthesis to GDS, then the sign-off command and the project's own
+# checks on the final layout. Each check runs even if the one before failed,
+# and any failure fails the target. SIGNOFF_ARGS=--record writes
+# runs/signoff.csv.
 OWN_CHECKS := scan-sim slvt-share four-state utilization clocks ranker-exceptions ranker-loop scan-enable spares
 signoff: $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-sources
@@ -149,7 +148,6 @@ signoff: $(RESULTS)/6_final.odb
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
 
 # The pins view of release 1.1's layout that the sign-off's frozen check
@@ -328,4 +326,3 @@ scan-enable: $(RESULTS)/6_final.odb
 ranker-spare-stage: $(RESULTS)/6_final.odb
 	$(ROUTE_ORFS) RANKER_LOOP="$(RANKER_LOOP)" run RUN_SCRIPT=scripts/ranker_spare_stage.tcl RUN_LOG_NAME_STEM=ranker_spare_stage
 
-include eco/eco2.mk

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Every landing: model tests, generated cases, sign-off of the function, ECO
-# 2's testbench on its patched copy, and the flow through placement with its
-# checks.
+# Every landing: model tests, generated cases, sign-off of the function, and
+# the flow through placement with its checks.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -30,12 +29,6 @@ cases_current() {
 step model python3 model/test_model.py
 step cases cases_current
 step signoff-function signoff run signoff/rmd-1100.toml --only lock,design,bench,mutants,coverage -j 8
-eco2_bench() {
-  make eco2-sources && signoff run signoff/rmd-1100-eco2.toml --only design,bench -j 8
-}
-
-step eco2-bench eco2_bench
-step eco2-cross make eco2-cross
 step flow-place make ci-place
 step four-state make four-state
 step scan-sim make scan-sim

@@ -1,5 +1,6 @@
-# Release 2.0: rmd_top closed at 1.1 GHz from the sources of release 1.1, in
-# the outline and pins of release 1.1
+# Release 3.0's sources (release 2.2's function, REVISION 0x30) with release
+# 2.1's flow, spares and revision ties, at 1.1 GHz in the outline and pins of
+# release 1.1
 include = ["signoff/rmd-1100.limits.toml", "signoff/sources.toml"]
 design = "design.json"
 
@@ -17,7 +18,7 @@ gds = "$build/flow/results/asap7/rmd/base/6_final.gds"
 [frozen]
 start = "signoff/release-1.1-pins.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 2.0 takes release 1.1's place in the core's floorplan; the view holds release 1.1's die, rows and pins (scripts/pins_view.py)"
+reason = "each release on this level takes release 1.1's place in the core's floorplan; the view holds release 1.1's die, rows and pins (scripts/pins_view.py)"
 
 [[mode]]
 name = "func"

@@ -1,103 +1,0 @@
-# Release 2.2 (ECO 2): release 2.1's routed layout changed in metal alone by
-# eco/eco2_layout.tcl to the patched sources (eco/eco2.patch)
-include = ["signoff/rmd-1100.limits.toml", "signoff/sources.toml"]
-design = "$eco/design.json"
-
-[vars]
-eco = "build/eco2"
-start = "build/rmd/flow/results/asap7/rmd/base"
-build = "build/rmd/flow/results/asap7/rmd/eco2"
-
-[files]
-synth = "$eco/synth/rmd_top.v"
-def = "$build/6_final.def"
-gds = "$build/6_final.gds"
-
-# A change in metal alone: every cell of release 2.1, fill included, stays
-# where it was, and the supply grid's wires on M8 and M9 are untouched.
-[frozen]
-start = "$start/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
-reason = "ECO 2 is made in metal alone on release 2.1's base layers, which are taped out"
-
-# Size of the change, set from the script's plan before the run: no cell
-# added, removed, moved or resized, and eight nets whose connections change
-# routed again (the two nets that the new factor reads, the factor, the old
-# and the new next state of pslverr, the spare group's tie net and the nets
-# of revision bits 0 and 1). A net that only makes way counts too.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 8
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# our own models: the kit's 256x128 model ORs writes, the 64x256 has none
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/macros/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["rtl/macros/fakeram7_64x256.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# Structure
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch where the chain that holds the pclk flops passes on to clk flops in scan shift"
-
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]"]
-reason = "registers are 32-bit words, so the byte address bits are ignored, as the interface description states"
-
-# Crossings between clk and pclk
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_sync.cfg_valid", "u_config_sync.config_acknowledge", "u_config_sync.config_request", "u_config_sync.status_acknowledge", "u_config_sync.status_request", "u_config_sync.clear_request"]
-reason = "request, acknowledge and configured levels of the snapshot handshakes, and the one-pclk-cycle clear of STATUS.SOF_ERROR, each into a two-flop sync_cell"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_rst_core.rst_n_out"]
-reason = "the core's synchronized reset clears the clk-side flag that the pclk side reads through its own synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_sync.config_snapshot", "u_config_sync.status_snapshot_sof_error", "u_config_sync.status_snapshot_pictures"]
-to = ["u_config_sync.cfg_pending", "u_config_sync.status_sof_error", "u_config_sync.status_pictures"]
-reason = "held snapshots, loaded when the request rises and captured only after the synchronized request arrives"
-
-# Equivalence across synthesis
-[[retimed]]
-registers = ["u_mode_ranker.*"]
-reason = "synthesis shares the ranker's duplicated insert-select copies (insert_keep, insert_shift), which are equal by construction; the equivalence checker proves the placed netlist equal to the RTL, and the random runs cover the rest"
