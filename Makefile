@@ -326,3 +326,69 @@ scan-enable: $(RESULTS)/6_final.odb
 ranker-spare-stage: $(RESULTS)/6_final.odb
 	$(ROUTE_ORFS) RANKER_LOOP="$(RANKER_LOOP)" run RUN_SCRIPT=scripts/ranker_spare_stage.tcl RUN_LOG_NAME_STEM=ranker_spare_stage
 
+# Power baseline tables of a signed-off layout: power by class, unit, clock
+# tree level, clock source and threshold voltage, and the hold buffers by
+# path class, from a build folder's final layout and its sign-off power run.
+# POWER_BUILD names another build (a clean clone's build/), POWER_LEVEL its
+# sign-off level, and POWER_OUT where the tables go.
+POWER_BUILD   ?= $(patsubst %/,%,$(dir $(BUILD_DIR)))
+POWER_LEVEL   ?= rmd-1100
+POWER_RESULTS ?= $(POWER_BUILD)/rmd/flow/results/asap7/rmd/base
+POWER_SIGNOFF ?= $(POWER_BUILD)/signoff/$(POWER_LEVEL)
+POWER_LIMITS  ?= signoff/$(POWER_LEVEL).limits.toml
+POWER_OUT     ?= $(BUILD_DIR)/power
+POWER_THREADS ?= 4
+POWER_ORFS = $(ROUTE_ORFS) NUM_CORES=$(POWER_THREADS) WORK_HOME=$(abspath $(POWER_OUT))/flow \
+	RESULTS_DIR=$(abspath $(POWER_RESULTS))
+
+.PHONY: power-baseline power-netlist power-hold power-tables
+power-baseline:
+	$(MAKE) --no-print-directory power-netlist
+	$(MAKE) --no-print-directory power-hold
+	$(MAKE) --no-print-directory power-tables
+
+power-netlist:
+	rm -f $(POWER_OUT)/netlist.tsv
+	$(POWER_ORFS) POWER_ODB=$(abspath $(POWER_RESULTS))/6_final.odb POWER_SIGNOFF=$(abspath $(POWER_SIGNOFF)) \
+	  POWER_OUT=$(abspath $(POWER_OUT)) run RUN_SCRIPT=scripts/power_netlist.tcl RUN_LOG_NAME_STEM=power_netlist
+
+power-hold:
+	rm -f $(POWER_OUT)/hold_buffers.tsv
+	$(POWER_ORFS) HOLD_TSV=$(abspath $(POWER_OUT))/hold_buffers.tsv run RUN_SCRIPT=scripts/hold_buffers.tcl \
+	  RUN_LOG_NAME_STEM=hold_buffers
+
+power-tables:
+	$(PYTHON) scripts/power_tables.py --netlist $(POWER_OUT)/netlist.tsv --hold $(POWER_OUT)/hold_buffers.tsv \
+	  --signoff $(POWER_SIGNOFF) --limits $(POWER_LIMITS) --out $(POWER_OUT)
+
+# SRAM accesses, early SRAM enables and register group enables
+#
+# power-probe runs the workload on the RTL with tb/power_probe.sv bound in,
+# and sram-gate-slack estimates the setup slack of each early enable at a
+# clock gate beside its SRAM on a final layout, with the sign-off's slow
+# parasitics. POWER_PROBE_SOURCES names another checkout whose rtl/, tb/ and
+# tests/cases/ are simulated instead of this one's, and
+# POWER_PROBE_ARGS=+power_probe_late checks the enables a cycle late, which
+# must fail. SRAM_GATE_LAYOUT and SRAM_GATE_SPEF can name another build's
+# layout and parasitics. Neither target changes a layout.
+POWER_PROBE_SOURCES ?= .
+POWER_PROBE_OUT     ?= $(BUILD_DIR)/power_probe
+POWER_PROBE_ARGS    ?=
+SRAM_GATE_LAYOUT    ?= $(RESULTS)/6_final.odb
+SRAM_GATE_SPEF      ?= $(SIGNOFF_SPEF)
+SRAM_GATE_OUT       ?= $(BUILD_DIR)/sram_gates
+
+.PHONY: power-probe sram-gate-slack
+power-probe: FOUR_STATE_FILES = $(POWER_PROBE_OUT)/files.f
+power-probe:
+	@mkdir -p $(POWER_PROBE_OUT)
+	sed 's|^|$(abspath $(POWER_PROBE_SOURCES))/|' $(POWER_PROBE_SOURCES)/tb/rmd_tb.f > $(FOUR_STATE_FILES)
+	echo $(abspath tb/power_probe.sv) >> $(FOUR_STATE_FILES)
+	$(FOUR_STATE_CMD) +test=workload +cases=$(abspath $(POWER_PROBE_SOURCES))/tests/cases $(POWER_PROBE_ARGS) \
+	  > $(POWER_PROBE_OUT)/power_probe.log 2>&1 || (grep -E '^(ERROR|power_probe)' $(POWER_PROBE_OUT)/power_probe.log; exit 1)
+	@grep -q '^BENCH PASS' $(POWER_PROBE_OUT)/power_probe.log || (tail -20 $(POWER_PROBE_OUT)/power_probe.log; echo "power-probe: no BENCH PASS"; exit 1)
+	@grep '^power_probe:' $(POWER_PROBE_OUT)/power_probe.log
+
+sram-gate-slack:
+	$(ROUTE_ORFS) WORK_HOME=$(abspath $(SRAM_GATE_OUT)) SRAM_GATE_LAYOUT=$(abspath $(SRAM_GATE_LAYOUT)) \
+	  SIGNOFF_SPEF=$(abspath $(SRAM_GATE_SPEF)) run RUN_SCRIPT=scripts/sram_gate_slack.tcl RUN_LOG_NAME_STEM=sram_gate_slack

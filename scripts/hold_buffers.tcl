@@ -115,6 +115,7 @@ proc unit_of_end {end} {
 set classes {scan crossing sram port functional}
 set by_class [dict create]
 set by_unit [dict create]
+set end_of [dict create]
 set hold_buffers {}
 set unclassified {}
 set mixed 0
@@ -159,6 +160,7 @@ foreach inst [$block getInsts] {
   }
   set unit [unit_of_end [dict get $found $chosen]]
   dict set by_class $inst $chosen
+  dict set end_of $inst [dict get $found $chosen]
   dict incr by_unit [list $unit $chosen]
 }
 
@@ -291,6 +293,46 @@ foreach relation $relations {
 }
 puts [format "%-12s %8d %16d %13d" total [tcl::mathop::+ {*}[dict values $links]] \
   [tcl::mathop::+ {*}[dict values $buffered]] [tcl::mathop::+ {*}[dict values $buffers]]]
+
+# With HOLD_TSV, each hold buffer with its class and the start and end of
+# the worst hold path through it, for the power tables
+proc path_point {point} {
+  if {[sta::Pin_is_top_level_port $point]} {
+    return [list port [get_full_name $point] ""]
+  }
+  set pin [sta::sta_to_db_pin $point]
+  if {$pin ne "NULL" && $pin ne ""} {
+    set inst [$pin getInst]
+    return [list pin "[plain_name $inst]/[[$pin getMTerm] getName]" [unit_of $inst]]
+  }
+  list "" "" ""
+}
+
+if {[info exists ::env(HOLD_TSV)]} {
+  set table [open $::env(HOLD_TSV) w]
+  puts $table [join {instance master class class_unit start_kind start start_unit end_kind end end_unit input_net output_net} \t]
+  foreach inst $hold_buffers {
+    set row [list [plain_name $inst] [master_of $inst]]
+    if {[dict exists $by_class $inst]} {
+      lappend row [dict get $by_class $inst] [unit_of_end [dict get $end_of $inst]]
+    } else {
+      lappend row "" ""
+    }
+    set start {"" "" ""}
+    set end {"" "" ""}
+    foreach path [find_timing_paths -path_delay min -through [get_pins [$inst getName]/Y] -group_path_count 1] {
+      set start [path_point [get_property $path startpoint]]
+      set end [path_point [get_property $path endpoint]]
+    }
+    lappend row {*}$start {*}$end
+    foreach net [list [input_net $inst] [output_net $inst]] {
+      lappend row [expr {$net eq "NULL" ? "" : [string map {\\ {}} [$net getName]]}]
+    }
+    puts $table [join $row \t]
+  }
+  close $table
+  puts "Hold buffers with their paths written to $::env(HOLD_TSV)"
+}
 
 # Verdict
 set failures {}
