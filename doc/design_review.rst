@@ -715,3 +715,74 @@ run 026 the release run.
        uncounted ones along that edge are gone (run 024).
      - the router's report and the sign-off's routing and DRC checks on
        release 2.1's final layout (runs 024 and 025)
+
+Power recovery at 1.1 GHz (release 3.0)
+=======================================
+
+The plan for release 3.0 (specification, "Release 3.0 and the power
+recovery") was reviewed before the work by a reviewer who had only the
+requirements and the plan. The figures of the plan were worked again from
+the SRAM views and the 88-cycle schedule. The four SRAM clock pins take
+2 x 1.345 pJ x 1.1 GHz x 4 = 11.8 mW of the macros' 12.4 mW from Liberty,
+and the macros are clocked on about 40 of every 352 macro-cycles, so
+gating them saves about 10.5 mW. Three faults were shown and fixed in the
+plan. No requirement was eased. Run 027 is the power baseline of release
+2.1 that the recovery starts from, and the rows' coverage in the recovery
+itself has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A gate whose enable is the macro's exact ``ce`` fails the source
+       port's budget. The tile buffer being filled is written in the cycle
+       that ``src_valid`` arrives, 400 ps into the 909 ps cycle, and the
+       path from the pin to ``ce`` has 909 - 400 - 30 - 50 = 429 ps, which
+       closed by a few picoseconds. A gate before the macro sees its clock
+       one gate delay earlier, so the same ``ce`` at its enable fails by
+       about that delay. Registering ``ce`` writes a cycle late, and
+       holding the gate on while a tile fills loses about 2.8 mW.
+       ``rec_ready`` on the record queue is exposed in the same way.
+     - high
+     - Each gate's enable is an early enable from registers that is high
+       in every cycle in which ``ce`` is high: the fill state that drives
+       ``src_ready`` for the buffer being filled, the read sequence's and
+       the gradient unit's requests before their arbitration for the buffer
+       being read, and the line and record buffers' own request registers.
+       The exact ``ce`` stays on the macro pin, and no enable of a new gate
+       contains ``src_valid`` or ``rec_ready``.
+     - run 027 (each early enable's duty, the cycles in which ``ce`` is
+       high and the enable low, and its slack at a gate beside the macro on
+       release 2.1's layout); in the recovery, the port budgets and setup
+       at 909 ps in release 3.0's sign-off, and an assertion in each SRAM
+       wrapper, active in every testbench run, that the gate's enable is
+       high whenever ``ce`` is (in the design's sources, because release
+       3.0's testbench is locked before the gates are added)
+   * - P2
+     - A fixed chain length of 933 to 934 flops breaks as soon as a flop is
+       added. Registering one late ``ce`` with its address adds 9 flops, and
+       at least one of the 16 chains then holds 935.
+     - low
+     - The scan target is 16 chains whose lengths differ by at most one
+       flop, counted from release 3.0's netlist. The floorplan check
+       already counts this way, and the specification states the rule.
+     - the chain check (``make check-place``) and the scan shift
+       simulation (``make scan-sim``) on release 3.0's final layout
+   * - P3
+     - Gating the ranker's list saves little or hangs a gate on the insert
+       loop. Its cost-valid enable is high on 65 of 88 cycles. The enable
+       that is mostly low (a cost enters the list, about 24 of 88 cycles
+       for a random order) comes from the compare against entry 7 inside
+       the loop, which must stay a true one-cycle path with no exception.
+     - low
+     - The ranker's list and cost stage stay ungated. New gates go only on
+       groups whose enable comes from registers outside the insert loop.
+     - run 027 (free-running registers by unit with the duty of such an
+       enable); in the recovery, the ranker loop's own check (``make
+       ranker-loop``) and setup at 909 ps in release 3.0's sign-off

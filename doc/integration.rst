@@ -8,23 +8,18 @@ and ``pclk`` at 100 MHz, from one supply, and takes power from the chip's
 bump lattice through M9 straps. The ports and registers are in the
 interface description, "rmd_top interface".
 
-The signed-off hand-off is release 2.0. It is the same block closed at
-1.1 GHz, built from the RTL and testbench of release 1.1 and placed in
-release 1.1's outline and pins (specification, "The 1.1 GHz grade
-(release 2.0)"). Its figures come from run 022, the recorded sign-off of
-commit 2d74db3 from a clean clone, which passed every check of the
-sign-off command and all of our own checks. The release run (run 023)
-rebuilt the same final layout byte for byte, and the hand-off views are
-built from its database. Figures that rest on the SRAMs' typical-only
-views are estimates.
-
-Release 2.1 is release 2.0 with spare cells and a revision number that a
-metal change can move, and it is the base meant for tape-out. Release 2.2
-is release 2.1 changed by ECO 2 in metal alone. The closure of release
-2.1 is run 024, the recorded sign-off of release 2.1 with ECO 2 run 025
-and the release run run 026. "Releases 2.1 and 2.2" says
-what they change for the chip. Each section below names the release that
-its figures belong to, and a note without a release holds for all three.
+The hand-off is release 2.2. It is release 2.1, the base layers with
+spare cells and a revision number that a metal change can move, changed by
+ECO 2 in metal alone. Both are closed at 1.1 GHz in release 1.1's outline
+and pins. The closure of release 2.1 is run 024, the recorded sign-off of
+release 2.1 with ECO 2 run 025 and the release run run 026, and both build
+from commit 8c766ac. Release 2.0, the same block without spares (runs 022
+and 023, specification, "The 1.1 GHz grade (release 2.0)"), was the
+hand-off before them. "Releases 2.1 and 2.2" says what they change for
+the chip. Figures that rest on the SRAMs' typical-only views are
+estimates. Main now holds the sources of release 3.0, which is not signed
+off. Each section below names the release that its figures belong to, and
+a note without a release holds for all of them.
 
 Pins
 ====
@@ -351,7 +346,7 @@ Release 2.2
   count, lengths and order. The capture logic of the ``pslverr`` flop has
   changed, though, so test patterns must come from release 2.2's netlist.
 * The views of release 2.2 are built from the ECO's database and its own
-  sign-off parasitics (``make eco2-views``).
+  sign-off parasitics (``make eco2-views`` at commit 8c766ac).
 
 Spares and metal fixes
 ----------------------
@@ -408,8 +403,10 @@ from the database of the release run (run 023) and its sign-off
 parasitics, and ``make views-check`` reads them back. The final DEF of
 run 023 is byte for byte that of run 022. The views of release 2.2, the
 hand-off, come from the release run (run 026) in the same way, through
-``make eco2-views`` and ``make eco2-views-check``, which write them into
-``build/eco2/views`` with the ECO's own sign-off parasitics.
+``make eco2-views`` and ``make eco2-views-check`` at commit 8c766ac, which
+write them into ``build/eco2/views`` with the ECO's own sign-off
+parasitics. Main builds release 3.0's sources, and ``make views`` there
+gives views of a layout that is not signed off.
 
 ============================ ==================================================
 View                         Content

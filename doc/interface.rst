@@ -118,8 +118,8 @@ with ``pslverr`` high and has no effect.
 From release 2.2 (release 2.1 with ECO 2) a write to ID completes with
 ``pslverr`` low. Its data are ignored and ID reads back unchanged, so a
 boot routine that writes the whole register table, ID included, sees no
-bus error. The change was made in metal alone, and REVISION tells the two
-releases apart.
+bus error. Release 2.2 made the change in metal alone, and release 3.0
+has it in its RTL. REVISION tells the releases apart.
 
 Registers
 =========
@@ -128,8 +128,9 @@ Registers
 Address Name      Bits  Access Reset     Meaning
 ======= ========= ===== ====== ========= ====================================
 0x000   ID        31:16 RO     0x524d    block identifier
-0x000   ID        15:8  RO     0x21      REVISION: 0x21 in release 2.1,
-                                         0x22 in release 2.2, zero before
+0x000   ID        15:8  RO     0x30      REVISION: 0x30 in release 3.0,
+                                         0x21 in release 2.1, 0x22 in
+                                         release 2.2, zero before
 0x000   ID        3:0   RO     LANES     prediction lanes
 0x004   CTRL      0     WO     0         COMMIT: write 1 to send a snapshot
 0x008   STATUS    0     RO     1         BUSY: a commit is not yet delivered

@@ -16,7 +16,9 @@ transcoder carries one, and it must keep up with a 4K60 stream. Release 2.0
 is the same block closed at 1.1 GHz ("The 1.1 GHz grade (release 2.0)").
 Release 2.1 adds spare cells and a revision number that a metal change can
 move, and release 2.2 is the first change made on it in metal alone
-("Spares and the metal revision (releases 2.1 and 2.2)").
+("Spares and the metal revision (releases 2.1 and 2.2)"). Release 3.0 is a
+new set of base layers with release 2.2's function, built to draw less
+power ("Release 3.0 and the power recovery").
 
 This document is the specification. The reference model in ``model/``
 follows it bit for bit, and the testbench checks the RTL against that
@@ -1093,10 +1095,12 @@ revision number in its base layers, and it is the layout that would be
 taped out. Release 2.2 (ECO 2) is the first change made on it in metal
 alone. Both are closed at 909 ps on level ``rmd-1100`` under the grade's
 locked limits, in release 1.1's outline, pins and pin order, and every
-other target of release 2.0 still holds. The sign-off configuration of
-release 2.1 is ``signoff/rmd-1100.toml`` and that of ECO 2 is
+other target of release 2.0 still holds. Both build from commit 8c766ac,
+where the sign-off configuration of release 2.1 is
+``signoff/rmd-1100.toml`` and that of ECO 2 is
 ``signoff/rmd-1100-eco2.toml``, and ``make signoff`` builds release 2.1
-and then ECO 2 on its routed database.
+and then ECO 2 on its routed database. Release 3.0 keeps the spare groups
+and the revision ties as they are described here.
 
 Spare groups
 ------------
@@ -1129,7 +1133,9 @@ gates, the tie and the tie net are dont_touch, so no repair sizes, moves,
 swaps or buffers them. The flop is left free, because the clock tree
 builder stops on a dont_touch flop. Its tied clock keeps it off the tree
 and its tied scan enable keeps it off the chains, so the 16 chains still
-hold 933 to 934 flops.
+hold 933 to 934 flops in release 2.1. The target is 16 chains whose lengths
+differ by at most one flop, counted from each release's own netlist, so a
+flop added in a later release moves the lengths and not the rule.
 
 Groups are added after global placement and the scan stitch, before
 detailed placement. The cells of a group stand in two rows of about equal
@@ -1266,8 +1272,10 @@ Revision bits
 -------------
 
 ID bits 15:8 are REVISION, which is read-only. It reads 0x21 in release
-2.1, 0x22 in release 2.2, and zero in release 2.0 and before (interface,
-"Registers"). Each bit comes from its own wrapper ``revision_bit``, which
+2.1, 0x22 in release 2.2, 0x30 in release 3.0, and zero in release 2.0 and
+before (interface, "Registers"). The high four bits count sets of base
+layers and the low four bits the metal fixes made on one set, so the first
+metal fix on release 3.0 reads 0x31, the next 0x32, and so on up to 0x3f. Each bit comes from its own wrapper ``revision_bit``, which
 holds a TIEHIx1 and a TIELOx1. The bit's net sits on the cell that gives
 its value, and the other cell's output is left open. The wrapper's cells are dont_touch and
 its output stays a net, so synthesis does not fold the constant into the
@@ -1286,6 +1294,7 @@ Bit             7   6   5   4   3   2   1   0
 =============== === === === === === === === ===
 Release 2.1     0   0   1   0   0   0   0   1
 Release 2.2     0   0   1   0   0   0   1   0
+Release 3.0     0   0   1   1   0   0   0   0
 =============== === === === === === === === ===
 
 How our checks treat spares
@@ -1352,9 +1361,10 @@ reads 0x22, which moves bits 0 and 1. The chip's boot code writes the
 block's register table with ID in it, and the chip's interconnect reports
 ``pslverr`` as a bus error, which is why the change is needed.
 
-The RTL change is a patch in ``eco/`` that the build applies to a copy of
-release 2.1's sources, and ``rtl/`` stays as it is, so that make rebuilds
-release 2.1's database. The new term is ``pslverr <= error & !status_write
+The RTL change is a patch in ``eco/`` at commit 8c766ac that the build
+applies to a copy of release 2.1's sources, and ``rtl/`` there stays as it
+is, so that make rebuilds release 2.1's database. Release 3.0 has the
+change in its RTL. The new term is ``pslverr <= error & !status_write
 & !id_write``, with ``id_write = pwrite & sel_id``. On the routed database
 of release 2.1 the change is made as follows:
 
@@ -1385,3 +1395,122 @@ On release 2.1 the group nearest the flop (g058) stands 3.3 um from it,
 no net other than the eight moves, and the changed wires lie on M1 to M4
 and V1 to V3. Run 025 records the sign-off of release 2.1 and of ECO 2 on
 it.
+
+Release 3.0 and the power recovery
+==================================
+
+Release 3.0 is a new set of base layers for the same socket. It keeps
+release 2.2's function at 909 ps, release 1.1's outline, pins and pin
+order, and release 2.1's spare groups and revision ties, and it is meant
+to draw less power at the sustained workload. REVISION reads 0x30, and
+nothing else that software or the chip sees changes. Release 2.2 stays the
+hand-off until release 3.0 signs off.
+
+Release 3.0 is built in two steps. The first gives main release 3.0's
+sources, with ECO 2 in the RTL and the testbench and REVISION 0x30, and a
+power baseline measured on release 2.1's signed-off layout (run 027).
+Main builds these sources with release 2.1's flow on level ``rmd-1100``.
+The second step is the recovery. Release 3.0's testbench is locked as it
+stands after the first step, a goal on ``power_mw`` is set from the
+baseline, and the measures below are built and signed off on level
+``rmd-1100-lp`` (``signoff/rmd-1100-lp.toml``, which includes the locked
+``signoff/rmd-1100-lp.limits.toml``).
+
+Where the power goes
+--------------------
+
+Release 2.1 draws 64.47 mW at the typical corner on the workload (run
+027). The four SRAMs take 33.3 mW, of which 20.9 mW are the fixed figures
+that sign-off adds per macro and 12.4 mW their Liberty power. Registers
+take 13.8 mW, logic 11.5 mW, the clock trees 5.8 mW and leakage 0.7 mW.
+The fixed macro figures are the specification's and are not recovered.
+
+The SRAM views charge 1.345 pJ at each edge of the clock pin on every
+cycle, whatever ``ce`` does, so each macro's clock pin draws 2.96 mW,
+11.8 mW for the four. Every SRAM clock pin hangs on a free-running
+buffer, and on the workload ``ce`` is high on 15.6% of the cycles for
+each tile buffer, 2.3% for the record buffer and 0.2% for the line
+buffer. Of the 14,629 registers on ``clk``, 3,529 run free and draw 6.0
+mW, 4.9 mW of it at their clock pins, and 1,088 of those are the bus
+ranks.
+
+Measures
+--------
+
+The measures are listed by their expected saving, estimated from run 027.
+
+1. SRAM clock gates (about 10.5 mW). Each SRAM wrapper gets a
+   ``clock_gate`` on its clock, forced on by ``scan_en``, with the
+   macro's clock pin as its only sink, placed beside that pin. The gate's
+   enable is an early enable from registers that is high in every cycle
+   in which ``ce`` is high, and the exact ``ce`` stays on the macro pin,
+   so no port path changes. A gated-off macro behaves as with ``ce`` low
+   (no write, ``rd_out`` held), so the function does not change. The
+   early enables are these:
+
+   ================ =============================================================
+   SRAM             Early enable
+   ================ =============================================================
+   tile buffer k    ``src_ready`` while buffer k is the one being filled, or the
+                    read sequence's or the gradient unit's request while buffer
+                    k is the one being read (``read_running``,
+                    ``grad_row_request``), before their arbitration
+   line buffer      the read sequence's line steps (``read_running`` on the
+                    above steps of the tile's top block row) and the line write
+   record buffer    the queue's own registers: a word being written
+                    (``rq_valid``), the last beat of a record leaving with more
+                    stored, or a read again while stored
+   ================ =============================================================
+
+   No enable of a new gate contains ``src_valid`` or ``rec_ready``, because
+   ``src_valid`` arrives 400 ps into the cycle and its path to ``ce``
+   closes by a few picoseconds, so a gate that sees its clock one gate
+   delay earlier than the macro would fail it (design review, P1). Each
+   SRAM wrapper gets an assertion, active in every testbench run, that
+   the gate's enable is high in every cycle in which ``ce`` is. On release
+   2.1's layout the enables keep 312 ps or more of setup at such a gate.
+2. Registers that still run free (about 2.3 mW). Groups of flops that
+   share an enable from registers, low for most of the workload, get a
+   gate: the record queue's staging, the ingest and fetch registers, the
+   reference builder's sums, the gradient unit's pipeline, the scheduler's
+   plane and filter registers, the MPM store's current block and queue,
+   and the configuration snapshot. The bus ranks stay free, because the
+   bus carries no qualifier that the block may read. The ranker's list
+   and cost stage stay ungated, because their cost-valid enable is high on
+   65 of 88 cycles and the enable that is mostly low comes from the
+   insert loop's compare (design review, P3). A group whose enable is made
+   from the ranker's insert stage registers (the MPM store's winners) is
+   gated only if the ranker loop's own check still finds the loop free of
+   the gate.
+3. Hold buffers (at most 0.1 mW). The 2,587 hold buffers draw 0.14 mW,
+   because the bus data toggle on one cycle in eight and the source data
+   on one in fifty. Each class is fixed at its cause (clock arrival at
+   the ranks, delay cells in place of buffer chains, the placement of
+   launch and capture), and no more is expected of them.
+4. Clock tree (about 0.2 mW). The SRAM gates take four leaves away and the
+   register gates put about a hundred leaf buffers behind a gate. The
+   tree is rebuilt, not patched.
+5. Leakage. Standard cells leak 0.19 mW, so threshold voltages are chosen
+   for timing, and cells that the repairs moved back to LVT stay there.
+
+Together the estimates come to about 13.1 mW, from 64.47 to about 51.4
+mW, and run 027 proposes a goal of at most 54.0 mW. The goal keeps part
+of the saving as margin for the gates' own power, the repair buffers of a
+new layout and the way a new set of base layers moves every path.
+
+The workload is release 2.1's sustained run, unchanged: two 256x128
+pictures, the source stream offered in every cycle, records taken in every
+cycle, a quarter of the bus's data words and all of its sideband changing
+each cycle, at 909 ps. A saving that comes from a different workload is
+no saving. Power and drop remain estimates, because the SRAM views are
+typical only.
+
+Every other target of ``rmd-1100`` holds in release 3.0: setup and hold
+in both modes at every corner, the ranker's insert loop as a true
+one-cycle path, 88 cycles per block, bus latency exactly two, the port
+budgets, the SLVT share, the drop, the clock trees' insertion and skew,
+the scan chains (16, within one flop of each other, counted from release
+3.0's netlist), every cell within 15 um of a spare group, and the frozen
+outline, pins and pin order against release 1.1's pins view. The SRAM
+clock gates join the clock tree checks as gates, and the SRAM clock pins
+stay within the skew limit of the registers around them.

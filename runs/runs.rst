@@ -35,6 +35,8 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 024 910c6c4 GDS (t)        +38.9 (f) 0        not run   none (c) 0 (d)   16,925     024-release-2.1-closure.rst
 025 dbccd08 sign-off (u)   +46.4     0        +4.9      none     0       16,925     025-release-2.1-eco2-signoff.rst
 026 a5f30d0 release (v)    +46.4     0        +4.9      none     0       16,925     026-release-2.2.rst
+027 8c766ac power (w)      +46.4     0        +4.9      none     0       16,925     027-power-baseline.rst
+028 3bdddb7 GDS (x)        +17.7     0        +5.4      none (c) not run 17,033     027-power-baseline.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -98,3 +100,8 @@ Notes:
 * (v) releases 2.1 and 2.2 under the release bars with the record
   compared, on the layouts of run 025 (same final DEFs); the DRC count
   covers further draws on that layout.
+* (w) power baseline of release 2.1: its layout rebuilt from a clean clone
+  of 8c766ac (final DEF byte for byte that of run 025) and the sign-off's
+  power check, 64.47 mW; the timing, DRC and area figures are run 025's.
+* (x) release 3.0's sources on main's flow, judged by the sign-off's slack
+  and clock checks only; the flow's router found no violation.
