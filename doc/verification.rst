@@ -27,6 +27,12 @@ register with REVISION 0x21. ECO 2 (release 2.2) is verified on a patched
 copy of the sources with its own configuration,
 ``signoff/rmd-1100-eco2.toml`` ("Release 2.1 and ECO 2").
 
+Release 3.0 has ECO 2 folded into ``rtl/`` and ``tb/`` and reads REVISION
+0x30, under the same configuration and period. Its testbench will be
+locked for the power recovery that follows ("Release 3.0"). The patch of
+ECO 2 and its configuration are no longer on main, and stay in commit
+8c766ac and the commits before it.
+
 Testbench runs
 ==============
 
@@ -34,9 +40,11 @@ The 12 runs in the table below are in ``design.json`` and run in Verilator
 through the sign-off command and in the four-state simulator. Release 1.0
 had the first 11, which took about 15 s of simulation together. Release
 2.0 adds ``sof_clear_all`` (see "ECO 1"), and in the CI run of commit
-377c6d7 the 12 runs took 18.5 s in Verilator at 909 ps. Two more runs,
-described under "Ranker rate and picture width" below, have make targets
-of their own.
+377c6d7 the 12 runs took 18.5 s in Verilator at 909 ps. Release 3.0 adds
+the traffic of "Idle memories and registers" to ``backpressure`` and
+``reset_core``, and the 12 runs took 18.6 s (12.6 s before that). Two
+more runs, described under "Ranker rate and picture width" below, have
+make targets of their own.
 
 ================ ===========================================================
 Run              What it shows
@@ -55,11 +63,15 @@ single           a one-block picture with nothing after it, then a 64x64
                  picture, then a one-tile picture sent 120 times at random
                  spacing
 backpressure     random ``rec_ready`` with stalls long enough to fill the
-                 record buffer and drop ``src_ready``, random source gaps
+                 record buffer and drop ``src_ready``, random source gaps,
+                 then long source gaps and records sent one at a time
+                 (``idle``, release 3.0)
 reset_core       ``rst_n`` alone for 32 cycles in mid-traffic and while idle
                  and gated, discard until ``src_sof``, SOF_ERROR, no
                  unknown control output after reset, access in the first
-                 cycle after the reset
+                 cycle after the reset, then four more resets where a
+                 memory waits or sits idle, each followed by a picture
+                 (``reset_traffic``, release 3.0)
 reset_apb        ``presetn`` alone in mid-traffic, reset values, automatic
                  commit with BUSY, the running pictures undisturbed
 reset_sweep      each reset alone and both together in every cycle of a
@@ -193,9 +205,10 @@ Own checks
 The sign-off command makes the checks that the specification names, and
 the project writes no copy of them. These short scripts cover the targets
 that it does not measure. ``make signoff`` runs the command and then every
-script below on the final layout, and then does the same for ECO 2 on its
-layout. Each runs even if one before it failed, and any failure fails the
-target. Each was seen to fail once, on the bad input named here.
+script below on the final layout (up to release 2.2 it then did the same
+for ECO 2 on its layout). Each runs even if one before it failed, and any
+failure fails the target. Each was seen to fail once, on the bad input
+named here.
 
 ``make scan-sim`` traces the 16 chains of a stitched netlist and shifts a
 random sequence through all of them with the cells modelled from their
@@ -279,8 +292,8 @@ bounding box. The 16 revision ties must be present, dont_touch and side by
 side, with one of each pair driving the read logic, and the check prints
 REVISION as the ties give it. It reads the database, because DEF does not
 carry dont_touch. CI runs it on the placed layout (in ``check-place``),
-and ``make signoff`` on the final layouts of release 2.1 and ECO 2. On
-release 2.1's final layout it found:
+and ``make signoff`` on the final layout (up to release 2.2 also on ECO
+2's). On release 2.1's final layout it found:
 
 =============================== ===========================================
 Figure                          Release 2.1 (runs 024 and 025)
@@ -378,10 +391,6 @@ cases            the case generator, failing if a case differs from the
                  committed ``tests/cases``
 signoff-function ``signoff run signoff/rmd-1100.toml --only
                  lock,design,bench,mutants,coverage``
-eco2-bench       ``make eco2-sources``, then ``signoff run
-                 signoff/rmd-1100-eco2.toml --only design,bench`` on the
-                 patched copy (release 2.1 on)
-eco2-cross       ``make eco2-cross`` (release 2.1 on)
 flow-place       ``make ci-place``: synthesis through placement, then
                  ``check-place`` (the flow's rules, the floorplan and scan
                  targets, the spares check from release 2.1, and ``signoff
@@ -391,6 +400,10 @@ four-state       ``make four-state``
 scan-sim         ``make scan-sim`` on the placed and stitched netlist
 slvt-share       ``make slvt-share`` on the placed design
 ================ ===========================================================
+
+Releases 2.1 and 2.2 also ran ECO 2's bench on its patched copy and the
+crossed runs of "Each bench on the other's RTL". Release 3.0 has no patch,
+so CI runs neither.
 
 CI does not route. The utilization of the final layout, the clock trees,
 the ranker's checks on the final layout, the scan enable paths and
@@ -416,8 +429,248 @@ scan-sim         16 chains, 14,940 scan flops, 1,932 shift cycles
 slvt-share       8.83% SLVT (5,831 of 66,012 placed cells)
 ================ ===========================================================
 
+Release 3.0
+===========
+
+Release 3.0 has release 2.2's function in new base layers and reads
+REVISION 0x30. ECO 2 is folded into ``rtl/apb_regs.sv``, so a write to ID
+completes with ``pslverr`` low, its data are ignored and ID reads back
+unchanged (interface, "APB"). The testbench of this release will be locked
+for the power recovery, which puts clock gates on the four SRAMs and on
+groups of free-running registers. A correct gate changes nothing at the
+ports, so the bench has no check of the gates themselves. It reaches
+nothing inside the design and counts no toggles, and every check below
+holds for the design with or without the gates. What the bench adds is
+traffic in which every memory and register group sits idle between its
+accesses and starts again from there, with every record checked against
+the model.
+
+ID checks
+---------
+
+``REVISION`` is 0x30 and ``ID_WRITE_ERROR`` is 0 (lines 42 and 43). A read
+of ID passes with 0x524d30 in bits 31:8, zero in bits 7:4 and 3 or 4
+lanes. A write to ID must complete with ``pslverr`` low and zero read
+data, framed by two reads of ID that must be equal. The checks that
+changed or are new:
+
+================= =========== ================================================
+Run               Line        Check
+================= =========== ================================================
+``apb``           1716        ID after reset, REVISION 0x30
+``reset_apb``     1531        ID after the APB reset
+``apb``           1754, 1755  writes of 0 and of all ones, ``pslverr`` low,
+                              ID unchanged after each
+``apb``           1757 to     new: writes of ID's complement, of ID with
+                  1760        REVISION inverted, of ID with release 2.2's
+                              REVISION, and of 0 at byte address 0x003, each
+                              with ``pslverr`` low and ID unchanged
+``apb``           1764        ID after those writes
+``apb``           1831 to     new: a boot sequence that writes ID, CTRL and
+                  1846        STATUS with zero, then the configuration and a
+                              commit, all without error. ID and the
+                              registers read back as expected, and the next
+                              picture's records match the new configuration.
+``sof_clear_all`` 2282, 2294, writes of bit 2 and of all ones to ID,
+                  2295        ``pslverr`` low, ID unchanged, SOF_ERROR kept
+================= =========== ================================================
+
+Idle memories and registers
+---------------------------
+
+The sign-off bench takes at most twelve runs, and it has twelve. The new
+traffic therefore runs at the end of ``backpressure`` and ``reset_core``,
+the two runs that it extends, and each part also runs alone with
+``+test=idle`` or ``+test=reset_traffic``. The four-state run takes
+``reset_core``, so it now also looks for unknown control outputs after
+each of the new resets. The workload run is unchanged, because the power
+goal is measured on it. Its log is the same line for line as before,
+ending at 85 us.
+
+``idle`` has two parts:
+
+* The two pictures of ``b2b`` back to back, with gaps in and between their
+  tiles. Before every odd tile, before the first tile of the second tile
+  row and halfway through every third tile, the bench waits until every
+  record of the tiles already sent has left and then 400, 3,000 or 800
+  cycles more. Fetch, the lanes, the ranker and the record queue are then
+  empty while a tile buffer holds part of a tile or none, and the second
+  tile row reads the line buffer after more than 3,000 idle cycles. Gaps
+  of 700 cycles after a tile's first beat, 1,500 before its last and 500
+  to 2,000 before other tiles, and random gaps of 1 to 8 cycles, come on
+  top.
+* ``edges`` with ``rec_ready`` low from record 100 until fetch has stopped
+  in the middle of a tile. Then 40 records leave one at a time, every
+  other one beat by beat, with ``rec_ready`` low for 100 to 900 cycles
+  between them (3,500 after every eighth). Each record that leaves frees a
+  slot, so fetch reads its next block from a tile buffer that has waited,
+  and it enters the second tile row, which reads the line buffer, during
+  these stalls.
+
+``reset_traffic`` applies ``rst_n`` for exactly 32 cycles at four points:
+
+============================================== ==============================
+State at the reset                             Picture after the reset
+============================================== ==============================
+``edges`` with 100 beats of its second tile    ``b2b`` picture 1 (136x80)
+stored and the source idle for 300 cycles,
+after a commit in mid-picture
+``edges`` with the record buffer full, fetch   ``b2b`` picture 1
+stopped and a record beat waiting
+``edges`` at record 191, with one beat of the  ``b2b`` picture 1
+next record taken, as the second tile row
+starts
+``b2b`` picture 0 with its first tile row      ``edges`` (192x192)
+done, the pipeline empty for 2,000 cycles
+============================================== ==============================
+
+The next picture's first beat is offered in the first cycle after the
+release, and STATUS is read at once. Its configuration was committed
+before the reset, so the core must ask for it again.
+
+The new checks:
+
+* Every record of both parts and of every picture after a reset matches
+  the model, and so do the records that leave before each reset.
+* STATUS.PICTURES counts each picture.
+* After a drain of the source, every record of the tiles sent so far
+  arrives within 30,000 cycles, since none needs a later beat (line 1087).
+* With ``rec_ready`` low, ``src_ready`` stays low for at least 6,632
+  cycles within 16,896, which is one tile period and 1,000 cycles more, so
+  fetch has stopped (line 1151). In normal flow it can stay low for one
+  tile period at most.
+* ``idle`` takes at least 6 beats in the first cycle of ``src_ready``,
+  counted at the pins (line 1244). It takes 7.
+* Before the reset with the record buffer full, a record beat waits (line
+  1441).
+* After each of the four resets, ``src_ready`` stays low for two cycles,
+  the first STATUS read gives SOF_ERROR and PICTURES as zero, PICTURES
+  reads 1 after the picture and STATUS reads CONFIGURED alone (lines 1380
+  to 1394).
+* Each case's record count per picture equals what its tiles give (line
+  1075), so that the drains wait for the right count.
+
+Faults of the kind a gate causes
+--------------------------------
+
+A gate that stays closed when its macro needs it drops the access: no
+write, and ``rd_out`` held. We made copies of the SRAM wrappers that drop
+an access when it follows an idle spell of a given length (after the first
+1,000 accesses, so that start-up is not counted), and ran the 12 runs of
+the bench before this change (with the new ID expectations) and the two
+new parts on them in the four-state simulator. The copies are not in the
+project.
+
+========================= ============= ==================== ===== =============
+Access dropped            Idle (cycles) Earlier runs failing idle  reset_traffic
+========================= ============= ==================== ===== =============
+tile or line buffer read  300 to 2,000  b2b, backpressure,   fails fails
+                                        reset_apb, wide
+tile or line buffer write 300 to 2,000  none                 fails fails
+record buffer read        150 to 2,000  backpressure         fails passes
+record buffer write       150 to 2,000  none                 fails fails
+tile or line buffer read  over 2,000    7 of 12              fails fails
+tile or line buffer write over 2,000    single               fails fails
+========================= ============= ==================== ===== =============
+
+Every new check was seen to fail once, in the four-state simulator, on a
+bad input. The drain check failed on a copy of ingest that hands a
+finished tile to fetch only once a beat of the next tile has come. The
+check that fetch stops failed in both parts on a record queue whose slot
+count never fills. The count of first-cycle beats failed with its bar
+raised to 8. The record beat waiting before the reset failed on a record
+queue that drops ``rec_valid`` after 1,000 cycles of ``rec_ready`` low.
+The first STATUS read failed on a copy that keeps the status fields while
+the core is in reset (PICTURES read 1), and the PICTURES count on one
+whose core reset leaves the picture counter.
+``src_ready`` within two cycles, and STATUS after the picture, failed on
+a copy whose ``src_ready`` ignores the reset and whose configuration
+survives it. The record count per picture failed on a copy of the cases
+with one record moved from picture 0 to picture 1 of ``b2b``.
+
+Runs
+----
+
+All runs are on the sources of release 3.0 at 909 ps. The bench run is
+``signoff run signoff/rmd-1100.toml --only lock,design,bench``, and the
+function run adds ``mutants,coverage`` to the same command.
+
+========== ================================================= =====
+Run        Result                                            Time
+========== ================================================= =====
+bench      lock 2 of 2, design 14 of 14 and bench 16 of 16   97 s
+           items passed. 88 cycles per block, bus latency 2,
+           clear at clk edge 3, STATUS cleared from 11 pclk
+           cycles, 18.6 s of simulation.
+four-state ``make four-state``, ``BENCH PASS`` on            1.7 s
+           ``reset_core``
+function   the same, and coverage 3 of 3 and mutants 2 of 2  594 s
+           items passed
+========== ================================================= =====
+
+=================== ==================================
+Figure              Release 3.0
+=================== ==================================
+Mutants, all        29 of 30 (96.7%), 1 set aside
+Mutants, control    17 of 20 (85%)
+Lines               100% (1,196 of 1,196)
+Branches            99.8% (463 of 464)
+=================== ==================================
+
+The mutant set aside ties a clock gate's test enable low, which shows only
+in scan shift. The four survivors change no output that the specification
+defines, and no test can catch them:
+
+* Lane 2's rounding constant 16 raised to 17 (``prediction_lane.sv`` line
+  254), as under "Mutants and coverage".
+* The ingest's picture-start flag written on every cycle
+  (``tile_ingest.sv`` line 135). It overwrites only the flag of the buffer
+  being filled, which is written again when its tile completes, or of one
+  that fetch has already taken.
+* Two of lane 1's valid bits held high outside reset
+  (``prediction_lane.sv`` line 139). The lane then stays busy, but the
+  sub-block number that it carries returns to 0 at the end of every round
+  and in every reset, so no cost leaves it without a mode. Only the lane's
+  clock gate sees it, by staying open.
+
+The uncovered branch is still the saturation of a histogram bin
+(``gradient_unit.sv`` line 302).
+
+The new bench on release 2.1's RTL
+----------------------------------
+
+Release 2.1's ``apb_regs.sv`` (commit 8c766ac) was put in place of
+``rtl/apb_regs.sv`` in a copy of the four-state file list, outside the
+project, and the three runs that check ID were run with the new bench.
+All three failed at ID, as they should:
+
+================= ====== =======================================================
+Run               Errors First errors
+================= ====== =======================================================
+``apb``           17     ``ID reads 0x524d2103``, then ``ID written with zero:
+                         write of 0x00000000 to 0x000 gave pslverr 1, expected
+                         0``, and the same for every write to ID, the boot
+                         sequence's included
+``reset_apb``     1      ``ID reads 0x524d2103 after the APB reset``
+``sof_clear_all`` 6      ``ID written with bit 2: write of 0x00000004 to 0x000
+                         gave pslverr 1, expected 0``
+================= ====== =======================================================
+
+Not run
+-------
+
+Gate-level simulation, the layout checks and the rest of the sign-off were
+not run on release 3.0, nor were ``make sustained`` and ``make
+ranker-rate``. Release 2.1's RTL ran in the four-state simulator only.
+The runs of the fault copies are a record of how the new traffic was
+judged, and no target repeats them.
+
 Release 2.1 and ECO 2
 =====================
+
+This section describes releases 2.1 and 2.2 as commit 8c766ac builds them.
+On main ``tb/`` holds release 3.0's expectations and ``eco/`` is gone
+("Release 3.0").
 
 Release 2.1 puts REVISION, 0x21, into ID bits 15:8 from the tie cells of
 eight ``revision_bit`` wrappers, and a write to ID is still an error.

@@ -39,8 +39,8 @@ module rmd_tb;
 
   // ID contents and the answer to a write to ID
   localparam logic [15:0] BLOCK_ID = 16'h524d;
-  localparam logic [7:0] REVISION = 8'h21;
-  localparam bit ID_WRITE_ERROR = 1'b1;
+  localparam logic [7:0] REVISION = 8'h30;
+  localparam bit ID_WRITE_ERROR = 1'b0;
 
   // configuration {filter, discount, lambda, height_m1, width_m1}
   localparam logic [122:0] RESET_CONFIG = {65'd0, 20'd0, 20'd24, 9'd269, 9'd479};
@@ -404,11 +404,12 @@ module rmd_tb;
   endfunction
 
   // write to ID, read back unchanged
-  task automatic id_write(input logic [31:0] write_data, input string what);
+  task automatic id_write(input logic [31:0] write_data, input string what,
+                          input logic [11:0] address = ADDR_ID);
     logic [31:0] value_before;
     logic [31:0] value_after;
     apb_read(ADDR_ID, value_before);
-    write_checked(ADDR_ID, write_data, ID_WRITE_ERROR, what);
+    write_checked(address, write_data, ID_WRITE_ERROR, what);
     apb_read(ADDR_ID, value_after);
     if (!id_valid(value_before) || value_after !== value_before)
       fail($sformatf("%s: ID reads 0x%08h before the write of 0x%08h and 0x%08h after", what, value_before,
@@ -1041,6 +1042,209 @@ module rmd_tb;
     check_pictures_count(picture_count, $sformatf("case %s under backpressure", name));
   endtask
 
+  // Beats taken in the first cycle of src_ready, a beat held from earlier included.
+  longint first_cycle_beats = 0;
+  logic src_ready_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (pin_src_valid === 1'b1 && src_ready === 1'b1 && src_ready_before !== 1'b1) first_cycle_beats++;
+    src_ready_before = src_ready;
+  end
+
+  // records of the first tiles of picture p, in processing order
+  function automatic int tile_records(input int p, input int tiles);
+    logic [122:0] c;
+    int across;
+    int columns;
+    int rows;
+    int total;
+    c = picture_config(p);
+    across = int'(c[8:3]) + 1;
+    total = 0;
+    for (int t = 0; t < tiles; t++) begin
+      columns = int'(c[8:0]) + 1 - 8 * (t % across);
+      rows = int'(c[17:9]) + 1 - 8 * (t / across);
+      total += (columns < 8 ? columns : 8) * (rows < 8 ? rows : 8);
+    end
+    return total;
+  endfunction
+
+  task automatic check_tile_records(input string name);
+    for (int p = 0; p < picture_count; p++)
+      if (tile_records(p, picture_beats_mem[p] / TILE_BEATS) != picture_records_mem[p])
+        fail($sformatf("case %s: picture %0d has %0d records, its tiles give %0d", name, p,
+                       picture_records_mem[p], tile_records(p, picture_beats_mem[p] / TILE_BEATS)));
+  endtask
+
+  // Waits for every record of the tiles sent so far, which need no later beat, then idles.
+  localparam int DRAIN_LIMIT = 30000;
+
+  task automatic drain_then_idle(input int records, input int idle, input string what);
+    longint start;
+    start = cycle;
+    while (received < records && cycle - start < DRAIN_LIMIT) @(posedge clk);
+    if (received < records)
+      fail($sformatf("%s: %0d of %0d records of the tiles sent after %0d cycles", what, received, records,
+                     DRAIN_LIMIT));
+    repeat (idle) @(posedge clk);
+  endtask
+
+  // one beat, held until taken; starts on a clk edge
+  task automatic offer_beat(input int index);
+    src_valid <= 1'b1;
+    src_sof <= beat_mem[index][128];
+    src_data <= beat_mem[index][127:0];
+    do @(posedge clk); while (src_ready !== 1'b1);
+    src_valid <= 1'b0;
+    src_sof <= 1'b0;
+  endtask
+
+  // Picture p with gaps inside and between its tiles. Drains before odd tiles, before the first
+  // tile of the second tile row and in the middle of every third tile leave the pipeline empty,
+  // and fixed gaps leave a tile buffer idle after its first beat and before its last.
+  task automatic stream_with_gaps(input int p);
+    int tiles;
+    int across;
+    int first;
+    int gap;
+    logic [122:0] c;
+    string what;
+    c = picture_config(p);
+    tiles = picture_beats_mem[p] / TILE_BEATS;
+    across = int'(c[8:3]) + 1;
+    first = picture_record_first[p];
+    align_clk();
+    for (int t = 0; t < tiles; t++) begin
+      for (int b = 0; b < TILE_BEATS; b++) begin
+        what = $sformatf("picture %0d, before beat %0d of tile %0d", p, b, t);
+        gap = 0;
+        if (b == 0 && t == across) drain_then_idle(first + tile_records(p, t), 3000, what);
+        else if (b == 0 && t % 2 == 1) drain_then_idle(first + tile_records(p, t), 400, what);
+        else if (b == 0 && t > 0) gap = 500 + random_below(1500);
+        else if (b == 1 && t % 3 == 1) gap = 700;
+        else if (b == 128 && t % 3 == 2) drain_then_idle(first + tile_records(p, t), 800, what);
+        else if (b == 255 && t % 3 == 0) gap = 1500;
+        else if (random_below(100) < 10) gap = 1 + random_below(8);
+        repeat (gap) @(posedge clk);
+        offer_beat(picture_beat_first[p] + TILE_BEATS * t + b);
+        if (t == 0 && b == 0) sof_accepted[p] = 1'b1;
+      end
+    end
+  endtask
+
+  // With rec_ready low, the record buffer fills and fetch stops, so src_ready stays low for
+  // longer than the tile period that it can stay low for in normal flow.
+  localparam int STOPPED_CYCLES = TILE_BLOCKS * 88 + 1000;
+  localparam int STOP_LIMIT = 3 * TILE_BLOCKS * 88;
+
+  task automatic wait_source_stopped(input string what);
+    int src_low;
+    longint start;
+    src_low = 0;
+    start = cycle;
+    while (src_low < STOPPED_CYCLES && cycle - start < STOP_LIMIT) begin
+      @(posedge clk);
+      if (pin_src_valid === 1'b1 && src_ready === 1'b0) src_low++;
+      else src_low = 0;
+    end
+    if (src_low < STOPPED_CYCLES)
+      fail($sformatf("%s: rec_ready low for %0d cycles, but src_ready never stayed low for %0d", what,
+                     cycle - start, STOPPED_CYCLES));
+  endtask
+
+  // Long gaps in the source stream and long stalls of the record stream, so that every memory
+  // and register group sits idle between its accesses and starts again from there.
+  localparam int STALL_AFTER = 100;
+  localparam int DRIP_RECORDS = 40;
+  localparam int FIRST_CYCLE_LEAST = 6;
+
+  task automatic test_idle();
+    int pictures_before;
+    longint first_beats;
+    int limit;
+    int target;
+    logic [31:0] status;
+    watchdog_cycles = cycle + 600000;
+    ready_mode = READY_ALWAYS;
+    first_beats = first_cycle_beats;
+    apb_read(ADDR_STATUS, status);
+    pictures_before = status[31:16];
+
+    // back-to-back pictures with gaps in and between their tiles
+    load_case("b2b");
+    check_tile_records("b2b");
+    limit = record_total * 400 + 40000;
+    for (int p = 0; p < MAX_PICTURES; p++) begin
+      sof_accepted[p] = 1'b0;
+      config_ready[p] = 1'b0;
+    end
+    expect_clear();
+    expect_records(0, record_total);
+    program_config(picture_config(0));
+    commit_config("configuration of picture 0 with source gaps");
+    config_ready[0] = 1'b1;
+    fork
+      for (int p = 0; p < picture_count; p++) begin
+        while (!config_ready[p]) @(posedge clk);
+        stream_with_gaps(p);
+      end
+      for (int p = 1; p < picture_count; p++) begin
+        while (!sof_accepted[p-1]) @(posedge pclk);
+        program_config(picture_config(p));
+        commit_config($sformatf("configuration of picture %0d with source gaps", p));
+        config_ready[p] = 1'b1;
+      end
+    join
+    wait_records(record_total, limit, "b2b with source gaps");
+    wait_quiet(2000);
+    check_pictures_count(pictures_before + picture_count, "b2b with source gaps");
+
+    // record stream stalled with the record buffer full, then one record or beat at a time
+    load_case("edges");
+    check_tile_records("edges");
+    limit = record_total * 400 + 80000;
+    program_config(picture_config(0));
+    commit_config("configuration of edges with record stalls");
+    expect_clear();
+    expect_records(0, record_total);
+    ready_mode = READY_MANUAL;
+    rec_ready <= 1'b1;
+    fork
+      stream_beats(0, beat_total, 0, 0);
+      begin
+        while (received < STALL_AFTER) @(posedge clk);
+        rec_ready <= 1'b0;
+        wait_source_stopped("edges with record stalls");
+        $display("idle: record stream stalled after %0d records until fetch stopped", received);
+        for (int k = 0; k < DRIP_RECORDS; k++) begin
+          if (k % 2 == 0) begin
+            repeat (4) begin
+              rec_ready <= 1'b1;
+              @(posedge clk);
+              rec_ready <= 1'b0;
+              repeat (100 + random_below(300)) @(posedge clk);
+            end
+          end else begin
+            target = received + 1;
+            rec_ready <= 1'b1;
+            while (received < target) @(posedge clk);
+            rec_ready <= 1'b0;
+            repeat (k % 8 == 3 ? 3500 : 200 + random_below(700)) @(posedge clk);
+          end
+        end
+        ready_mode = READY_ALWAYS;
+      end
+    join
+    wait_records(record_total, limit, "edges with record stalls");
+    wait_quiet(2000);
+    check_pictures_count(pictures_before + 3, "edges with record stalls");
+
+    $display("idle: %0d beats taken in the first cycle of src_ready", first_cycle_beats - first_beats);
+    if (first_cycle_beats - first_beats < FIRST_CYCLE_LEAST)
+      fail($sformatf("only %0d beats were taken in the first cycle of src_ready, expected at least %0d",
+                     first_cycle_beats - first_beats, FIRST_CYCLE_LEAST));
+  endtask
+
   // rst_n in mid-traffic, then while idle and gated
   task automatic test_reset_core();
     string name;
@@ -1147,6 +1351,135 @@ module rmd_tb;
     stream_beats(0, small_beats, 0, 0);
     wait_records(small_records, limit, "small picture after the idle core reset");
     wait_quiet(500);
+  endtask
+
+  // rst_n at its minimum length, at a moment that the caller has chosen in mid-traffic
+  task automatic reset_in_traffic(input string what);
+    align_clk();
+    stream_abort = 1'b1;
+    rst_n <= 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    check_core_reset_outputs(what);
+  endtask
+
+  // Releases rst_n with picture p's first beat offered and a STATUS read in the first cycle, and
+  // checks every record of the picture against the configuration committed last.
+  task automatic picture_after_reset(input int p, input string what);
+    logic [31:0] status;
+    int limit;
+    limit = picture_records_mem[p] * 400 + 20000;
+    stream_abort = 1'b0;
+    expect_clear();
+    expect_records(picture_record_first[p], picture_records_mem[p]);
+    rst_n <= 1'b1;
+    fork
+      stream_beats(picture_beat_first[p], picture_beats_mem[p], 0, -1);
+      begin
+        repeat (2) begin
+          @(posedge clk);
+          if (src_ready !== 1'b0) fail($sformatf("%s: src_ready high within two cycles after the core reset", what));
+        end
+      end
+      begin
+        apb_read(ADDR_STATUS, status);
+        if (status[2] !== 1'b0 || status[31:16] !== 16'd0)
+          fail($sformatf("%s: first STATUS read after the core reset gives 0x%08h", what, status));
+      end
+    join
+    wait_records(picture_records_mem[p], limit, what);
+    wait_quiet(500);
+    check_pictures_count(1, what);
+    apb_read(ADDR_STATUS, status);
+    if (status[2:0] !== 3'b010)
+      fail($sformatf("%s: STATUS 0x%08h after the picture, expected CONFIGURED only", what, status));
+  endtask
+
+  // rst_n in mid-traffic where a memory or register group waits or sits idle, each time
+  // followed by a whole picture
+  localparam int LINE_READ_RECORDS = 191;
+
+  task automatic test_reset_traffic();
+    logic [122:0] after_config;
+    logic [122:0] edges_config;
+    string what;
+    watchdog_cycles = cycle + 600000;
+    ready_mode = READY_MANUAL;
+    rec_ready <= 1'b1;
+    load_case("b2b");
+    after_config = picture_config(1);
+    load_case("edges");
+    edges_config = picture_config(0);
+
+    // a tile buffer part-filled and idle, with a commit in mid-picture
+    what = "rst_n with 100 beats of the second tile stored";
+    program_config(edges_config);
+    commit_config("configuration of edges");
+    expect_clear();
+    expect_records(0, record_total);
+    stream_beats(0, TILE_BEATS + 100, 0, 0);
+    program_config(after_config);
+    commit_config("configuration after the reset");
+    repeat (300) @(posedge clk);
+    reset_in_traffic(what);
+    load_case("b2b");
+    picture_after_reset(1, what);
+
+    // record buffer full, fetch waiting in a tile
+    what = "rst_n with the record buffer full and a record waiting";
+    load_case("edges");
+    program_config(edges_config);
+    commit_config("configuration of edges");
+    expect_clear();
+    expect_records(0, record_total);
+    rec_ready <= 1'b0;
+    fork
+      stream_beats(0, beat_total, 0, 0);
+      begin
+        wait_source_stopped(what);
+        program_config(after_config);
+        commit_config("configuration after the reset");
+        if (rec_valid !== 1'b1) fail($sformatf("%s: no record beat waits before the reset", what));
+        reset_in_traffic(what);
+      end
+    join
+    rec_ready <= 1'b1;
+    load_case("b2b");
+    picture_after_reset(1, what);
+
+    // second tile row reading the line buffer, a record half sent
+    what = "rst_n as the second tile row starts";
+    load_case("edges");
+    program_config(edges_config);
+    commit_config("configuration of edges");
+    expect_clear();
+    expect_records(0, record_total);
+    fork
+      stream_beats(0, beat_total, 0, 0);
+      begin
+        while (received < 100) @(posedge clk);
+        program_config(after_config);
+        commit_config("configuration after the reset");
+        while (!(received >= LINE_READ_RECORDS && record_beat == 1)) @(posedge clk);
+        reset_in_traffic(what);
+      end
+    join
+    load_case("b2b");
+    picture_after_reset(1, what);
+
+    // pipeline drained and idle between two tile rows
+    what = "rst_n with a picture idle between its tile rows";
+    program_config(picture_config(0));
+    commit_config("configuration of picture 0 of b2b");
+    expect_clear();
+    expect_records(0, picture_records_mem[0]);
+    stream_beats(0, 4 * TILE_BEATS, 0, 0);
+    drain_then_idle(tile_records(0, 4), 2000, what);
+    program_config(edges_config);
+    commit_config("configuration after the reset");
+    reset_in_traffic(what);
+    load_case("edges");
+    picture_after_reset(0, what);
+    ready_mode = READY_ALWAYS;
   endtask
 
   // presetn in mid-traffic, then while idle and gated
@@ -1420,6 +1753,11 @@ module rmd_tb;
     end
     id_write(32'h0, "ID written with zero");
     id_write(32'hffff_ffff, "ID written with all ones");
+    apb_read(ADDR_ID, value);
+    id_write(~value, "ID written with its complement");
+    id_write(value ^ 32'h0000_ff00, "ID written with REVISION inverted");
+    id_write({BLOCK_ID, 8'h22, value[7:0]}, "ID written with the REVISION of release 2.2");
+    id_write(32'h0, "ID written at an unaligned address", ADDR_ID | 12'h3);
     status_write(32'hffff_ffff, "STATUS written with all ones");
     status_write(32'h0, "STATUS written with zero");
     apb_read(ADDR_ID, value);
@@ -1488,6 +1826,24 @@ module rmd_tb;
     expect_records(0, small_records);
     stream_beats(0, small_beats, 0, 0);
     wait_records(small_records, limit, "picture after commits during a core reset");
+    wait_quiet(200);
+
+    // boot sequence: the whole table from ID up, then a commit
+    program_config(other_config);
+    commit_config("other configuration before the boot sequence");
+    id_write(32'h0, "ID written by the boot sequence");
+    apb_write(ADDR_CTRL, 32'h0);
+    status_write(32'h0, "STATUS written by the boot sequence");
+    program_config(small_config);
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_configured("boot sequence", taken);
+    apb_read(ADDR_ID, value);
+    if (!id_valid(value)) fail($sformatf("ID reads 0x%08h after the boot sequence", value));
+    check_config_registers(small_config, "registers after the boot sequence");
+    expect_clear();
+    expect_records(0, small_records);
+    stream_beats(0, small_beats, 0, 0);
+    wait_records(small_records, limit, "picture after the boot sequence");
     wait_quiet(200);
   endtask
 
@@ -2166,8 +2522,16 @@ module rmd_tb;
         test_case(test_name);
         test_spacing(picture_count);
       end
-      "backpressure": test_backpressure();
-      "reset_core": test_reset_core();
+      "backpressure": begin
+        test_backpressure();
+        test_idle();
+      end
+      "idle": test_idle();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_traffic();
+      end
+      "reset_traffic": test_reset_traffic();
       "reset_apb": test_reset_apb();
       "reset_sweep": test_reset_sweep();
       "apb": test_apb();
