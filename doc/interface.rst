@@ -118,8 +118,9 @@ with ``pslverr`` high and has no effect.
 From release 2.2 (release 2.1 with ECO 2) a write to ID completes with
 ``pslverr`` low. Its data are ignored and ID reads back unchanged, so a
 boot routine that writes the whole register table, ID included, sees no
-bus error. Release 2.2 made the change in metal alone, and release 3.0
-has it in its RTL. REVISION tells the releases apart.
+bus error. The read data of a write to ID are zero. Release 2.2 made the
+change in metal alone, and release 3.0 has it in its RTL. REVISION tells
+the releases apart.
 
 Registers
 =========

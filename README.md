@@ -28,7 +28,16 @@ sign-off). The figures below come from run 025 unless a row says
 otherwise. What releases 2.1 and 2.2 change for the chip (REVISION, the ID
 write, the spares and how to ask for a metal fix, the masks that ECO 2
 remakes) is in the integration notes, and the tools that run each step are
-named in tools/README.rst.
+named in tools/README.rst. Releases 2.1 and 2.2 build from commit 8c766ac
+("Earlier releases" below).
+
+Main now holds the sources of release 3.0, the next set of base layers:
+release 2.2's function with ECO 2 in the RTL and testbench, REVISION 0x30,
+and the same flow, spares and revision ties. Release 3.0 is meant to draw
+less power at the sustained workload (specification, "Release 3.0 and the
+power recovery"). Its first step is the sources and a power baseline of
+release 2.1's signed-off layout (runs/027), and the recovery itself
+follows. Release 3.0 is not signed off, and nothing of it is a hand-off.
 
 ## Targets and results (release 2.2 on release 2.1)
 
@@ -40,7 +49,7 @@ named in tools/README.rst.
 | Cycles per block, sustained | at most 88 | 88 | 88 | sign-off bench in runs/025 |
 | Bus latency | exactly 2 cycles | 2 | 2 | sign-off bench in runs/025 |
 | Clear of SOF_ERROR seen in STATUS | from 11 pclk cycles | 11 | 11 | sign-off bench in runs/025 |
-| ID | REVISION 0x22 (2.2), 0x21 (2.1); write to ID | 0x22, `pslverr` low | 0x21, `pslverr` high | sign-off bench in runs/025, `make eco2-cross` |
+| ID | REVISION 0x22 (2.2), 0x21 (2.1); write to ID | 0x22, `pslverr` low | 0x21, `pslverr` high | sign-off bench in runs/025, `make eco2-cross` at 8c766ac |
 | Outline, pins, pin order | those of release 1.1 | unchanged, and base layers, M8 and M9 as release 2.1 (frozen check) | unchanged (frozen check against a pins view of release 1.1's layout); die 260.01 x 131.76 um | runs/025 |
 | Size of ECO 2 | no cell added, removed, moved or resized; nets rerouted at most the 8 touched | 0 cells added, removed, moved or resized; 8 nets rerouted, all touched; masks M1 to M4 and V1 to V3 | | runs/025 |
 | Spare groups | every cell within 15 um | 2 spares in use (group g058) | 110 groups, 1,540 cells, 150.5 um2; worst 11.78 um | own check in runs/025 |
@@ -67,7 +76,7 @@ The line buffer now stands 74 nm from tile buffer 1, which clears the
 72 nm that the two macros' M4 obstructions need, and the router's marker
 between them is gone. Placement kept every cone at +21 ps or more, and the
 clock-tree and global-route repairs, inspected for threshold swaps, move
-cells both ways without costing the final slack. ECO 2 (eco/) is a patch
+cells both ways without costing the final slack. ECO 2 (eco/ at 8c766ac) is a patch
 of the RTL and testbench applied to a copy, and a script on release 2.1's
 routed database that joins an OR2 and an AND2 of the spare group nearest
 the `pslverr` flop into its next state and moves revision bits 0 and 1 to
@@ -75,6 +84,18 @@ their other tie cell. It touches eight nets, and only those are routed
 again, on M1 to M4.
 
 ## Earlier releases
+
+Releases 2.1 and 2.2 build from commit 8c766ac, where `make signoff`
+builds release 2.1 from synthesis to GDS with its sign-off and own checks,
+then ECO 2 on its routed database (eco/ there holds the patch and the
+layout script), and `make eco2-views` writes release 2.2's hand-off views:
+
+```
+git worktree add ../rmd-release-2.2 8c766ac
+cd ../rmd-release-2.2
+make signoff          # release 2.1, then release 2.2 (ECO 2)
+make eco2-views       # hand-off views of release 2.2
+```
 
 Release 2.0 (the same block without spares and revision, REVISION reads
 0) builds from commit f51e5cf, whose lock check passes against the
@@ -99,9 +120,25 @@ release 2.1.
 
 Closed: every check of the sign-off command and every own check on the
 layouts of release 2.1 and ECO 2, and the review findings S1 to S5 and
-M1.
+M1. For release 3.0: its sources and testbench (the sign-off's bench,
+mutants and coverage pass on them, 96.7% and 85% of mutants, 100% of
+lines and 99.8% of branches, and the new bench fails on release 2.1's
+RTL at ID), and the power baseline of release 2.1 (runs/027: 64.47 mW,
+of which the SRAMs' clock pins draw 11.8 mW and free-running registers
+6.0 mW; the measures of the plan are estimated at 13.1 mW, and a goal of
+at most 54.0 mW is proposed). Main's flow builds release 3.0's sources
+to GDS, and the sign-off's timing and clock checks pass on that layout
+(setup +17.7 ps, hold +5.4 ps, run 028 in runs/027).
 
-Open, as limits of the sign-off rather than misses: the DRC deck runs on
+Open for release 3.0: the power recovery itself (SRAM clock gates with
+early enables, gates on free-running register groups, hold buffers and
+the clock tree rebuilt; review rows P1 to P3), release 3.0's own
+sign-off level `rmd-1100-lp` with its locked limits and power goal, and
+a full sign-off of release 3.0's layout, of which only timing and clocks
+were run.
+
+Open for releases 2.1 and 2.2:
+as limits of the sign-off rather than misses, the DRC deck runs on
 sampled windows of 10 um chosen by a seed, and 11 of the die's 378 windows,
 over the tile, line and record buffers, have not been checked on release
 2.1's layout, because none of the 40 seeds probed draws them (runs/026).
@@ -122,15 +159,14 @@ loop is small: one spare inverter costs about 44.8 ps of the loop's
 | doc/ | specification (the plan, with floorplan and clocking), interface, integration notes, design review |
 | rtl/ | SystemVerilog, one module per file, with the macro models in rtl/macros/ |
 | model/ | reference model in Python and its unit tests |
-| tb/ | self-checking top-level testbench of release 2.1, cell models for the simulator, and the list of open items (tb/pending, empty) |
-| eco/ | ECO 2: the patch of RTL and testbench, its make include, the layout script on release 2.1's routed database, and the scripts that find its nets and list its rerouted nets, changed layers and windows |
+| tb/ | self-checking top-level testbench of release 3.0, cell models for the simulator, the power probe, and the list of open items (tb/pending, empty) |
 | tests/cases/ | generated test inputs and expected records, with their generator |
 | constraints/ | SDC per mode (func, shift) and the flow's SDC |
 | flow/ | floorplan, macro, pin, region, power-grid, SLVT, scan, spare-group, revision-tie, clock-tree, hold ECO and hand-off view scripts for OpenROAD-flow-scripts |
 | tools/ | tool-specific scripts, the make include, and which tool runs each step |
-| signoff/ | the sign-off configurations of release 2.1 and ECO 2, the locked limits, the feed points of the grid, and the pins view of release 1.1's layout |
+| signoff/ | the sign-off configuration of level rmd-1100, the locked limits, the feed points of the grid, and the pins view of release 1.1's layout |
 | runs/ | table of runs and a record of each run that decided something |
-| scripts/ | the project's own checks (floorplan and scan targets, spare groups, utilization, clock trees, hold buffers, ranker exceptions and loop, scan enable paths, view read-back, feed points, congestion map), the grade's endpoint list, the spare-stage estimate, threshold swaps by stage, the spare map, the DRC seed plan, the pins view and the CI script |
+| scripts/ | the project's own checks (floorplan and scan targets, spare groups, utilization, clock trees, hold buffers, ranker exceptions and loop, scan enable paths, view read-back, feed points, congestion map), the grade's endpoint list, the spare-stage estimate, threshold swaps by stage, the spare map, the DRC seed plan, the power tables and SRAM gate slack, the pins view and the CI script |
 
 ## Use
 
@@ -142,21 +178,21 @@ only its SIGNOFF PASS signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, cases up to date, sign-off of lock, design, testbench, mutants and coverage, ECO 2's sign-off bench on its patched copy, each release's bench on the other's RTL, then synthesis, floorplan and placement with their checks (spare groups among them), the early sign-off of the placed layout, the feed points against the floorplan, equivalence of the placed netlist with the RTL, the four-state run, the scan shift simulation and the SLVT share |
+| `make ci` | the test command: model tests, cases up to date, sign-off of lock, design, testbench, mutants and coverage, then synthesis, floorplan and placement with their checks (spare groups among them), the early sign-off of the placed layout, the feed points against the floorplan, equivalence of the placed netlist with the RTL, the four-state run, the scan shift simulation and the SLVT share |
 | `make synth` | synthesis into build/rmd/synth |
 | `make place` | floorplan and placement into build/rmd/flow |
 | `make report-place` | worst paths by unit, region fill, congestion and a picture |
 | `make final` | clock tree, routing with the hold and slew ECO, fill and GDS into build/rmd/flow |
-| `make signoff` | release 2.1 from synthesis to GDS, the feed-point check, the sign-off command, the project's own checks on the final layout (scan shift simulation, SLVT share, four-state run, utilization, clock trees, exceptions on the ranker, the ranker loop, the scan enable paths and the spare groups), then ECO 2 on release 2.1's routed database with its own sign-off and the same own checks (`SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` applies the release bars) |
-| `make eco2-final`, `make eco2-signoff` | ECO 2's patched sources, synthesis, layout change, final report and GDS into build/rmd/flow (variant eco2), and its sign-off with the own checks |
-| `make eco2-cross` | each release's testbench on the other's RTL, which must fail at ID |
+| `make signoff` | main's sources (release 3.0) from synthesis to GDS, the feed-point check, the sign-off command on level rmd-1100, and the project's own checks on the final layout (scan shift simulation, SLVT share, four-state run, utilization, clock trees, exceptions on the ranker, the ranker loop, the scan enable paths and the spare groups); `SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make power-baseline` | power tables of a signed-off layout by class, unit, clock tree level, clock source and threshold, and hold buffers by path class, from its sign-off power run (`POWER_BUILD=` another build folder) |
+| `make power-probe` | SRAM accesses, early SRAM enables and register group enables on the workload run of the RTL (`POWER_PROBE_SOURCES=` another checkout) |
+| `make sram-gate-slack` | the early enables' setup slack at a clock gate beside each SRAM on a final layout |
 | `make spares` | spare groups and revision ties of a layout (`CHECK_STAGE=6_final`; `SPARES_DROP=g050` leaves a group out and must fail) |
 | `make ranker-spare-stage` | the cost of one spare inverter in the ranker's insert loop on the final layout |
 | `python3 scripts/drc_windows.py [--list] [--planned] RUN...` | distinct windows that DRC runs checked clean; with `--planned`, the windows a draw cut out, to choose seeds (never a result) |
-| `make views`, `make eco2-views` | hand-off views of release 2.1 or release 2.2 for chip integration, after `make signoff` (integration notes) |
-| `make views-check`, `make eco2-views-check` | reads every view back and times the netlist, parasitics and constraints against the sign-off run |
+| `make views` | hand-off views of the final layout for chip integration, after `make signoff` (integration notes); release 2.2's come from 8c766ac |
+| `make views-check` | reads every view back and times the netlist, parasitics and constraints against the sign-off run |
 | `python3 scripts/drc_seeds.py CONFIG GDS --seeds ... --work DIR` | the sign-off DRC seeds whose windows cover the die, or given windows, from probe runs that are stopped once their windows are cut (a plan, never a result) |
-| `python3 eco/eco2_windows.py BASE_DEF ECO_DEF RUN...` | the windows that ECO 2 drew in, and which of them the DRC runs given checked clean |
 | `make hold-buffers` | hold buffers of the final layout by class and unit, and the scan links by clock relation |
 | `make ranker-rate`, `make sustained` | the ranker's input rate in the workload run, and one 3840x128 picture at full rate |
 | `make sources` | the grid's feed points under the chip's bumps, into signoff/sources.toml |
