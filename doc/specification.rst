@@ -1409,7 +1409,9 @@ hand-off until release 3.0 signs off.
 Release 3.0 is built in two steps. The first gives main release 3.0's
 sources, with ECO 2 in the RTL and the testbench and REVISION 0x30, and a
 power baseline measured on release 2.1's signed-off layout (run 027).
-Main builds these sources with release 2.1's flow on level ``rmd-1100``.
+Main builds these sources with release 2.1's flow on level ``rmd-1100``,
+where they pass sign-off (run 028: setup +17.7 ps, 65.01 mW, 109 spare
+groups, since the groups are placed by coverage on each layout).
 The second step is the recovery. Release 3.0's testbench is locked as it
 stands after the first step, a goal on ``power_mw`` is set from the
 baseline, and the measures below are built and signed off on level

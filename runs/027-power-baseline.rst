@@ -24,6 +24,7 @@ command ran its power check on it
 The final DEF is byte for byte that of runs 025 and 026, and the power
 agrees with run 025's 64.47 mW to the last digit given (the record allows
 2%), so the layout and the workload are those of the signed-off release.
+Its picture is run 025's (``img/final_025.png``).
 A separate ``--only parasitics`` run in its own folder gave the slow
 corner's parasitics for the slack estimates. The tables below come from
 these commands, on main's scripts::
@@ -335,7 +336,9 @@ Release 3.0's sources on main's flow
 Main's flow built release 3.0's sources to GDS (``make final``, 3
 minutes), and the sign-off command's timing and clock checks ran on the
 result in their own folder
-(``signoff run signoff/rmd-1100.toml --only slack,clocks``)::
+(``signoff run signoff/rmd-1100.toml --only slack,clocks``). Run 028 then
+ran the whole sign-off on the same sources from a clean clone, with the
+same final DEF::
 
   PASS  slack        36 of 36 items passed, 344 s
   PASS  clocks       16 of 16 items passed, 1065 s
@@ -345,9 +348,7 @@ Setup keeps +17.7 ps, against release 2.1's +46.4 ps. The worst path
 runs from ``src_data[62]`` to tile buffer 1's write data through eight
 hold buffers and four inverters, which the hold repair put on the source
 port's path into the macro. The source port's budget, which P1 protects,
-is therefore the tightest on this layout. The rest of the sign-off
-was not run on this layout, since release 3.0's own sign-off is the
-recovery's.
+is therefore the tightest on this layout.
 
 Not run
 =======

@@ -36,7 +36,7 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 025 dbccd08 sign-off (u)   +46.4     0        +4.9      none     0       16,925     025-release-2.1-eco2-signoff.rst
 026 a5f30d0 release (v)    +46.4     0        +4.9      none     0       16,925     026-release-2.2.rst
 027 8c766ac power (w)      +46.4     0        +4.9      none     0       16,925     027-power-baseline.rst
-028 3bdddb7 GDS (x)        +17.7     0        +5.4      none (c) not run 17,033     027-power-baseline.rst
+028 2df5639 sign-off (x)   +17.7     0        +5.4      none (c) 0       17,033     028-release-3.0-sources.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -103,5 +103,5 @@ Notes:
 * (w) power baseline of release 2.1: its layout rebuilt from a clean clone
   of 8c766ac (final DEF byte for byte that of run 025) and the sign-off's
   power check, 64.47 mW; the timing, DRC and area figures are run 025's.
-* (x) release 3.0's sources on main's flow, judged by the sign-off's slack
-  and clock checks only; the flow's router found no violation.
+* (x) release 3.0's sources on main's flow, level rmd-1100 (SIGNOFF PASS,
+  every own check passing); the figures were recorded.

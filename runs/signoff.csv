@@ -3,33 +3,16 @@ rmd-1100,bench_bus_latency_cycles,2
 rmd-1100,bench_clear_latency_clk_edges,3
 rmd-1100,bench_clear_status_pclk_cycles,11
 rmd-1100,bench_cycles_per_block,88
-rmd-1100,cell_area_um2,11155.6
+rmd-1100,cell_area_um2,11263
 rmd-1100,core_area_um2,33208.4
 rmd-1100,die_area_um2,34258.9
 rmd-1100,excepted_endpoints,298
 rmd-1100,exceptions,5
-rmd-1100,hold_slack_ns,0.004865
+rmd-1100,hold_slack_ns,0.005418
 rmd-1100,max_delays_ns,0.909
 rmd-1100,period_ns,0.909
-rmd-1100,power_mw,64.4705
-rmd-1100,setup_slack_ns,0.046422
-rmd-1100,synth_cells,57057
+rmd-1100,power_mw,65.0147
+rmd-1100,setup_slack_ns,0.017698
+rmd-1100,synth_cells,57190
 rmd-1100,timed_endpoints,77824
-rmd-1100,wire_length_um,1.03545e+06
-rmd-1100-eco2,bench_bus_latency_cycles,2
-rmd-1100-eco2,bench_clear_latency_clk_edges,3
-rmd-1100-eco2,bench_clear_status_pclk_cycles,11
-rmd-1100-eco2,bench_cycles_per_block,88
-rmd-1100-eco2,cell_area_um2,11155.6
-rmd-1100-eco2,core_area_um2,33208.4
-rmd-1100-eco2,die_area_um2,34258.9
-rmd-1100-eco2,excepted_endpoints,298
-rmd-1100-eco2,exceptions,5
-rmd-1100-eco2,hold_slack_ns,0.004865
-rmd-1100-eco2,max_delays_ns,0.909
-rmd-1100-eco2,period_ns,0.909
-rmd-1100-eco2,power_mw,64.4705
-rmd-1100-eco2,setup_slack_ns,0.046422
-rmd-1100-eco2,synth_cells,57004
-rmd-1100-eco2,timed_endpoints,77824
-rmd-1100-eco2,wire_length_um,1.03546e+06
+rmd-1100,wire_length_um,1.07736e+06

@@ -126,16 +126,17 @@ lines and 99.8% of branches, and the new bench fails on release 2.1's
 RTL at ID), and the power baseline of release 2.1 (runs/027: 64.47 mW,
 of which the SRAMs' clock pins draw 11.8 mW and free-running registers
 6.0 mW; the measures of the plan are estimated at 13.1 mW, and a goal of
-at most 54.0 mW is proposed). Main's flow builds release 3.0's sources
-to GDS, and the sign-off's timing and clock checks pass on that layout
-(setup +17.7 ps, hold +5.4 ps, run 028 in runs/027).
+at most 54.0 mW is proposed). Main's flow closes release 3.0's sources
+on level rmd-1100: `make signoff` from a clean clone ended **SIGNOFF
+PASS** with every own check passing (runs/028: setup +17.7 ps, hold +5.4
+ps, ranker loop +63.1 ps, 65.01 mW), and its figures are now the record
+in runs/signoff.csv.
 
 Open for release 3.0: the power recovery itself (SRAM clock gates with
 early enables, gates on free-running register groups, hold buffers and
-the clock tree rebuilt; review rows P1 to P3), release 3.0's own
-sign-off level `rmd-1100-lp` with its locked limits and power goal, and
-a full sign-off of release 3.0's layout, of which only timing and clocks
-were run.
+the clock tree rebuilt; review rows P1 to P3) and release 3.0's own
+sign-off level `rmd-1100-lp` with its locked limits and power goal. Until
+then release 3.0 is not signed off as a release.
 
 Open for releases 2.1 and 2.2:
 as limits of the sign-off rather than misses, the DRC deck runs on
