@@ -37,7 +37,10 @@ and the same flow, spares and revision ties. Release 3.0 is meant to draw
 less power at the sustained workload (specification, "Release 3.0 and the
 power recovery"). Its first step is the sources and a power baseline of
 release 2.1's signed-off layout (runs/027), and the recovery itself
-follows. Release 3.0 is not signed off, and nothing of it is a hand-off.
+follows. Its sources already pass sign-off on level `rmd-1100` with
+release 2.1's flow (runs/028), but release 3.0 as a release, with the
+recovery on its own level, is not signed off, and nothing of it is a
+hand-off.
 
 ## Targets and results (release 2.2 on release 2.1)
 
