@@ -6,7 +6,7 @@
 BUILD_DIR ?= build/rmd
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
-SIGNOFF_CONFIG ?= signoff/rmd-1100.toml
+SIGNOFF_CONFIG ?= signoff/rmd-1100-lp.toml
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # The testbench's clk period, as the sign-off bench runs it
@@ -151,7 +151,7 @@ signoff: $(RESULTS)/6_final.odb
 	exit $$status
 
 # The pins view of release 1.1's layout that the sign-off's frozen check
-# holds the outline, pins and pin order to (signoff/rmd-1100.toml). It is
+# holds the outline, pins and pin order to (signoff/rmd-1100-lp.toml). It is
 # made once from release 1.1's 6_final.def (README, "Earlier releases"), given as
 # RELEASE_11_DEF, and committed.
 PINS_VIEW := signoff/release-1.1-pins.def
@@ -186,7 +186,7 @@ clocks: $(RESULTS)/6_final.odb
 # parasitics are the sign-off run's extraction, so the views time as
 # sign-off did: make views follows make signoff. Before a sign-off run,
 # VIEW_SPEF_SLOW and VIEW_SPEF_FAST can name the flow's $(RESULTS)/6_final.spef.
-SIGNOFF_OUT    ?= build/signoff/rmd-1100
+SIGNOFF_OUT    ?= build/signoff/rmd-1100-lp
 VIEWS_DIR      ?= $(BUILD_DIR)/views
 VIEW_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 VIEW_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
@@ -332,7 +332,7 @@ ranker-spare-stage: $(RESULTS)/6_final.odb
 # POWER_BUILD names another build (a clean clone's build/), POWER_LEVEL its
 # sign-off level, and POWER_OUT where the tables go.
 POWER_BUILD   ?= $(patsubst %/,%,$(dir $(BUILD_DIR)))
-POWER_LEVEL   ?= rmd-1100
+POWER_LEVEL   ?= rmd-1100-lp
 POWER_RESULTS ?= $(POWER_BUILD)/rmd/flow/results/asap7/rmd/base
 POWER_SIGNOFF ?= $(POWER_BUILD)/signoff/$(POWER_LEVEL)
 POWER_LIMITS  ?= signoff/$(POWER_LEVEL).limits.toml

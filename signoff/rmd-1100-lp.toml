@@ -1,7 +1,8 @@
-# Release 3.0's sources (release 2.2's function, REVISION 0x30) with release
-# 2.1's flow, spares and revision ties, at 1.1 GHz in the outline and pins of
+# Release 3.0 (release 2.2's function, REVISION 0x30, the power recovery) on
+# level rmd-1100-lp: the 1.1 GHz grade's bars and release 3.0's power goal,
+# with release 2.1's spares and revision ties, in the outline and pins of
 # release 1.1
-include = ["signoff/rmd-1100.limits.toml", "signoff/sources.toml"]
+include = ["signoff/rmd-1100-lp.limits.toml", "signoff/sources.toml"]
 design = "design.json"
 
 # The build folder; a trial layout is judged with -D build=build/NAME.
