@@ -26,6 +26,7 @@ module block_fetch
   output logic [7:0]   lb_addr,
   output logic [127:0] lb_wdata,
   input  logic [127:0] lb_rdata,
+  output logic         lb_clock_enable,
 
   output logic         grad_start,
   input  logic         grad_row_request,
@@ -100,8 +101,13 @@ module block_fetch
   logic       avail_top;
   logic       avail_right;
 
+  logic        walk_clock;
   logic        picture_clock;
   logic        fields_clock;
+  logic        sequence_clock;
+  logic        corners_clock;
+  logic        corner_left_load;
+  logic        corner_above_load;
   logic        tile_start;
   logic        read_begin;
   logic        read_running;
@@ -151,7 +157,14 @@ module block_fetch
   assign tile_release = publish & tile_end;
 
   // tile and block walk
-  always_ff @(posedge clk) begin
+  clock_gate u_walk_gate (
+    .clk_in     (clk),
+    .enable     (tile_start | publish | ~rst_n),
+    .test_enable(scan_en),
+    .clk_out    (walk_clock)
+  );
+
+  always_ff @(posedge walk_clock) begin
     if (!rst_n) begin
       block_valid <= 1'b0;
       tile_first <= 1'b0;
@@ -272,7 +285,17 @@ module block_fetch
   assign step_tile = step_needed & ~step_line;
   assign read_go = read_running & ~(step_tile & grad_row_request);
 
-  always_ff @(posedge clk) begin
+  // The sequence registers hold still from the cycle after the last return
+  // on, so they share one gate. return_line is cleared between reads to keep
+  // it that way.
+  clock_gate u_sequence_gate (
+    .clk_in     (clk),
+    .enable     (read_running | return_issued | ref_final | ~rst_n),
+    .test_enable(scan_en),
+    .clk_out    (sequence_clock)
+  );
+
+  always_ff @(posedge sequence_clock) begin
     if (!rst_n) begin
       read_active <= 1'b0;
       read_step <= STEP_ABOVE;
@@ -294,7 +317,7 @@ module block_fetch
 
       return_issued <= read_go;
       return_needed <= read_go & step_needed;
-      return_line <= step_line;
+      return_line <= read_go & step_line;
       return_step <= read_step;
       ref_final <= return_issued & (return_step == STEP_BELOW_LAST);
     end
@@ -328,6 +351,7 @@ module block_fetch
   assign line_write = return_issued & (return_step == STEP_ROW_LAST) & (ty == 3'd7) & ~tx[0];
 
   assign lb_ce = (read_go & step_needed & step_line) | line_write;
+  assign lb_clock_enable = (read_running & step_needed & step_line) | line_write;
   assign lb_we = line_write;
   assign lb_addr = (line_write | ~read_step[0]) ? line_first : line_second;
   assign lb_wdata = fetch_rdata;
@@ -381,12 +405,22 @@ module block_fetch
   assign left_below = left_store[ty + 3'd1];
 
   // corner copies
-  always_ff @(posedge clk) begin
-    if (read_begin & (tx == 3'd0)) begin
+  assign corner_left_load = read_begin & (tx == 3'd0);
+  assign corner_above_load = return_needed & (return_step == STEP_ABOVE) & (tx == 3'd7) & (ty == 3'd0);
+
+  clock_gate u_corners_gate (
+    .clk_in     (clk),
+    .enable     (corner_left_load | corner_above_load),
+    .test_enable(scan_en),
+    .clk_out    (corners_clock)
+  );
+
+  always_ff @(posedge corners_clock) begin
+    if (corner_left_load) begin
       corner_left <= left_here[63:56];
     end
 
-    if (return_needed & (return_step == STEP_ABOVE) & (tx == 3'd7) & (ty == 3'd0)) begin
+    if (corner_above_load) begin
       corner_above <= return_data[127:120];
     end
   end

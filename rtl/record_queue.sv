@@ -8,6 +8,7 @@
 module record_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   output logic         slot_ok,
   input  logic         slot_reserve,
@@ -24,6 +25,7 @@ module record_queue (
   output logic [5:0]   buffer_addr,
   output logic [255:0] buffer_wdata,
   input  logic [255:0] buffer_rdata,
+  output logic         buffer_clock_enable,
 
   output logic         rec_valid,
   input  logic         rec_ready,
@@ -58,6 +60,7 @@ module record_queue (
   logic [63:0] skid_data;
   logic skid_last;
   logic beat_taken;
+  logic staging_clock;
 
   // slot count
   assign record_sent = beat_taken & rec_last;
@@ -96,6 +99,7 @@ module record_queue (
   assign read = !rq_valid & (read_next | read_again);
 
   assign buffer_ce = rq_valid | read;
+  assign buffer_clock_enable = rq_valid | read_next | read_again;
   assign buffer_we = rq_valid;
   assign buffer_addr = rq_valid ? write_pointer : (push_last ? next_pointer : read_pointer);
 
@@ -155,7 +159,15 @@ module record_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // beat staging
+  clock_gate u_staging_gate (
+    .clk_in     (clk),
+    .enable     (word_ready | skid_valid),
+    .test_enable(scan_en),
+    .clk_out    (staging_clock)
+  );
+
+  always_ff @(posedge staging_clock) begin
     if (!rec_valid | rec_ready) begin
       if (skid_valid) begin
         rec_data <= skid_data;

@@ -124,6 +124,8 @@ module rmd_top
   logic [7:0]   tb1_addr;
   logic [127:0] tb1_wdata;
   logic [127:0] tb1_rdata;
+  logic         tb0_clock_enable;
+  logic         tb1_clock_enable;
   logic         tile_ready;
   logic         tile_pic_first;
   cfg_t         tile_cfg;
@@ -133,51 +135,58 @@ module rmd_top
   logic [127:0] fetch_rdata;
 
   tile_ingest u_tile_ingest (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .src_valid      (src_valid),
-    .src_ready      (src_ready),
-    .src_sof        (src_sof),
-    .src_data       (src_data),
-    .cfg_pending    (cfg_pending),
-    .cfg_valid      (cfg_valid),
-    .sof_error      (sof_error),
-    .sof_clear      (sof_clear),
-    .tb0_ce         (tb0_ce),
-    .tb0_we         (tb0_we),
-    .tb0_addr       (tb0_addr),
-    .tb0_wdata      (tb0_wdata),
-    .tb0_rdata      (tb0_rdata),
-    .tb1_ce         (tb1_ce),
-    .tb1_we         (tb1_we),
-    .tb1_addr       (tb1_addr),
-    .tb1_wdata      (tb1_wdata),
-    .tb1_rdata      (tb1_rdata),
-    .tile_ready     (tile_ready),
-    .tile_pic_first (tile_pic_first),
-    .tile_cfg       (tile_cfg),
-    .tile_release   (tile_release),
-    .fetch_read     (fetch_read),
-    .fetch_addr     (fetch_addr),
-    .fetch_rdata    (fetch_rdata)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .src_valid        (src_valid),
+    .src_ready        (src_ready),
+    .src_sof          (src_sof),
+    .src_data         (src_data),
+    .cfg_pending      (cfg_pending),
+    .cfg_valid        (cfg_valid),
+    .sof_error        (sof_error),
+    .sof_clear        (sof_clear),
+    .tb0_ce           (tb0_ce),
+    .tb0_we           (tb0_we),
+    .tb0_addr         (tb0_addr),
+    .tb0_wdata        (tb0_wdata),
+    .tb0_rdata        (tb0_rdata),
+    .tb0_clock_enable (tb0_clock_enable),
+    .tb1_ce           (tb1_ce),
+    .tb1_we           (tb1_we),
+    .tb1_addr         (tb1_addr),
+    .tb1_wdata        (tb1_wdata),
+    .tb1_rdata        (tb1_rdata),
+    .tb1_clock_enable (tb1_clock_enable),
+    .tile_ready       (tile_ready),
+    .tile_pic_first   (tile_pic_first),
+    .tile_cfg         (tile_cfg),
+    .tile_release     (tile_release),
+    .fetch_read       (fetch_read),
+    .fetch_addr       (fetch_addr),
+    .fetch_rdata      (fetch_rdata)
   );
 
   sram_256x128 u_tile_buffer0 (
-    .clk   (clk),
-    .ce    (tb0_ce),
-    .we    (tb0_we),
-    .addr  (tb0_addr),
-    .wdata (tb0_wdata),
-    .rdata (tb0_rdata)
+    .clk          (clk),
+    .clock_enable (tb0_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (tb0_ce),
+    .we           (tb0_we),
+    .addr         (tb0_addr),
+    .wdata        (tb0_wdata),
+    .rdata        (tb0_rdata)
   );
 
   sram_256x128 u_tile_buffer1 (
-    .clk   (clk),
-    .ce    (tb1_ce),
-    .we    (tb1_we),
-    .addr  (tb1_addr),
-    .wdata (tb1_wdata),
-    .rdata (tb1_rdata)
+    .clk          (clk),
+    .clock_enable (tb1_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (tb1_ce),
+    .we           (tb1_we),
+    .addr         (tb1_addr),
+    .wdata        (tb1_wdata),
+    .rdata        (tb1_rdata)
   );
 
   // fetch stage
@@ -186,6 +195,7 @@ module rmd_top
   logic [7:0]   lb_addr;
   logic [127:0] lb_wdata;
   logic [127:0] lb_rdata;
+  logic         lb_clock_enable;
   logic         grad_start;
   logic         grad_row_request;
   logic [2:0]   grad_row_index;
@@ -231,6 +241,7 @@ module rmd_top
     .lb_addr          (lb_addr),
     .lb_wdata         (lb_wdata),
     .lb_rdata         (lb_rdata),
+    .lb_clock_enable  (lb_clock_enable),
     .grad_start       (grad_start),
     .grad_row_request (grad_row_request),
     .grad_row_index   (grad_row_index),
@@ -254,12 +265,14 @@ module rmd_top
   );
 
   sram_256x128 u_line_buffer (
-    .clk   (clk),
-    .ce    (lb_ce),
-    .we    (lb_we),
-    .addr  (lb_addr),
-    .wdata (lb_wdata),
-    .rdata (lb_rdata)
+    .clk          (clk),
+    .clock_enable (lb_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (lb_ce),
+    .we           (lb_we),
+    .addr         (lb_addr),
+    .wdata        (lb_wdata),
+    .rdata        (lb_rdata)
   );
 
   reference_builder u_reference_builder (
@@ -467,37 +480,42 @@ module rmd_top
   logic [5:0]   buffer_addr;
   logic [255:0] buffer_wdata;
   logic [255:0] buffer_rdata;
+  logic         buffer_clock_enable;
 
   record_queue u_record_queue (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .slot_ok      (slot_ok),
-    .slot_reserve (slot_reserve),
-    .rq_valid     (rq_valid),
-    .rq_list      (rq_list),
-    .rq_dirs      (rq_dirs),
-    .rq_blk_x     (rq_blk_x),
-    .rq_blk_y     (rq_blk_y),
-    .rq_pic_last  (rq_pic_last),
-    .buffer_ce    (buffer_ce),
-    .buffer_we    (buffer_we),
-    .buffer_addr  (buffer_addr),
-    .buffer_wdata (buffer_wdata),
-    .buffer_rdata (buffer_rdata),
-    .rec_valid    (rec_valid),
-    .rec_ready    (rec_ready),
-    .rec_data     (rec_data),
-    .rec_last     (rec_last),
-    .picture_done (picture_done)
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .slot_ok             (slot_ok),
+    .slot_reserve        (slot_reserve),
+    .rq_valid            (rq_valid),
+    .rq_list             (rq_list),
+    .rq_dirs             (rq_dirs),
+    .rq_blk_x            (rq_blk_x),
+    .rq_blk_y            (rq_blk_y),
+    .rq_pic_last         (rq_pic_last),
+    .buffer_ce           (buffer_ce),
+    .buffer_we           (buffer_we),
+    .buffer_addr         (buffer_addr),
+    .buffer_wdata        (buffer_wdata),
+    .buffer_rdata        (buffer_rdata),
+    .buffer_clock_enable (buffer_clock_enable),
+    .rec_valid           (rec_valid),
+    .rec_ready           (rec_ready),
+    .rec_data            (rec_data),
+    .rec_last            (rec_last),
+    .picture_done        (picture_done)
   );
 
   sram_64x256 u_record_buffer (
-    .clk   (clk),
-    .ce    (buffer_ce),
-    .we    (buffer_we),
-    .addr  (buffer_addr),
-    .wdata (buffer_wdata),
-    .rdata (buffer_rdata)
+    .clk          (clk),
+    .clock_enable (buffer_clock_enable),
+    .scan_en      (scan_en),
+    .ce           (buffer_ce),
+    .we           (buffer_we),
+    .addr         (buffer_addr),
+    .wdata        (buffer_wdata),
+    .rdata        (buffer_rdata)
   );
 
   // pass-through bus to the motion search
