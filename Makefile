@@ -28,7 +28,7 @@ include tools/tools.mk
 
 FLOORPLAN_INPUTS := flow/config.mk flow/util.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/macros_on_track.tcl \
 	flow/regions.tcl flow/pdn.tcl flow/pins.tcl constraints/flow.sdc constraints/common.sdc signoff/release-1.1-pins.def
-PLACE_INPUTS := flow/scan_stitch.tcl flow/spares.tcl flow/revision_ties.tcl flow/region_members.tcl flow/place_repair.tcl flow/slvt_cones.tcl tools/tools.mk
+PLACE_INPUTS := flow/sram_gates.tcl flow/scan_stitch.tcl flow/spares.tcl flow/revision_ties.tcl flow/region_members.tcl flow/place_repair.tcl flow/slvt_cones.tcl tools/tools.mk
 
 .PHONY: all synth floorplan place check-place report-place ci-place ci clean FORCE
 all: place
@@ -300,6 +300,16 @@ HOLD_STAGE ?= 6_final
 .PHONY: hold-buffers
 hold-buffers: $(RESULTS)/$(HOLD_STAGE).odb
 	$(ROUTE_ORFS) HOLD_STAGE=$(HOLD_STAGE) run RUN_SCRIPT=scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers
+
+# Top-level buffers by cause and path class of REPAIR_STAGE (3_place, 4_cts,
+# 6_final); REPAIR_POWER can name the sign-off power run's instance report of
+# the same layout
+REPAIR_STAGE ?= 3_place
+REPAIR_POWER ?=
+.PHONY: repair-buffers
+repair-buffers: $(RESULTS)/$(REPAIR_STAGE).odb
+	$(ROUTE_ORFS) REPAIR_STAGE=$(REPAIR_STAGE) REPAIR_POWER=$(if $(REPAIR_POWER),$(abspath $(REPAIR_POWER))) \
+	  run RUN_SCRIPT=scripts/repair_buffers.tcl RUN_LOG_NAME_STEM=repair_buffers_$(REPAIR_STAGE)
 
 # The sign-off constraints and parasitics on the final layout: no exception
 # or case value on the ranker in either mode, the ranker's insert loop in

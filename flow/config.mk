@@ -82,7 +82,16 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Just above the cells' share of the core outside the macros, so that they
 # spread over the whole core
 export PLACE_DENSITY          = 0.52
-export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
+# Scan chains stitched, then the SRAM clock gates sized and placed beside
+# their macros' clock pins (flow/sram_gates.tcl sources flow/scan_stitch.tcl)
+export POST_GLOBAL_PLACE_TCL  = flow/sram_gates.tcl
+# Into a macro clock pin and a short wire (27 fF) from a 40 ps edge, the RTL's
+# LVT ICGx2 takes 89 ps at SS and 43 ps at FF and gives the pin a 160 ps edge.
+# The SLVT ICGx5 takes 47 and 27 ps with 61 and 32 ps edges, close to the
+# tree's SLVT leaf buffers, so the gate tracks the tree across the corners.
+# Its clock pin loads the tree as the ICGx2's does, and a gate that is
+# switched off draws the same at every drive.
+export SRAM_CLOCK_GATE        = ICGx5_ASAP7_75t_SL
 # Spare groups and the revision ties go in before detailed placement, and
 # then every cell joins the region it stands in (flow/spares.tcl).
 export PRE_DETAIL_PLACE_TCL   = flow/spares.tcl

@@ -1,22 +1,35 @@
-# SRAM clock pins off the net and regions dissolved before the clock tree
+# SRAM clock gates fixed, regions dissolved and the other clock gates moved before the clock tree
 
 source flow/util.tcl
 
 set block [ord::get_db_block]
 
-# The tree builder would put the SRAMs on a macro tree of their own and clock
-# them well ahead of the registers. Their clock pins leave the clock net here
-# and join the register tree once it is built (cts_repair.tcl).
-set ::sram_clock_pins {}
+# Each SRAM's clock gate stands beside the macro's clock pin since global
+# placement (flow/sram_gates.tcl). It is fixed there now, so that neither the
+# move of the other gates below nor a later legalization takes it away. The tree
+# is built through the gate and balances the macro pin against the
+# registers. The net from the gate to the pin is dont_touch, or the builder
+# puts its root buffer (a BUFx16f) between the two.
+set ::sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} continue
-  lappend ::sram_clock_pins [list [$inst getName] [$net getName]]
-  $iterm disconnect
+  set pin [$inst findITerm clk]
+  set driver [expr {[$pin getNet] eq "NULL" ? "" : [driver_of [$pin getNet]]}]
+  if {$driver eq "" || [master_of [$driver getInst]] ne $::env(SRAM_CLOCK_GATE)} {
+    error "SRAM [$inst getName]: clock pin not driven by a $::env(SRAM_CLOCK_GATE)"
+  }
+  set gate [$driver getInst]
+  $gate setPlacementStatus FIRM
+  [$pin getNet] setDoNotTouch 1
+  lappend ::sram_gates [$gate getName]
+  set pin_box [$pin getBBox]
+  set gate_pin_box [$driver getBBox]
+  set distance [expr {abs(([$pin_box xMin] + [$pin_box xMax] - [$gate_pin_box xMin] - [$gate_pin_box xMax]) / 2) + \
+    abs(([$pin_box yMin] + [$pin_box yMax] - [$gate_pin_box yMin] - [$gate_pin_box yMax]) / 2)}]
+  lassign [centre $gate] x y
+  puts [format "SRAM %s clock gate at %.2f %.2f, output %.2f um from the clock pin" [$inst getName] \
+    [microns $x] [microns $y] [microns $distance]]
 }
-puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
 
 # Spare flops keep their clock pins on their group's tie, so they are no
 # sinks of the tree.
@@ -52,7 +65,7 @@ foreach region [$block getRegions] {
 # tree then reaches the gate early and its registers late.
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [master_of $inst]]} continue
+  if {![string match ICG* [master_of $inst]] || [$inst getName] in $::sram_gates} continue
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} continue
   set sum_x 0
