@@ -20,6 +20,7 @@ module config_sync
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output cfg_t        cfg_pending,
   output logic        cfg_valid,
   input  logic        sof_error,
@@ -48,6 +49,8 @@ module config_sync
   // clk side of the configuration crossing
   logic config_request_sync;
   logic config_acknowledge;
+  logic config_landing;
+  logic pending_clock;
 
   // clk side of the status crossing
   logic [HOLDOFF_W-1:0] holdoff;
@@ -57,6 +60,7 @@ module config_sync
   logic status_snapshot_sof_error;
   logic [15:0] status_snapshot_pictures;
   logic status_start;
+  logic status_clock;
 
   // clear of SOF_ERROR (release 1.1, ECO 1): a one-pclk-cycle pulse,
   // synchronized into clk, whose rising edge clears the flag in ingest
@@ -141,10 +145,19 @@ module config_sync
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n & config_request_sync & !config_acknowledge) begin
-      cfg_pending <= config_snapshot;
-    end
+  // The gate's enable is the landing qualifier, taken from the request's
+  // synchronizer as the crossing scheme requires.
+  assign config_landing = rst_n & config_request_sync & !config_acknowledge;
+
+  clock_gate u_pending_gate (
+    .clk_in     (clk),
+    .enable     (config_landing),
+    .test_enable(scan_en),
+    .clk_out    (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    cfg_pending <= config_snapshot;
   end
 
   // clear of SOF_ERROR: the pulse lasts one pclk cycle whatever follows,
@@ -202,11 +215,17 @@ module config_sync
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n & status_start) begin
-      status_snapshot_sof_error <= sof_error;
-      status_snapshot_pictures <= pictures;
-    end
+  // status snapshot
+  clock_gate u_status_gate (
+    .clk_in     (clk),
+    .enable     (rst_n & status_start),
+    .test_enable(scan_en),
+    .clk_out    (status_clock)
+  );
+
+  always_ff @(posedge status_clock) begin
+    status_snapshot_sof_error <= sof_error;
+    status_snapshot_pictures <= pictures;
   end
 
   sync_cell u_sync_status_request (

@@ -52,6 +52,10 @@ module gradient_unit (
 
   // valid bits of stages 1 and 2, later stages carry a vote bit
   logic [2:1] stage_valid;
+  logic first_stage_clock;
+  logic pipeline_clock;
+  logic strongest_clock;
+  logic directions_clock;
 
   // stage 1: column sums and differences
   logic [9:0]        column_sum [4];
@@ -162,7 +166,17 @@ module gradient_unit (
   assign pair_active = active & (step >= PAIR_FIRST) & (step <= PAIR_LAST);
   assign pair_column = 2'(step + 6'd1);
 
-  always_ff @(posedge clk) begin
+  // Stages 2 to 5, the histogram read and the written bins run while the
+  // step counter does. The last vote is merged at LAST_STEP, so every valid
+  // and vote bit is low when the counter stops and stays low behind the gate.
+  clock_gate u_pipeline_gate (
+    .clk_in     (clk),
+    .enable     (active | ~rst_n),
+    .test_enable(scan_en),
+    .clk_out    (pipeline_clock)
+  );
+
+  always_ff @(posedge pipeline_clock) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
@@ -171,7 +185,14 @@ module gradient_unit (
   end
 
   // stage 1: clamped columns x-1 to x+2 of the pair at x, x+1
-  always_ff @(posedge clk) begin
+  clock_gate u_first_stage_gate (
+    .clk_in     (clk),
+    .enable     (pair_active),
+    .test_enable(scan_en),
+    .clk_out    (first_stage_clock)
+  );
+
+  always_ff @(posedge first_stage_clock) begin
     for (int c = 0; c < 4; c++) begin
       logic [2:0] column;
       logic [7:0] above;
@@ -195,7 +216,7 @@ module gradient_unit (
   end
 
   // stage 2: gradients of both samples
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     for (int s = 0; s < 2; s++) begin
       gradient_x[s] <= $signed({1'b0, column_sum[s + 2]}) - $signed({1'b0, column_sum[s]});
       gradient_y[s] <= 11'(column_difference[s]) + 11'(column_difference[s + 1]) * 11'sd2 + 11'(column_difference[s + 2]);
@@ -203,7 +224,7 @@ module gradient_unit (
   end
 
   // stage 3: magnitudes, family, divisor and weight
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     for (int s = 0; s < 2; s++) begin
       logic [9:0] magnitude_x;
       logic [9:0] magnitude_y;
@@ -225,7 +246,7 @@ module gradient_unit (
 
   // stage 4: 32 |v| against the odd multiples of d. A negative v compares
   // with one added, which turns the strict test into >= for that side.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     for (int s = 0; s < 2; s++) begin
       logic [14:0] scaled;
 
@@ -241,7 +262,7 @@ module gradient_unit (
   end
 
   // stage 5: thermometer count and bin, mode 3 being bin 0
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     for (int s = 0; s < 2; s++) begin
       logic [14:0] level;
       logic [3:0] count;
@@ -263,7 +284,7 @@ module gradient_unit (
   // Histogram read. The two ports read distinct bins, since equal bins of
   // a pair merge into one vote here. A bin written in this cycle is taken
   // from the write stage.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     logic same_bin;
 
     same_bin = vote[0] & vote[1] & (vote_bin[0] == vote_bin[1]);
@@ -283,7 +304,7 @@ module gradient_unit (
     read_weight[1] <= 12'(vote_weight[1]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     if (!rst_n) begin
       read_valid[0] <= 1'b0;
       read_valid[1] <= 1'b0;
@@ -342,14 +363,14 @@ module gradient_unit (
   assign bin_value[63] = 16'd0;
 
   // written bins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     for (int s = 0; s < 2; s++) begin
       update_bin[s] <= read_bin[s];
       update_value[s] <= write_value[s];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clock) begin
     if (!rst_n) begin
       update_valid[0] <= 1'b0;
       update_valid[1] <= 1'b0;
@@ -368,7 +389,16 @@ module gradient_unit (
     return {value_a, ~bin_a} > {value_b, ~bin_b};
   endfunction
 
-  always_ff @(posedge clk) begin
+  // Without a written bin or a clear the list keeps its order and only the
+  // data of empty entries would change, which nothing reads.
+  clock_gate u_strongest_gate (
+    .clk_in     (clk),
+    .enable     (update_valid[0] | update_valid[1] | clear_all),
+    .test_enable(scan_en),
+    .clk_out    (strongest_clock)
+  );
+
+  always_ff @(posedge strongest_clock) begin
     logic [5:0]  candidate_bin [5];
     logic [15:0] candidate_value [5];
     logic        candidate_valid [5];
@@ -441,11 +471,16 @@ module gradient_unit (
   end
 
   // directions, mode 3 being bin 0
-  always_ff @(posedge clk) begin
-    if (result_load) begin
-      for (int k = 0; k < 3; k++) begin
-        fr_dirs[7 * k +: 7] <= strong_valid[k] ? 7'(strong_bin[k]) + 7'd3 : NO_DIRECTION;
-      end
+  clock_gate u_directions_gate (
+    .clk_in     (clk),
+    .enable     (result_load),
+    .test_enable(scan_en),
+    .clk_out    (directions_clock)
+  );
+
+  always_ff @(posedge directions_clock) begin
+    for (int k = 0; k < 3; k++) begin
+      fr_dirs[7 * k +: 7] <= strong_valid[k] ? 7'(strong_bin[k]) + 7'd3 : NO_DIRECTION;
     end
   end
 

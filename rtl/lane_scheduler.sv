@@ -76,6 +76,8 @@ module lane_scheduler #(
   logic [6:0] sequence_base;
   logic [1:0] sequence_sub_block;
   logic [64:0] sequence_filter;
+  logic plane_clock;
+  logic filter_clock;
 
   // per-lane copies of the sequence
   logic [LANES-1:1] delay_valid;
@@ -141,18 +143,31 @@ module lane_scheduler #(
 
   // Only round 0 reads the plane parameters, so they are taken with the
   // decision, which gives lane 1 a cycle to hold its own copy.
-  always_ff @(posedge clk) begin
-    if (start) begin
-      plane_a <= fr_plane_a;
-      plane_b <= fr_plane_b;
-      plane_c <= fr_plane_c;
-    end
+  clock_gate u_plane_gate (
+    .clk_in     (clk),
+    .enable     (start),
+    .test_enable(scan_en),
+    .clk_out    (plane_clock)
+  );
+
+  always_ff @(posedge plane_clock) begin
+    plane_a <= fr_plane_a;
+    plane_b <= fr_plane_b;
+    plane_c <= fr_plane_c;
   end
 
-  always_ff @(posedge clk) begin
+  // filter bits, one round at a time
+  clock_gate u_filter_gate (
+    .clk_in     (clk),
+    .enable     (start | (sequence_valid & (sequence_sub_block == 2'd3))),
+    .test_enable(scan_en),
+    .clk_out    (filter_clock)
+  );
+
+  always_ff @(posedge filter_clock) begin
     if (start) begin
       sequence_filter <= fr_cfg.filter;
-    end else if (sequence_valid & (sequence_sub_block == 2'd3)) begin
+    end else begin
       sequence_filter <= sequence_filter >> LANES;
     end
   end

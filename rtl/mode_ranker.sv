@@ -11,6 +11,7 @@ module mode_ranker #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic [LANES-1:0]         lane_satd_valid,
   input  logic [LANES-1:0][16:0]   lane_satd,
@@ -53,6 +54,7 @@ module mode_ranker #(
   logic [8:0] next_x;
   logic [8:0] next_y;
   logic next_pic_last;
+  logic next_clock;
 
   // block being costed
   logic [20:0] block_rate2;
@@ -63,6 +65,7 @@ module mode_ranker #(
   logic [8:0] block_x;
   logic [8:0] block_y;
   logic block_pic_last;
+  logic block_clock;
 
   // lane results
   logic arrive_valid;
@@ -122,22 +125,29 @@ module mode_ranker #(
   (* keep = "true" *) logic [ENTRIES-1:0] insert_keep [COPIES];
   logic [KEY_W-1:0] list_key [ENTRIES];
   logic list_done;
+  (* keep = "true" *) logic [6:0] list_head;
 
   // record context of the block in the list
   logic [20:0] record_dirs;
   logic [8:0] record_x;
   logic [8:0] record_y;
   logic record_pic_last;
+  logic record_clock;
 
-  always_ff @(posedge clk) begin
-    if (blk_start) begin
-      next_lambda <= blk_lambda;
-      next_discount <= blk_discount;
-      next_dirs <= blk_dirs;
-      next_x <= blk_x;
-      next_y <= blk_y;
-      next_pic_last <= blk_pic_last;
-    end
+  clock_gate u_next_gate (
+    .clk_in     (clk),
+    .enable     (blk_start),
+    .test_enable(scan_en),
+    .clk_out    (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    next_lambda <= blk_lambda;
+    next_discount <= blk_discount;
+    next_dirs <= blk_dirs;
+    next_x <= blk_x;
+    next_y <= blk_y;
+    next_pic_last <= blk_pic_last;
   end
 
   // at most one lane reports in a cycle
@@ -159,17 +169,22 @@ module mode_ranker #(
   // The block context moves on with its first SATD, and lambda times the
   // bits, with and without the discount, is formed on the way. The previous
   // block's last key is at least three cycles ahead and past the rate stage.
-  always_ff @(posedge clk) begin
-    if (arrive_valid & arrive_first) begin
-      block_rate2 <= {next_lambda, 1'b0};
-      block_rate7 <= {next_lambda, 3'b0} - 23'(next_lambda);
-      block_rate2_less <= $signed({1'b0, next_lambda, 1'b0}) - $signed(22'(next_discount));
-      block_rate7_less <= $signed({1'b0, next_lambda, 3'b0}) - $signed(24'(next_lambda)) - $signed(24'(next_discount));
-      block_dirs <= next_dirs;
-      block_x <= next_x;
-      block_y <= next_y;
-      block_pic_last <= next_pic_last;
-    end
+  clock_gate u_block_gate (
+    .clk_in     (clk),
+    .enable     (arrive_valid & arrive_first),
+    .test_enable(scan_en),
+    .clk_out    (block_clock)
+  );
+
+  always_ff @(posedge block_clock) begin
+    block_rate2 <= {next_lambda, 1'b0};
+    block_rate7 <= {next_lambda, 3'b0} - 23'(next_lambda);
+    block_rate2_less <= $signed({1'b0, next_lambda, 1'b0}) - $signed(22'(next_discount));
+    block_rate7_less <= $signed({1'b0, next_lambda, 3'b0}) - $signed(24'(next_lambda)) - $signed(24'(next_discount));
+    block_dirs <= next_dirs;
+    block_x <= next_x;
+    block_y <= next_y;
+    block_pic_last <= next_pic_last;
   end
 
   // input stage
@@ -191,13 +206,19 @@ module mode_ranker #(
   assign input_discounted = (input_mode == block_dirs[6:0]) | (input_mode == block_dirs[13:7])
                           | (input_mode == block_dirs[20:14]);
 
-  always_ff @(posedge clk) begin
-    if (input_valid & input_last) begin
-      record_dirs <= block_dirs;
-      record_x <= block_x;
-      record_y <= block_y;
-      record_pic_last <= block_pic_last;
-    end
+  // record context
+  clock_gate u_record_gate (
+    .clk_in     (clk),
+    .enable     (input_valid & input_last),
+    .test_enable(scan_en),
+    .clk_out    (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    record_dirs <= block_dirs;
+    record_x <= block_x;
+    record_y <= block_y;
+    record_pic_last <= block_pic_last;
   end
 
   // rate stage
@@ -367,9 +388,21 @@ module mode_ranker #(
     end
   end
 
-  // winner as the last insert lands
-  assign winner_valid = insert_valid & insert_last;
-  assign winner_mode = insert_new[0][0] ? insert_key[6:0] : list_key[0][6:0];
+  // Winner as the last insert lands. winner_valid is its own copy of
+  // insert_valid & insert_last, loaded from the same compare stage, because
+  // it enables the winners' clock gate and the insert stage must gain no load.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      winner_valid <= 1'b0;
+    end else begin
+      winner_valid <= compare_valid & compare_last;
+    end
+  end
+
+  // The head is kept as one net, so the winners' logic in mpm_store reads it
+  // and adds no pins to the list.
+  assign list_head = insert_new[0][0] ? insert_key[6:0] : list_key[0][6:0];
+  assign winner_mode = list_head;
 
   // record
   assign rq_valid = list_done;

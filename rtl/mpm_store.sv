@@ -36,18 +36,21 @@ module mpm_store (
   logic next_left_previous;
   logic next_above_previous;
   logic next_one_tile;
+  logic next_clock;
 
   // block being costed
   logic [8:0] block_x;
   logic [8:0] block_y;
   logic block_tile_last;
   logic block_one_tile;
+  logic block_clock;
 
   // winners
   logic [6:0] previous_winner;
   logic [6:0] latest_winner;
   logic [6:0] column_winner [8];
   logic [6:0] row_winner [8];
+  logic winners_clock;
 
   // neighbours of the next block
   logic [6:0] left_next;
@@ -62,20 +65,26 @@ module mpm_store (
   logic push;
   logic pop;
   logic clear;
+  logic queue_clock;
 
   // The block before the next one is its left or above neighbour whenever
   // the tile is one block tall or wide. Its winner may land in the same
   // cycle as the advance, so it is taken from the ranker directly.
-  always_ff @(posedge clk) begin
-    if (blk_start) begin
-      next_x <= blk_x;
-      next_y <= blk_y;
-      next_width_m1 <= blk_width_m1;
-      next_pic_first <= blk_pic_first;
-      next_tile_last <= blk_tile_last;
-      next_left_previous <= (block_x + 9'd1 == blk_x) & (block_y == blk_y);
-      next_above_previous <= (block_x == blk_x) & (block_y + 9'd1 == blk_y);
-    end
+  clock_gate u_next_gate (
+    .clk_in     (clk),
+    .enable     (blk_start),
+    .test_enable(scan_en),
+    .clk_out    (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    next_x <= blk_x;
+    next_y <= blk_y;
+    next_width_m1 <= blk_width_m1;
+    next_pic_first <= blk_pic_first;
+    next_tile_last <= blk_tile_last;
+    next_left_previous <= (block_x + 9'd1 == blk_x) & (block_y == blk_y);
+    next_above_previous <= (block_x == blk_x) & (block_y + 9'd1 == blk_y);
   end
 
   assign latest_winner = winner_valid ? winner_mode : previous_winner;
@@ -100,7 +109,15 @@ module mpm_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // block being costed
+  clock_gate u_block_gate (
+    .clk_in     (clk),
+    .enable     (mpm_advance | ~rst_n),
+    .test_enable(scan_en),
+    .clk_out    (block_clock)
+  );
+
+  always_ff @(posedge block_clock) begin
     if (!rst_n) begin
       block_x <= '0;
       block_y <= '0;
@@ -108,7 +125,7 @@ module mpm_store (
       block_one_tile <= 1'b0;
       mpm_left <= rmd_pkg::MODE_DC;
       mpm_above <= rmd_pkg::MODE_DC;
-    end else if (mpm_advance) begin
+    end else begin
       block_x <= next_x;
       block_y <= next_y;
       block_tile_last <= next_tile_last;
@@ -118,14 +135,20 @@ module mpm_store (
     end
   end
 
-  // winners of the block just ranked
-  always_ff @(posedge clk) begin
-    if (winner_valid) begin
-      previous_winner <= winner_mode;
-      row_winner[block_x[2:0]] <= winner_mode;
-      if (block_x[2:0] == 3'd7) begin
-        column_winner[block_y[2:0]] <= winner_mode;
-      end
+  // Winners of the block just ranked. winner_valid comes from the ranker's
+  // own register copy, so this gate puts no load on the insert loop.
+  clock_gate u_winners_gate (
+    .clk_in     (clk),
+    .enable     (winner_valid),
+    .test_enable(scan_en),
+    .clk_out    (winners_clock)
+  );
+
+  always_ff @(posedge winners_clock) begin
+    previous_winner <= winner_mode;
+    row_winner[block_x[2:0]] <= winner_mode;
+    if (block_x[2:0] == 3'd7) begin
+      column_winner[block_y[2:0]] <= winner_mode;
     end
   end
 
@@ -154,7 +177,14 @@ module mpm_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_queue_gate (
+    .clk_in     (clk),
+    .enable     (push | pop | clear | (|queue_move) | ~rst_n),
+    .test_enable(scan_en),
+    .clk_out    (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
     if (!rst_n | clear) begin
       queue_valid <= '0;
     end else begin

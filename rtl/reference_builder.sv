@@ -43,7 +43,11 @@ module reference_builder (
   logic left_clock;
   logic top_clock;
   logic right_clock;
+  logic below_clock;
   logic smooth_clock;
+  logic sum_clock;
+  logic total_clock;
+  logic scale_clock;
 
   logic smooth_stage;
   logic sum_stage;
@@ -119,7 +123,15 @@ module reference_builder (
     right_group <= ref_write[25] ? ref_data[200 +: 64] : {8{fill_right}};
   end
 
-  always_ff @(posedge clk) begin
+  // below group and corner
+  clock_gate u_below_gate (
+    .clk_in     (clk),
+    .enable     ((|ref_write[7:0]) | ref_write[16] | ref_final),
+    .test_enable(scan_en),
+    .clk_out    (below_clock)
+  );
+
+  always_ff @(posedge below_clock) begin
     for (int k = 0; k < 8; k++) begin
       if (ref_write[k]) begin
         below_group[8 * k +: 8] <= ref_data[8 * k +: 8];
@@ -190,7 +202,14 @@ module reference_builder (
   end
 
   // partial sums
-  always_ff @(posedge clk) begin
+  clock_gate u_sum_gate (
+    .clk_in     (clk),
+    .enable     (sum_stage),
+    .test_enable(scan_en),
+    .clk_out    (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     for (int q = 0; q < 4; q++) begin
       int first;
 
@@ -205,21 +224,31 @@ module reference_builder (
   end
 
   // totals
-  always_ff @(posedge clk) begin
+  clock_gate u_total_gate (
+    .clk_in     (clk),
+    .enable     (total_stage),
+    .test_enable(scan_en),
+    .clk_out    (total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
     horizontal_gradient <= weighted_sum(horizontal_difference);
     vertical_gradient <= weighted_sum(vertical_difference);
-    if (total_stage) begin
-      fr_dc <= 8'((12'(dc_quarter_sum[0]) + 12'(dc_quarter_sum[1]) + 12'(dc_quarter_sum[2]) + 12'(dc_quarter_sum[3]) + 12'd8) >> 4);
-      fr_plane_a <= {1'b0, corner_sum, 4'b0000};
-    end
+    fr_dc <= 8'((12'(dc_quarter_sum[0]) + 12'(dc_quarter_sum[1]) + 12'(dc_quarter_sum[2]) + 12'(dc_quarter_sum[3]) + 12'd8) >> 4);
+    fr_plane_a <= {1'b0, corner_sum, 4'b0000};
   end
 
   // plane slopes
-  always_ff @(posedge clk) begin
-    if (scale_stage) begin
-      fr_plane_b <= plane_slope(horizontal_gradient);
-      fr_plane_c <= plane_slope(vertical_gradient);
-    end
+  clock_gate u_scale_gate (
+    .clk_in     (clk),
+    .enable     (scale_stage),
+    .test_enable(scan_en),
+    .clk_out    (scale_clock)
+  );
+
+  always_ff @(posedge scale_clock) begin
+    fr_plane_b <= plane_slope(horizontal_gradient);
+    fr_plane_c <= plane_slope(vertical_gradient);
   end
 
 endmodule

@@ -106,6 +106,7 @@ module rmd_top
     .status_pictures   (status_pictures),
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .cfg_pending       (cfg_pending),
     .cfg_valid         (cfg_valid),
     .sof_error         (sof_error),
@@ -432,6 +433,7 @@ module rmd_top
   ) u_mode_ranker (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .lane_satd_valid (lane_satd_valid),
     .lane_satd       (lane_satd),
     .lane_satd_mode  (lane_satd_mode),
