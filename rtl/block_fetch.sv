@@ -186,7 +186,8 @@ module block_fetch
       end else begin
         tile_x <= tile_x + 6'd1;
       end
-    end else if (publish) begin
+    end else begin
+      // publish, the gate's only other opening
       if (tile_end) begin
         block_valid <= 1'b0;
       end else if (row_end) begin

@@ -169,9 +169,10 @@ module record_queue (
 
   always_ff @(posedge staging_clock) begin
     if (!rec_valid | rec_ready) begin
+      // behind the gate an empty skid stage means a word is being pushed
       if (skid_valid) begin
         rec_data <= skid_data;
-      end else if (push) begin
+      end else begin
         rec_data <= push_data;
       end
     end else if (push) begin
