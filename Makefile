@@ -28,7 +28,7 @@ include tools/tools.mk
 
 FLOORPLAN_INPUTS := flow/config.mk flow/util.tcl flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/macros_on_track.tcl \
 	flow/regions.tcl flow/pdn.tcl flow/pins.tcl constraints/flow.sdc constraints/common.sdc signoff/release-1.1-pins.def
-PLACE_INPUTS := flow/sram_gates.tcl flow/scan_stitch.tcl flow/spares.tcl flow/revision_ties.tcl flow/region_members.tcl flow/place_repair.tcl flow/slvt_cones.tcl tools/tools.mk
+PLACE_INPUTS := flow/bus_repeaters.tcl flow/sram_gates.tcl flow/scan_stitch.tcl flow/spares.tcl flow/revision_ties.tcl flow/region_members.tcl flow/place_repair.tcl flow/slvt_cones.tcl tools/tools.mk
 
 .PHONY: all synth floorplan place check-place report-place ci-place ci clean FORCE
 all: place

@@ -38,6 +38,8 @@ if {[llength $changed]} {
 }
 puts "Spare cells: [dict size $spare_masters], none swapped, resized or removed by the SLVT swap and setup repair"
 
+source flow/bus_repeaters.tcl
+
 source flow/region_members.tcl
 detailed_placement
 check_placement
