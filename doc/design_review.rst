@@ -786,3 +786,93 @@ itself has not been run yet.
      - run 027 (free-running registers by unit with the duty of such an
        enable); in the recovery, the ranker loop's own check (``make
        ranker-loop``) and setup at 909 ps in release 3.0's sign-off
+
+The recovery's second step
+--------------------------
+
+Two findings, P4 and P5, came from reading the baseline (run 027) and
+release 3.0's sources on the grade's flow (run 028). The plan's
+subsection on the recovery's second step was then reviewed against the
+requirements and the whole plan, and three faults (P6 to P8) were found
+and fixed in the plan before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P4
+     - The source port held both ends of its window on the tile buffers'
+       pins. Run 028's worst setup path is ``src_data[62]`` into tile
+       buffer 1's data pins through eight hold buffers (+17.7 ps) and its
+       worst hold path ``src_data[114]`` into tile buffer 0 (+5.4 ps),
+       since the port drives the macro against its 50 ps of setup and of
+       hold with a 0 ps minimum input delay. The SRAM gate then moves the
+       macro's clock.
+     - medium
+     - The accepted beat is registered in ``tile_ingest`` with its buffer
+       select and word address, and the tile buffers are written from that
+       register (specification, "The recovery as built").
+     - setup and hold on the source port at SS and FF and the hold buffers
+       by class in release 3.0's trials and sign-off (runs 029 to 032);
+       the locked bench
+   * - P5
+     - The MPM winners' enable ``insert_valid & insert_last`` is made from
+       the ranker's insert-stage registers, which match the insert loop's
+       pattern, so a gate enable there adds a load to a loop register.
+     - low
+     - ``winner_valid`` is a register of its own, loaded from the compare
+       stage in the cycle in which the insert stage loads, and the list
+       head reaches the winners through one kept net. ``insert_valid`` and
+       ``insert_last`` keep one load each, and no bit of ``list_key[0]``
+       gains one.
+     - the ranker loop's own check (``make ranker-loop``) and setup at
+       909 ps on release 3.0's final layout; equivalence of the MPM store
+       with and without its gates
+   * - P6
+     - The registered last beat of a tile lands after the fill state has
+       moved on. Beat 255 of buffer 0 is accepted at edge k, the fill
+       state marks buffer 0 full and turns to buffer 1 (``src_ready``
+       unchanged), and word 255 is written at k+1. A write enable taken
+       from "the buffer being filled" loses word 255 of every tile, and a
+       read granted for k+1 meets the write on the single port.
+     - medium
+     - The registered beat carries its buffer select and word address, and
+       each buffer's gate enable is that buffer's ``ce``, which comes from
+       the registered write and the read requests. The read side counts a
+       tile full from the registered write of word 255 and takes the
+       tile's configuration from a copy made at that write, so a one-tile
+       picture followed at once by the next ``src_sof`` keeps its own
+       settings. No read is granted while a buffer is written.
+     - the SRAM wrappers' enable assertion and ingest's no-read-while-written
+       assertion in every run of the locked bench (both seen to fail on a
+       bad input: an enable one cycle late, reads swapped between the
+       buffers); the locked bench's idle and back-to-back runs
+   * - P7
+     - The plan held that the record buffer's ``ce`` contains
+       ``rec_ready`` (909 - 500 - 30 - 50 = 329 ps inside) and that the
+       SRAM gate would move that path.
+     - medium
+     - The case does not arise in this design, and nothing was changed.
+       Beats leave through a two-entry skid buffer since release 1.0, and
+       the buffer's read is decided from ``word_ready`` and
+       ``skid_valid``, so ``rec_ready`` reaches only the output and skid
+       registers (379 ps inside, integration notes, Port budgets). Records
+       still leave back to back and hold while stalled.
+     - the record port's budgets at SS and FF in release 3.0's sign-off;
+       the locked bench's backpressure run
+   * - P8
+     - The goal's margin was misstated. 65.01 - 13.1 = 51.9 mW against
+       54.0 mW leaves 2.1 mW, 16% of the estimate, and it must also absorb
+       a new layout's 0.5 mW (run 028), the source register and the new
+       gates' clock pins. The plan's breakdown counted the SRAMs' 0.52 mW
+       of leakage twice.
+     - low
+     - The plan states the margin and what it must absorb, and the source
+       register is gated from ``src_ready``. The goal stays at 54.0 mW.
+     - release 3.0's sign-off power, with each measure's measured saving
+       against its estimate (runs 029 to 032)

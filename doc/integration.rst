@@ -94,17 +94,20 @@ Port budgets
 
 A port budget is the time the chip may spend outside the block, counted
 from the mean clock arrival at the block's registers. Releases 2.0 to 2.2
-keep the budgets of release 1.1 in picoseconds, so the chip's side of every
-port is unchanged and the block's side gives up the 91 ps of the shorter
-period (specification, "Budgets at 909 ps"). The inside share below is the
-period less the budget and the setup uncertainty (30 ps on clk, 300 ps on
-pclk). The source inputs also lose the tile buffers' 50 ps setup, because
+keep the budgets of release 1.1 in picoseconds, and so does release 3.0,
+so the chip's side of every port is unchanged and the block's side gives
+up the 91 ps of the shorter period (specification, "Budgets at 909 ps").
+The inside share below is the period less the budget and the setup
+uncertainty (30 ps on clk, 300 ps on pclk). Up to release 2.2 the source
+inputs also lose the tile buffers' 50 ps setup (429 ps inside), because
 ``src_data`` and ``src_valid`` drive the macros' pins without a register.
+Release 3.0 registers the accepted beat, so they end at registers as the
+table gives.
 
 ============================= ====== ========= ================ =======
 Ports                         Clock  Budget    Inside at 909 ps Shift
 ============================= ====== ========= ================ =======
-``src_valid``, ``src_sof``,   clk    400 ps    429 ps           3 ns
+``src_valid``, ``src_sof``,   clk    400 ps    479 ps           3 ns
 ``src_data`` (in)
 ``src_ready`` (out)           clk    400 ps    479 ps           3 ns
 ``rec_ready`` (in)            clk    500 ps    379 ps           3 ns

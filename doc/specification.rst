@@ -557,7 +557,10 @@ Clock trees
 -----------
 
 Each clock has a buffered tree from its port to every register and SRAM
-clock pin; the SRAMs hang on the register tree's leaf buffers. The pclk
+clock pin. Up to release 2.2 the SRAMs hang on the register tree's leaf
+buffers. In release 3.0 each SRAM clock pin is driven by its own clock gate
+(Release 3.0 and the power recovery), and the tree is built through the
+four gates. The pclk
 tree's root is delayed to the clk tree's mean arrival, so that the scan
 chain that passes from pclk to clk flops shifts with the lockup latch's
 half cycle to spare. Measured on the final layout with its extracted
@@ -931,17 +934,20 @@ Budgets at 909 ps
 -----------------
 
 The outside share of each port stays as it was, so the inside share loses
-the whole 91 ps. The source inputs need care. ``src_data`` drives the tile
-buffers' data pins directly and ``src_valid`` their enable, write enable
-and address mux, so the macro's 50 ps setup comes off as well, and 429 ps
-remain inside, not the 479 ps that a register would leave. The same nets
-carry the hold buffers for the macro's 50 ps hold at FF, since the minimum
-input delay is 0 ps.
+the whole 91 ps. The source inputs needed care. Up to release 2.2,
+``src_data`` drove the tile buffers' data pins directly and ``src_valid``
+their enable, write enable and address mux, so the macro's 50 ps setup came
+off as well and 429 ps remained inside. The same nets carried the hold
+buffers for the macro's 50 ps hold at FF, since the minimum input delay is
+0 ps. Release 3.0 registers the accepted beat in ``tile_ingest`` (Release
+3.0 and the power recovery), so the source inputs end at registers with
+479 ps inside, as the table gives for release 3.0.
 
 ============================================ ======= =================================
 Path                                         Outside Inside at 909 ps
 ============================================ ======= =================================
-Source inputs into the tile buffers          400 ps  909 - 400 - 30 - 50 = 429 ps
+Source inputs into the beat register (3.0)   400 ps  909 - 400 - 30 = 479 ps
+Source inputs into the tile buffers (2.2)    400 ps  909 - 400 - 30 - 50 = 429 ps
 Source output (``src_ready``)                400 ps  909 - 400 - 30 = 479 ps
 Records, each way                            500 ps  909 - 500 - 30 = 379 ps
 Bus, west pin to rank 1 and rank 2 to east   450 ps  909 - 450 - 30 = 429 ps each
@@ -1506,6 +1512,66 @@ cycle, a quarter of the bus's data words and all of its sideband changing
 each cycle, at 909 ps. A saving that comes from a different workload is
 no saving. Power and drop remain estimates, because the SRAM views are
 typical only.
+
+The recovery as built
+---------------------
+
+Source beat register. Ingest registers each accepted beat with its buffer
+select and word address, and the tile buffers are written from that
+register in the next cycle. ``src_ready`` keeps its definition, so the
+write side still counts a buffer as full from the accept of its last
+beat. The read side counts it full only from the registered write of word
+255, one cycle later, and the tile's configuration reaches fetch from a
+copy taken at that write. The copy matters for a picture of one tile
+followed at once by the next ``src_sof``. Beat 255 of picture P is
+accepted into buffer b at edge k, word 255 is written in cycle k+1 while
+the first beat of picture Q is accepted into the other buffer, and both
+``picture_cfg`` (Q's snapshot) and the read side's copy load at edge k+1.
+Fetch takes buffer b in cycle k+2 and copies P's settings from the read
+side's copy, where ``picture_cfg`` already holds Q's. A fetch read and a
+write never meet on a macro's single port, because a buffer is written
+only while the read side holds it empty, and an assertion in ingest checks
+it in every simulation. The data, select and address flops sit behind a
+gate opened by ``src_ready`` and load only on an accept, so ``src_valid``
+reaches a multiplexer select and no gate enable.
+
+SRAM gates. With the beat register, every term of each macro's ``ce``
+comes from registers, so each gate's enable is that macro's ``ce``
+itself, which is also the lowest early enable that covers it:
+
+================ ================================================================
+SRAM             Gate enable (equal to the macro's ``ce``)
+================ ================================================================
+tile buffer k    the registered beat's write into buffer k, or ``fetch_read``
+                 while buffer k is read, where ``fetch_read`` is
+                 ``grad_row_request | read_running & step_tile``, the two
+                 requests ahead of their arbitration
+line buffer      the read sequence's line steps, or the line write
+                 (``return_issued`` at step 17 of the tile's last block row)
+record buffer    a record written (``rq_valid``), the last beat of a record
+                 leaving with more stored, or a read again while stored
+================ ================================================================
+
+``rec_ready`` reaches no record buffer pin and never did: beats leave
+through the two-entry skid buffer, and the buffer's read is decided from
+``word_ready`` and ``skid_valid``. The gate is the kit's SLVT ICGx5, placed
+beside the macro's clock pin, because the ICGx2 of ``clock_gate`` takes 89
+ps into the pin at SS and gives it a 160 ps edge, and the ICGx5 takes 47
+ps with a 61 ps edge, close to the tree's SLVT leaf buffers. The tree is
+built through the four gates and balances each SRAM pin against the
+registers around it.
+
+Register groups. The 24 groups of run 027, 1,832 flops in all, sit behind
+27 gates with enables from registers, and so do the beat register and the
+read side's copy of the configuration (261 flops). 1,701 ``clk`` registers
+stay free: the bus ranks (1,088),
+the ranker's list, insert and cost stages, the scheduler's sequence and
+small control. The MPM winners' enable is a register of its own, loaded
+from the ranker's compare stage in the same cycle as the insert stage's
+valid and last bits, so no register of the insert loop gains a load. The
+gradient unit's vote bits carry no reset and flush through the pipeline
+while the core reset holds its gate open, which takes 4 cycles, well
+inside the 32-cycle minimum of ``rst_n`` (Reset lengths at 909 ps).
 
 Every other target of ``rmd-1100`` holds in release 3.0: setup and hold
 in both modes at every corner, the ranker's insert loop as a true

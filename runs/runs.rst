@@ -37,6 +37,9 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 026 a5f30d0 release (v)    +46.4     0        +4.9      none     0       16,925     026-release-2.2.rst
 027 8c766ac power (w)      +46.4     0        +4.9      none     0       16,925     027-power-baseline.rst
 028 2df5639 sign-off (x)   +17.7     0        +5.4      none (c) 0       17,033     028-release-3.0-sources.rst
+029 b1a72b7 GDS (y)        +80.4     0        +6.0      none (c) 0 (z)   17,276     029-trial-sram-gates.rst
+030 32ea07b GDS (y)        +33.9     0        +6.8      none (c) 0 (z)   17,158     030-trial-register-groups.rst
+031 32ea07b GDS (y)        +8.4      0        +5.3      none (c) 0 (z)   17,118     031-trial-bus-repeaters.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -105,3 +108,8 @@ Notes:
   power check, 64.47 mW; the timing, DRC and area figures are run 025's.
 * (x) release 3.0's sources on main's flow, level rmd-1100 (SIGNOFF PASS,
   every own check passing); the figures were recorded.
+* (y) trials of the power recovery on level rmd-1100-lp: a clean clone
+  built to GDS and the sign-off's parasitics, slack and power checks
+  (029 also its clocks and electrical checks); area is the flow's cells,
+  taps and macros, and run 031 had the bus plan switched on over 32ea07b.
+* (z) the router's count; the sign-off's DRC did not run.

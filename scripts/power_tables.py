@@ -28,7 +28,8 @@ GLUE = [("repair buffers", r"^(rebuffer|load_slew|split|wire|max_length)\d"),
         ("scan enable buffers", r"^scan_enable_"),
         ("port and scan port buffers", r"^(input|output|port_buffer_|scan_in_buffer_|scan_out_buffer_)\d*"),
         ("synthesized top-level cells", r"^_\d+_$"),
-        ("scan lockup latch", r"^scan_lockup_")]
+        ("scan lockup latch", r"^scan_lockup_"),
+        ("planned bus repeaters", r"^bus_(in_inverter|rank_inverter|repeater|out_inverter|gate_inverter)_\d+$")]
 VT = [("SLVT", "_ASAP7_75t_SL"), ("LVT", "_ASAP7_75t_L"), ("RVT", "_ASAP7_75t_R")]
 
 # Tolerances: report.json carries unrounded sums, so its figures must match to
