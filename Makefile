@@ -371,16 +371,20 @@ power-tables:
 	$(PYTHON) scripts/power_tables.py --netlist $(POWER_OUT)/netlist.tsv --hold $(POWER_OUT)/hold_buffers.tsv \
 	  --signoff $(POWER_SIGNOFF) --limits $(POWER_LIMITS) --out $(POWER_OUT)
 
-# SRAM accesses, early SRAM enables and register group enables
+# SRAM accesses and clock gate enables
 #
-# power-probe runs the workload on the RTL with tb/power_probe.sv bound in,
-# and sram-gate-slack estimates the setup slack of each early enable at a
-# clock gate beside its SRAM on a final layout, with the sign-off's slow
-# parasitics. POWER_PROBE_SOURCES names another checkout whose rtl/, tb/ and
-# tests/cases/ are simulated instead of this one's, and
-# POWER_PROBE_ARGS=+power_probe_late checks the enables a cycle late, which
-# must fail. SRAM_GATE_LAYOUT and SRAM_GATE_SPEF can name another build's
-# layout and parasitics. Neither target changes a layout.
+# power-probe runs the workload on the RTL with tb/power_probe.sv bound in:
+# each SRAM's accesses and its gate's enable, and every clock gate's duty with
+# the share of its open cycles in which its registers change. It fails on a
+# cycle with ce high and the gate closed, or on a register change with its
+# gate's enable low, and POWER_PROBE_ARGS=+power_probe_late checks against
+# the enables of a cycle before, which must fail. sram-gate-slack estimates
+# the setup slack of release 2.1's early enables at a gate beside each SRAM
+# on release 2.1's layout (run 027); release 3.0's gates are timed by the
+# sign-off. POWER_PROBE_SOURCES names another checkout whose rtl/, tb/ and
+# tests/cases/ are simulated instead of this one's. SRAM_GATE_LAYOUT and
+# SRAM_GATE_SPEF can name another build's layout and parasitics. Neither
+# target changes a layout.
 POWER_PROBE_SOURCES ?= .
 POWER_PROBE_OUT     ?= $(BUILD_DIR)/power_probe
 POWER_PROBE_ARGS    ?=

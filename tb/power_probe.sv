@@ -1,288 +1,218 @@
-// SRAM accesses and clock enables of rmd_top over a testbench run.
-//
-// Bound into rmd_top, the probe counts the cycles in which each SRAM is
-// enabled, written and read, and those in which each candidate clock enable
-// is high, from the release of the core reset to the last record. It builds
-// each SRAM's early enable from registers, and fails the run on a cycle with
-// ce high and the early enable low, or on a load of a register group in a
-// cycle with the group's enable low.
+// SRAM accesses, clock gate enables and gated register activity of rmd_top over a testbench run.
+
+package power_probe_pkg;
+
+  // one clock gate, or the registers behind one
+  class activity;
+    string path;
+    int flops = -1;
+    longint cycles = 0;
+    longint enabled = 0;
+    longint changed = 0;
+    longint stray = 0;
+    longint final_cycles = 0;
+    longint final_enabled = 0;
+    longint final_changed = 0;
+    longint final_stray = 0;
+
+    function new(input string path);
+      this.path = path;
+    endfunction
+
+    function void close();
+      final_cycles = cycles;
+      final_enabled = enabled;
+      final_changed = changed;
+      final_stray = stray;
+    endfunction
+  endclass
+
+  // The window opens and closes on the falling edge of clk, so every probe
+  // counts the same rising edges whatever order the simulator runs them in.
+  bit window = 1'b0;
+  bit late_check = 1'b0;
+  int shown_strays = 0;
+  activity gates [$];
+  activity groups [$];
+
+  // path of a bound probe without its own instance name
+  function automatic string parent_path(input string path);
+    for (int i = path.len() - 1; i >= 0; i--) begin
+      if (path[i] == ".") begin
+        return path.substr(0, i - 1);
+      end
+    end
+    return path;
+  endfunction
+
+endpackage
+
+// Bound into every clock_gate
+module power_gate_probe (
+  input logic clk_in,
+  input logic enable
+);
+
+  power_probe_pkg::activity counts;
+
+  initial begin
+    counts = new(power_probe_pkg::parent_path($sformatf("%m")));
+    power_probe_pkg::gates.push_back(counts);
+  end
+
+  always @(posedge clk_in) begin
+    if (power_probe_pkg::window) begin
+      counts.cycles++;
+      if (enable === 1'b1) begin
+        counts.enabled++;
+      end
+    end
+  end
+
+endmodule
+
+// Bound beside a gate, with the registers that its clock drives
+module power_group_probe #(
+  parameter string GATE = "",
+  parameter string ARRAY = "",
+  parameter int INDEX = 0,
+  parameter int WIDTH = 1
+) (
+  input logic             clk,
+  input logic             enable,
+  input logic [WIDTH-1:0] state
+);
+
+  localparam int SHOWN_STRAYS = 10;
+
+  power_probe_pkg::activity counts;
+  logic [WIDTH-1:0] previous_state;
+  logic previous_enable;
+  logic late_enable;
+  bit primed = 1'b0;
+
+  // A slice of a gate array sits two scopes further down, in its helper.
+  initial begin
+    string unit;
+    unit = power_probe_pkg::parent_path($sformatf("%m"));
+    if (ARRAY == "") begin
+      counts = new({unit, ".", GATE});
+    end else begin
+      unit = power_probe_pkg::parent_path(power_probe_pkg::parent_path(unit));
+      counts = new($sformatf("%s.%s[%0d].%s", unit, ARRAY, INDEX, GATE));
+    end
+    counts.flops = WIDTH;
+    power_probe_pkg::groups.push_back(counts);
+  end
+
+  always_ff @(posedge clk) begin
+    late_enable <= enable;
+  end
+
+  // A change across an edge whose enable was low is a register that this
+  // gate does not clock, so the list is wrong or the enable was checked late.
+  always @(posedge clk) begin
+    if (power_probe_pkg::window) begin
+      if (primed) begin
+        if (previous_enable === 1'b1) begin
+          counts.enabled++;
+          if (state !== previous_state) begin
+            counts.changed++;
+          end
+        end else if (state !== previous_state) begin
+          counts.stray++;
+          power_probe_pkg::shown_strays++;
+          if (power_probe_pkg::shown_strays <= SHOWN_STRAYS) begin
+            $display("power_probe: %s registers changed with the enable low at %0t", counts.path, $time);
+          end
+        end
+      end
+      previous_state = state;
+      previous_enable = power_probe_pkg::late_check ? late_enable : enable;
+      primed = 1'b1;
+    end else begin
+      primed = 1'b0;
+    end
+  end
+
+endmodule
+
 module power_probe (
-  input logic         clk,
-  input logic         core_rst_n,
+  input logic clk,
+  input logic core_rst_n,
 
-  // SRAM ports
-  input logic         tb0_ce,
-  input logic         tb0_we,
-  input logic         tb1_ce,
-  input logic         tb1_we,
-  input logic         lb_ce,
-  input logic         lb_we,
-  input logic         buffer_ce,
-  input logic         buffer_we,
+  // SRAM ports and gate enables
+  input logic tb0_ce,
+  input logic tb0_we,
+  input logic tb0_clock_enable,
+  input logic tb1_ce,
+  input logic tb1_we,
+  input logic tb1_clock_enable,
+  input logic lb_ce,
+  input logic lb_we,
+  input logic lb_clock_enable,
+  input logic buffer_ce,
+  input logic buffer_we,
+  input logic buffer_clock_enable,
 
-  // ports
-  input logic         src_ready,
-  input logic         rec_valid,
-  input logic         rec_ready,
-  input logic         rec_last,
-
-  // tile ingest and configuration
-  input logic         cfg_valid,
-  input logic         write_buffer,
-  input logic         read_buffer,
-  input logic [1:0]   buffer_full,
-  input logic         in_picture,
-  input logic         config_request_sync,
-  input logic         config_acknowledge,
-  input logic         status_start,
-
-  // block fetch
-  input logic         tile_start,
-  input logic         publish,
-  input logic         read_begin,
-  input logic         read_running,
-  input logic [4:0]   read_step,
-  input logic [2:0]   tx,
-  input logic [2:0]   ty,
-  input logic         return_issued,
-  input logic         return_needed,
-  input logic [4:0]   return_step,
-  input logic         ref_final,
-
-  // gradient unit and reference builder
-  input logic         grad_start,
-  input logic         grad_row_request,
-  input logic         grad_active,
-  input logic         pair_active,
-  input logic         update_valid_first,
-  input logic         update_valid_second,
-  input logic         result_load,
-  input logic         sum_stage,
-  input logic         total_stage,
-  input logic         scale_stage,
-
-  // scheduler, ranker and MPM store
-  input logic         schedule_start,
-  input logic         sequence_valid,
-  input logic [1:0]   sequence_sub_block,
-  input logic [1:0]   delay_valid,
-  input logic         blk_start,
-  input logic [2:0]   lane_satd_valid,
-  input logic [2:0]   lane_satd_first,
-  input logic         input_valid,
-  input logic         input_last,
-  input logic         rate_valid,
-  input logic         clamp_valid,
-  input logic         mpm_advance,
-  input logic         winner_valid,
-  input logic [63:0]  queue_move,
-  input logic         queue_push,
-  input logic         queue_pop,
-  input logic         queue_clear,
-
-  // registers of each checked group, zero-extended
-  input logic [511:0] ingest_position_state,
-  input logic [511:0] ingest_snapshot_state,
-  input logic [511:0] fetch_walk_state,
-  input logic [511:0] fetch_sequence_state,
-  input logic [511:0] fetch_corners_state,
-  input logic [511:0] builder_below_state,
-  input logic [511:0] builder_totals_state,
-  input logic [511:0] builder_slopes_state,
-  input logic [511:0] gradient_strongest_state,
-  input logic [511:0] gradient_directions_state,
-  input logic [511:0] scheduler_plane_state,
-  input logic [511:0] scheduler_filter_state,
-  input logic [511:0] scheduler_sequence_state,
-  input logic [511:0] next_block_state,
-  input logic [511:0] ranker_block_state,
-  input logic [511:0] ranker_record_state,
-  input logic [511:0] mpm_block_state,
-  input logic [511:0] mpm_winners_state,
-  input logic [511:0] mpm_queue_state,
-  input logic [511:0] record_staging_state,
-  input logic [511:0] config_pending_state,
-  input logic [511:0] config_status_state,
-
-  // record queue
-  input logic         rq_valid,
-  input logic         word_ready,
-  input logic         skid_valid,
-  input logic [1:0]   beat,
-  input logic [6:0]   stored
+  // record port
+  input logic rec_valid,
+  input logic rec_ready,
+  input logic rec_last
 );
 
   localparam int MEMORIES = 4;
-  localparam int GROUPS = 27;
   localparam int SHOWN_VIOLATIONS = 5;
-
-  // Groups whose registers load every cycle are not checked, because a load
-  // outside the enable is a don't-care there that only a gated run can judge.
-  localparam logic [GROUPS-1:0] GROUP_LOADS_CHECKED = ~GROUPS'((1 << 6) | (1 << 9) | (1 << 10) | (1 << 19) | (1 << 26));
 
   localparam string MEMORY_NAME [MEMORIES] = '{"u_tile_buffer0", "u_tile_buffer1", "u_line_buffer", "u_record_buffer"};
 
-  localparam string GROUP_NAME [GROUPS] = '{
-    "ingest position", "ingest picture snapshot",
-    "fetch walk", "fetch read sequence", "fetch corners",
-    "builder below and corner", "builder partial sums", "builder totals", "builder slopes",
-    "gradient pipeline", "gradient stage 1", "gradient strongest", "gradient directions",
-    "scheduler plane", "scheduler filter", "scheduler sequence",
-    "ranker and mpm next block", "ranker block context", "ranker record context", "ranker cost stage",
-    "mpm current block", "mpm winners", "mpm queue",
-    "record staging", "config pending", "config status snapshot", "ranker input valid"};
-
-  // early enables, from registers only
-  logic fill_ready;
-  logic read_request;
-  logic line_write;
-  logic line_request;
-  logic record_request;
   logic [MEMORIES-1:0] ce;
   logic [MEMORIES-1:0] we;
-  logic [MEMORIES-1:0] early;
-  logic [MEMORIES-1:0] early_late;
+  logic [MEMORIES-1:0] enable;
+  logic [MEMORIES-1:0] late_enable;
   logic [MEMORIES-1:0] checked;
-  logic [GROUPS-1:0] group_enable;
-
-  assign fill_ready = core_rst_n & cfg_valid & ~buffer_full[write_buffer];
-  assign read_request = read_running | grad_row_request;
-  assign line_write = return_issued & (return_step == 5'd17) & (ty == 3'd7) & ~tx[0];
-  assign line_request = (read_running & (ty == 3'd0) & (read_step <= 5'd1)) | line_write;
-  assign record_request = rq_valid | (word_ready & ~skid_valid & (beat == 2'd3)) | (~word_ready & (stored != 7'd0));
 
   assign ce = {buffer_ce, lb_ce, tb1_ce, tb0_ce};
   assign we = {buffer_we, lb_we, tb1_we, tb0_we};
-  assign early[0] = (fill_ready & ~write_buffer) | (read_request & ~read_buffer);
-  assign early[1] = (fill_ready & write_buffer) | (read_request & read_buffer);
-  assign early[2] = line_request;
-  assign early[3] = record_request;
-
-  // candidate enables of the free-running groups
-  assign group_enable[0] = src_ready;
-  assign group_enable[1] = src_ready & ~in_picture;
-  assign group_enable[2] = tile_start | publish;
-  assign group_enable[3] = read_running | return_issued | ref_final;
-  assign group_enable[4] = read_begin | return_needed;
-  assign group_enable[5] = read_begin | return_needed | ref_final;
-  assign group_enable[6] = sum_stage;
-  assign group_enable[7] = total_stage;
-  assign group_enable[8] = scale_stage;
-  assign group_enable[9] = grad_active;
-  assign group_enable[10] = pair_active;
-  assign group_enable[11] = update_valid_first | update_valid_second | grad_start;
-  assign group_enable[12] = result_load;
-  assign group_enable[13] = schedule_start;
-  assign group_enable[14] = schedule_start | (sequence_valid & (sequence_sub_block == 2'd3));
-  assign group_enable[15] = schedule_start | sequence_valid | (|delay_valid);
-  assign group_enable[16] = blk_start;
-  assign group_enable[17] = |(lane_satd_valid & lane_satd_first);
-  assign group_enable[18] = input_valid & input_last;
-  assign group_enable[19] = (|lane_satd_valid) | input_valid | rate_valid | clamp_valid;
-  assign group_enable[20] = mpm_advance;
-  assign group_enable[21] = winner_valid;
-  assign group_enable[22] = queue_push | queue_pop | queue_clear | (|queue_move);
-  assign group_enable[23] = word_ready | skid_valid;
-  assign group_enable[24] = config_request_sync & ~config_acknowledge;
-  assign group_enable[25] = status_start;
-  assign group_enable[26] = input_valid;
-
-  logic [511:0] group_state [GROUPS];
-
-  assign group_state[0] = ingest_position_state;
-  assign group_state[1] = ingest_snapshot_state;
-  assign group_state[2] = fetch_walk_state;
-  assign group_state[3] = fetch_sequence_state;
-  assign group_state[4] = fetch_corners_state;
-  assign group_state[5] = builder_below_state;
-  assign group_state[6] = '0;
-  assign group_state[7] = builder_totals_state;
-  assign group_state[8] = builder_slopes_state;
-  assign group_state[9] = '0;
-  assign group_state[10] = '0;
-  assign group_state[11] = gradient_strongest_state;
-  assign group_state[12] = gradient_directions_state;
-  assign group_state[13] = scheduler_plane_state;
-  assign group_state[14] = scheduler_filter_state;
-  assign group_state[15] = scheduler_sequence_state;
-  assign group_state[16] = next_block_state;
-  assign group_state[17] = ranker_block_state;
-  assign group_state[18] = ranker_record_state;
-  assign group_state[19] = '0;
-  assign group_state[20] = mpm_block_state;
-  assign group_state[21] = mpm_winners_state;
-  assign group_state[22] = mpm_queue_state;
-  assign group_state[23] = record_staging_state;
-  assign group_state[24] = config_pending_state;
-  assign group_state[25] = config_status_state;
-  assign group_state[26] = '0;
+  assign enable = {buffer_clock_enable, lb_clock_enable, tb1_clock_enable, tb0_clock_enable};
 
   // +power_probe_late checks every enable one cycle late, which must fail.
-  logic [GROUPS-1:0] group_late;
-  logic [GROUPS-1:0] group_checked;
-
-  always_ff @(posedge clk) begin
-    early_late <= early;
-    group_late <= group_enable;
-  end
-
   bit late_check;
 
   initial begin
     late_check = $test$plusargs("power_probe_late");
+    power_probe_pkg::late_check = late_check;
   end
 
-  assign checked = late_check ? early_late : early;
-  assign group_checked = late_check ? group_late : group_enable;
+  always_ff @(posedge clk) begin
+    late_enable <= enable;
+  end
+
+  assign checked = late_check ? late_enable : enable;
 
   // counting window
   bit counting = 1'b0;
+  bit closing = 1'b0;
   longint cycles = 0;
   longint reset_cycles = 0;
-  longint ready_mismatches = 0;
   longint records = 0;
-  longint blocks = 0;
-  longint ce_cycles [MEMORIES];
-  longint write_cycles [MEMORIES];
-  longint early_cycles [MEMORIES];
-  longint early_only [MEMORIES];
-  longint violations [MEMORIES];
-  longint group_cycles [GROUPS];
-  longint group_changes [GROUPS];
-  logic [511:0] previous_state [GROUPS];
-  logic [GROUPS-1:0] previous_enable;
+  longint ce_cycles [MEMORIES] = '{default: 0};
+  longint write_cycles [MEMORIES] = '{default: 0};
+  longint enable_cycles [MEMORIES] = '{default: 0};
+  longint idle_enabled [MEMORIES] = '{default: 0};
+  longint violations [MEMORIES] = '{default: 0};
 
   // figures as they stood at the last record
   longint final_cycles = 0;
-  longint final_blocks = 0;
   longint final_ce [MEMORIES];
   longint final_write [MEMORIES];
-  longint final_early [MEMORIES];
-  longint final_early_only [MEMORIES];
+  longint final_enable [MEMORIES];
+  longint final_idle [MEMORIES];
   longint final_violations [MEMORIES];
-  longint final_group [GROUPS];
-  longint final_changes [GROUPS];
-
-  initial begin
-    for (int m = 0; m < MEMORIES; m++) begin
-      ce_cycles[m] = 0;
-      write_cycles[m] = 0;
-      early_cycles[m] = 0;
-      early_only[m] = 0;
-      violations[m] = 0;
-    end
-    for (int g = 0; g < GROUPS; g++) begin
-      group_cycles[g] = 0;
-      group_changes[g] = 0;
-    end
-  end
 
   always @(posedge clk) begin
-    // Every gate's enable includes the reset, so loads across a reset count
-    // as enabled.
     if (counting && core_rst_n !== 1'b1) begin
       reset_cycles++;
-      previous_enable = '1;
     end
     if (core_rst_n === 1'b1) begin
       counting = 1'b1;
@@ -290,14 +220,14 @@ module power_probe (
 
     if (counting && core_rst_n === 1'b1) begin
       cycles++;
-      if (src_ready !== fill_ready) begin
-        ready_mismatches++;
-      end
-      if (blk_start === 1'b1) begin
-        blocks++;
-      end
 
       for (int m = 0; m < MEMORIES; m++) begin
+        if (enable[m] === 1'b1) begin
+          enable_cycles[m]++;
+          if (ce[m] !== 1'b1) begin
+            idle_enabled[m]++;
+          end
+        end
         if (ce[m] === 1'b1) begin
           ce_cycles[m]++;
           if (we[m] === 1'b1) begin
@@ -306,55 +236,44 @@ module power_probe (
           if (checked[m] !== 1'b1) begin
             violations[m]++;
             if (violations[m] <= SHOWN_VIOLATIONS) begin
-              $display("power_probe: %s ce high without its early enable in window cycle %0d", MEMORY_NAME[m], cycles);
+              $display("power_probe: %s ce high with clock_enable low in window cycle %0d", MEMORY_NAME[m], cycles);
             end
           end
         end
-        if (early[m] === 1'b1) begin
-          early_cycles[m]++;
-          if (ce[m] !== 1'b1) begin
-            early_only[m]++;
-          end
-        end
       end
-
-      // A change of a group's registers at the last edge, whose cycle had
-      // the group's enable low, is a load that a gate would have lost. A
-      // change out of an unknown state is not counted.
-      for (int g = 0; g < GROUPS; g++) begin
-        if (group_enable[g] === 1'b1) begin
-          group_cycles[g]++;
-        end
-        if (GROUP_LOADS_CHECKED[g] && cycles > 1 && !$isunknown(previous_state[g]) && group_state[g] !== previous_state[g]
-            && previous_enable[g] !== 1'b1) begin
-          group_changes[g]++;
-          if (group_changes[g] <= SHOWN_VIOLATIONS) begin
-            $display("power_probe: %s registers changed with their enable low before window cycle %0d",
-                     GROUP_NAME[g], cycles);
-          end
-        end
-      end
-
-      previous_state = group_state;
-      previous_enable = group_checked;
 
       // the last beat of a record closes the window so far
       if (rec_valid === 1'b1 && rec_ready === 1'b1 && rec_last === 1'b1) begin
         records++;
         final_cycles = cycles;
-        final_blocks = blocks;
         final_ce = ce_cycles;
         final_write = write_cycles;
-        final_early = early_cycles;
-        final_early_only = early_only;
+        final_enable = enable_cycles;
+        final_idle = idle_enabled;
         final_violations = violations;
-        final_group = group_cycles;
-        final_changes = group_changes;
+        closing = 1'b1;
       end
     end
   end
 
+  // gate and group figures at the same edge
+  always @(negedge clk) begin
+    if (closing) begin
+      foreach (power_probe_pkg::gates[i]) begin
+        power_probe_pkg::gates[i].close();
+      end
+      foreach (power_probe_pkg::groups[i]) begin
+        power_probe_pkg::groups[i].close();
+      end
+      closing = 1'b0;
+    end
+    power_probe_pkg::window = core_rst_n === 1'b1;
+  end
+
   function automatic string percent(input longint part, input longint whole);
+    if (whole == 0) begin
+      return "      -";
+    end
     return $sformatf("%6.2f%%", 100.0 * real'(part) / real'(whole));
   endfunction
 
@@ -371,55 +290,197 @@ module power_probe (
     return $sformatf("%6.2f", real'(part) / real'(records));
   endfunction
 
+  // generate indices folded, so that an array of gates makes one row
+  function automatic string folded(input string path);
+    string result;
+    bit in_index;
+    result = "";
+    in_index = 1'b0;
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "[") begin
+        result = {result, "[*]"};
+        in_index = 1'b1;
+      end else if (path[i] == "]") begin
+        in_index = 1'b0;
+      end else if (!in_index) begin
+        result = {result, string'(path[i])};
+      end
+    end
+    return result;
+  endfunction
+
+  // The unit is the first instance below rmd_top, through a generate scope
+  // where there is one (gen_lane[*].u_lane).
+  function automatic int unit_end(input string path);
+    int dots;
+    dots = path.substr(0, 3) == "gen_" ? 2 : 1;
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == ".") begin
+        dots--;
+        if (dots == 0) begin
+          return i;
+        end
+      end
+    end
+    return path.len();
+  endfunction
+
+  function automatic string first_name(input string path);
+    return path.substr(0, unit_end(path) - 1);
+  endfunction
+
+  function automatic string rest_name(input string path);
+    return path.substr(unit_end(path) + 1, path.len() - 1);
+  endfunction
+
   // report
   final begin
+    string top;
+    string units [$];
+    int unit_seen [string];
+    string keys [$];
+    int key_unit [string];
+    int instances [string];
+    longint gate_cycles [string];
+    longint gate_on [string];
+    longint minimum_on [string];
+    longint maximum_on [string];
+    int group_flops [string];
+    longint group_enabled [string];
+    longint group_changed [string];
+    longint group_stray [string];
     longint failures;
-    longint group_failures;
+    longint strays;
+    longint unmatched;
+    longint window_mismatches;
 
     failures = 0;
-    group_failures = 0;
+    strays = 0;
+    unmatched = 0;
+    window_mismatches = 0;
+    top = power_probe_pkg::parent_path($sformatf("%m"));
+
     if (records == 0 || final_cycles == 0) begin
       $error("power_probe: no record left the design, so nothing was measured");
     end else begin
-      $display("power_probe: window from the core reset release to the last record: %0d cycles, %0d records,",
-               final_cycles, records, " %0d blocks started", final_blocks);
+      $display("power_probe: window from the core reset release to the last record: %0d cycles, %0d records",
+               final_cycles, records);
       $display("power_probe: enables checked %s", late_check ? "one cycle late (+power_probe_late)" : "in their own cycle");
-      $display("power_probe: memory           ce cycles   writes    reads  ce duty  per block (ce, write, read)");
+
+      // SRAMs
+      $display("power_probe: memory           ce cycles   writes    reads  ce duty  per record (ce, write, read)");
       for (int m = 0; m < MEMORIES; m++) begin
         $display("power_probe: %s %9d %8d %8d  %s  %s %s %s", padded(MEMORY_NAME[m], 16), final_ce[m], final_write[m],
                  final_ce[m] - final_write[m], percent(final_ce[m], final_cycles), per_block(final_ce[m]),
                  per_block(final_write[m]), per_block(final_ce[m] - final_write[m]));
       end
-      $display("power_probe: early enable     on cycles     duty  on with ce low  per block  violations");
+      $display("power_probe: memory           gate open     duty  open, ce low  per record  ce with gate closed");
       for (int m = 0; m < MEMORIES; m++) begin
-        $display("power_probe: %s %9d  %s  %9d %s  %s  %9d", padded(MEMORY_NAME[m], 16), final_early[m],
-                 percent(final_early[m], final_cycles), final_early_only[m], percent(final_early_only[m], final_cycles),
-                 per_block(final_early[m]), final_violations[m]);
+        $display("power_probe: %s %9d  %s  %12d  %10s  %19d", padded(MEMORY_NAME[m], 16), final_enable[m],
+                 percent(final_enable[m], final_cycles), final_idle[m], per_block(final_enable[m]), final_violations[m]);
         failures += final_violations[m];
       end
-      $display("power_probe: src_ready differs from its registers in %0d cycles", ready_mismatches);
-      $display("power_probe: group                      on cycles     duty  per block  loads with enable low");
-      for (int g = 0; g < GROUPS; g++) begin
-        $display("power_probe: %s %9d  %s  %s  %s", padded(GROUP_NAME[g], 26), final_group[g],
-                 percent(final_group[g], final_cycles), per_block(final_group[g]),
-                 GROUP_LOADS_CHECKED[g] ? $sformatf("%9d", final_changes[g]) : "unchecked");
-        group_failures += final_changes[g];
+
+      // gates by unit, arrays on one row
+      foreach (power_probe_pkg::gates[i]) begin
+        power_probe_pkg::activity gate;
+        string key;
+        gate = power_probe_pkg::gates[i];
+        key = folded(gate.path.substr(top.len() + 1, gate.path.len() - 1));
+        if (!instances.exists(key)) begin
+          keys.push_back(key);
+          instances[key] = 0;
+          gate_cycles[key] = 0;
+          gate_on[key] = 0;
+          minimum_on[key] = gate.final_enabled;
+          maximum_on[key] = gate.final_enabled;
+          if (!unit_seen.exists(first_name(key))) begin
+            unit_seen[first_name(key)] = 1;
+            units.push_back(first_name(key));
+          end
+        end
+        instances[key]++;
+        gate_cycles[key] += gate.final_cycles;
+        gate_on[key] += gate.final_enabled;
+        if (gate.final_enabled < minimum_on[key]) begin
+          minimum_on[key] = gate.final_enabled;
+        end
+        if (gate.final_enabled > maximum_on[key]) begin
+          maximum_on[key] = gate.final_enabled;
+        end
+        if (gate.final_cycles != final_cycles && gate.final_cycles * 5 > final_cycles) begin
+          window_mismatches++;
+        end
       end
+
+      foreach (power_probe_pkg::groups[i]) begin
+        power_probe_pkg::activity group;
+        string key;
+        group = power_probe_pkg::groups[i];
+        key = folded(group.path.substr(top.len() + 1, group.path.len() - 1));
+        if (!instances.exists(key)) begin
+          unmatched++;
+          $display("power_probe: %s watches no clock gate", group.path);
+          continue;
+        end
+        if (!group_flops.exists(key)) begin
+          group_flops[key] = 0;
+          group_enabled[key] = 0;
+          group_changed[key] = 0;
+          group_stray[key] = 0;
+        end
+        group_flops[key] += group.flops;
+        group_enabled[key] += group.final_enabled;
+        group_changed[key] += group.final_changed;
+        group_stray[key] += group.final_stray;
+        strays += group.final_stray;
+      end
+
+      $display("power_probe: %0d clock gates in %0d rows; duty over each gate's own clock edges in the window",
+               power_probe_pkg::gates.size(), keys.size());
+      $display("power_probe: unit / gate                                   gates  clock edges  open cycles     duty",
+               "  min..max duty      flops  changed when open");
+      foreach (units[u]) begin
+        $display("power_probe: %s", units[u]);
+        foreach (keys[k]) begin
+          string key;
+          string range;
+          string flops;
+          string changed;
+          longint edges;
+          key = keys[k];
+          if (first_name(key) != units[u]) begin
+            continue;
+          end
+          edges = gate_cycles[key] / instances[key];
+          range = instances[key] > 1
+                    ? $sformatf("%s..%s", percent(minimum_on[key], edges), percent(maximum_on[key], edges))
+                    : "";
+          flops = group_flops.exists(key) ? $sformatf("%0d", group_flops[key]) : "-";
+          changed = group_flops.exists(key) ? percent(group_changed[key], group_enabled[key]) : "-";
+          $display("power_probe:   %s %5d  %11d  %11d  %s  %s  %9s  %17s", padded(rest_name(key), 40), instances[key],
+                   edges, gate_on[key], percent(gate_on[key], gate_cycles[key]), padded(range, 15), flops, changed);
+        end
+      end
+
       if (reset_cycles != 0) begin
         $display("power_probe: note: %0d cycles of core reset inside the window, not counted", reset_cycles);
       end
-      if (ready_mismatches != 0) begin
-        $error("power_probe: src_ready is not the fill state's registers in %0d cycles", ready_mismatches);
+      if (window_mismatches != 0) begin
+        $error("power_probe: %0d clk gates counted another window than the SRAMs", window_mismatches);
       end
-      if (group_failures != 0) begin
-        $error("power_probe: %0d loads of a register group in cycles with the group's enable low", group_failures);
+      if (unmatched != 0) begin
+        $error("power_probe: %0d register groups name no clock gate", unmatched);
+      end
+      if (strays != 0) begin
+        $error("power_probe: %0d register changes in cycles with their gate's enable low", strays);
       end else begin
-        $display("power_probe: every load of a register group is covered by the group's enable");
+        $display("power_probe: every listed register changes only in cycles with its gate's enable high");
       end
       if (failures != 0) begin
-        $error("power_probe: %0d cycles with an SRAM's ce high and its early enable low", failures);
+        $error("power_probe: %0d cycles with an SRAM's ce high and its clock_enable low", failures);
       end else begin
-        $display("power_probe: every ce cycle is covered by its early enable");
+        $display("power_probe: every ce cycle is covered by its clock gate's enable");
       end
     end
   end
@@ -427,119 +488,147 @@ module power_probe (
 endmodule
 
 bind rmd_top power_probe u_power_probe (
-  .clk                       (clk),
-  .core_rst_n                (core_rst_n),
-  .tb0_ce                    (tb0_ce),
-  .tb0_we                    (tb0_we),
-  .tb1_ce                    (tb1_ce),
-  .tb1_we                    (tb1_we),
-  .lb_ce                     (lb_ce),
-  .lb_we                     (lb_we),
-  .buffer_ce                 (buffer_ce),
-  .buffer_we                 (buffer_we),
-  .src_ready                 (src_ready),
-  .rec_valid                 (rec_valid),
-  .rec_ready                 (rec_ready),
-  .rec_last                  (rec_last),
-  .cfg_valid                 (cfg_valid),
-  .write_buffer              (u_tile_ingest.write_buffer),
-  .read_buffer               (u_tile_ingest.read_buffer),
-  .buffer_full               (u_tile_ingest.buffer_full),
-  .in_picture                (u_tile_ingest.in_picture),
-  .config_request_sync       (u_config_sync.config_request_sync),
-  .config_acknowledge        (u_config_sync.config_acknowledge),
-  .status_start              (u_config_sync.status_start),
-  .tile_start                (u_block_fetch.tile_start),
-  .publish                   (u_block_fetch.publish),
-  .read_begin                (u_block_fetch.read_begin),
-  .read_running              (u_block_fetch.read_running),
-  .read_step                 (u_block_fetch.read_step),
-  .tx                        (u_block_fetch.tx),
-  .ty                        (u_block_fetch.ty),
-  .return_issued             (u_block_fetch.return_issued),
-  .return_needed             (u_block_fetch.return_needed),
-  .return_step               (u_block_fetch.return_step),
-  .ref_final                 (ref_final),
-  .grad_start                (grad_start),
-  .grad_row_request          (grad_row_request),
-  .grad_active               (u_gradient_unit.active),
-  .pair_active               (u_gradient_unit.pair_active),
-  .update_valid_first        (u_gradient_unit.update_valid[0]),
-  .update_valid_second       (u_gradient_unit.update_valid[1]),
-  .result_load               (result_load),
-  .sum_stage                 (u_reference_builder.sum_stage),
-  .total_stage               (u_reference_builder.total_stage),
-  .scale_stage               (u_reference_builder.scale_stage),
-  .schedule_start            (u_lane_scheduler.start),
-  .sequence_valid            (u_lane_scheduler.sequence_valid),
-  .sequence_sub_block        (u_lane_scheduler.sequence_sub_block),
-  .delay_valid               (u_lane_scheduler.delay_valid),
-  .blk_start                 (blk_start),
-  .lane_satd_valid           (lane_satd_valid),
-  .lane_satd_first           (lane_satd_first),
-  .input_valid               (u_mode_ranker.input_valid),
-  .input_last                (u_mode_ranker.input_last),
-  .mpm_advance               (mpm_advance),
-  .winner_valid              (winner_valid),
-  .queue_move                (u_mpm_store.queue_move),
-  .queue_push                (u_mpm_store.push),
-  .queue_pop                 (u_mpm_store.pop),
-  .queue_clear               (u_mpm_store.clear),
-  .rate_valid                (u_mode_ranker.rate_valid),
-  .clamp_valid               (u_mode_ranker.clamp_valid),
-  .ingest_position_state     ({u_tile_ingest.in_picture, u_tile_ingest.beat, u_tile_ingest.tile_column,
-                               u_tile_ingest.tile_row, u_tile_ingest.first_tile}),
-  .ingest_snapshot_state     (u_tile_ingest.picture_cfg),
-  .fetch_walk_state          ({u_block_fetch.block_valid, u_block_fetch.tile_first, u_block_fetch.tile_x,
-                               u_block_fetch.tile_y, u_block_fetch.tx, u_block_fetch.ty}),
-  .fetch_sequence_state      ({u_block_fetch.read_active, u_block_fetch.read_step, u_block_fetch.return_issued,
-                               u_block_fetch.return_needed, u_block_fetch.ref_final}),
-  .fetch_corners_state       ({u_block_fetch.corner_left, u_block_fetch.corner_above}),
-  .builder_below_state       ({u_reference_builder.below_group, u_reference_builder.corner}),
-  .builder_totals_state      ({u_reference_builder.fr_dc, u_reference_builder.fr_plane_a}),
-  .builder_slopes_state      ({u_reference_builder.fr_plane_b, u_reference_builder.fr_plane_c}),
-  .gradient_strongest_state  ({u_gradient_unit.strong_valid[0],
-                               u_gradient_unit.strong_valid[0]
-                                 ? {u_gradient_unit.strong_bin[0], u_gradient_unit.strong_value[0]} : 22'd0,
-                               u_gradient_unit.strong_valid[1],
-                               u_gradient_unit.strong_valid[1]
-                                 ? {u_gradient_unit.strong_bin[1], u_gradient_unit.strong_value[1]} : 22'd0,
-                               u_gradient_unit.strong_valid[2],
-                               u_gradient_unit.strong_valid[2]
-                                 ? {u_gradient_unit.strong_bin[2], u_gradient_unit.strong_value[2]} : 22'd0}),
-  .gradient_directions_state (u_gradient_unit.fr_dirs),
-  .scheduler_plane_state     ({u_lane_scheduler.plane_a, u_lane_scheduler.plane_b, u_lane_scheduler.plane_c}),
-  .scheduler_filter_state    (u_lane_scheduler.sequence_filter),
-  .scheduler_sequence_state  ({u_lane_scheduler.sequence_valid, u_lane_scheduler.sequence_base,
-                               u_lane_scheduler.sequence_sub_block, u_lane_scheduler.delay_valid,
-                               u_lane_scheduler.delay_base, u_lane_scheduler.delay_sub_block,
-                               u_lane_scheduler.delay_filter}),
-  .next_block_state          ({u_mode_ranker.next_lambda, u_mode_ranker.next_discount, u_mode_ranker.next_dirs,
-                               u_mode_ranker.next_x, u_mode_ranker.next_y, u_mode_ranker.next_pic_last,
-                               u_mpm_store.next_x, u_mpm_store.next_y, u_mpm_store.next_width_m1,
-                               u_mpm_store.next_pic_first, u_mpm_store.next_tile_last,
-                               u_mpm_store.next_left_previous, u_mpm_store.next_above_previous}),
-  .ranker_block_state        ({u_mode_ranker.block_rate2, u_mode_ranker.block_rate7, u_mode_ranker.block_rate2_less,
-                               u_mode_ranker.block_rate7_less, u_mode_ranker.block_dirs, u_mode_ranker.block_x,
-                               u_mode_ranker.block_y, u_mode_ranker.block_pic_last}),
-  .ranker_record_state       ({u_mode_ranker.record_dirs, u_mode_ranker.record_x, u_mode_ranker.record_y,
-                               u_mode_ranker.record_pic_last}),
-  .mpm_block_state           ({u_mpm_store.block_x, u_mpm_store.block_y, u_mpm_store.block_tile_last,
-                               u_mpm_store.block_one_tile, u_mpm_store.mpm_left, u_mpm_store.mpm_above}),
-  .mpm_winners_state         ({u_mpm_store.previous_winner,
-                               u_mpm_store.row_winner[0], u_mpm_store.row_winner[1], u_mpm_store.row_winner[2],
-                               u_mpm_store.row_winner[3], u_mpm_store.row_winner[4], u_mpm_store.row_winner[5],
-                               u_mpm_store.row_winner[6], u_mpm_store.row_winner[7],
-                               u_mpm_store.column_winner[0], u_mpm_store.column_winner[1], u_mpm_store.column_winner[2],
-                               u_mpm_store.column_winner[3], u_mpm_store.column_winner[4], u_mpm_store.column_winner[5],
-                               u_mpm_store.column_winner[6], u_mpm_store.column_winner[7]}),
-  .mpm_queue_state           (u_mpm_store.queue_valid),
-  .record_staging_state      ({u_record_queue.rec_data, u_record_queue.skid_data}),
-  .config_pending_state      (u_config_sync.cfg_pending),
-  .config_status_state       ({u_config_sync.status_snapshot_sof_error, u_config_sync.status_snapshot_pictures}),
-  .rq_valid                  (rq_valid),
-  .word_ready                (u_record_queue.word_ready),
-  .skid_valid                (u_record_queue.skid_valid),
-  .beat                      (u_record_queue.beat),
-  .stored                    (u_record_queue.stored)
+  .clk                 (clk),
+  .core_rst_n          (core_rst_n),
+  .tb0_ce              (u_tile_buffer0.ce),
+  .tb0_we              (u_tile_buffer0.we),
+  .tb0_clock_enable    (u_tile_buffer0.u_clock_gate.enable),
+  .tb1_ce              (u_tile_buffer1.ce),
+  .tb1_we              (u_tile_buffer1.we),
+  .tb1_clock_enable    (u_tile_buffer1.u_clock_gate.enable),
+  .lb_ce               (u_line_buffer.ce),
+  .lb_we               (u_line_buffer.we),
+  .lb_clock_enable     (u_line_buffer.u_clock_gate.enable),
+  .buffer_ce           (u_record_buffer.ce),
+  .buffer_we           (u_record_buffer.we),
+  .buffer_clock_enable (u_record_buffer.u_clock_gate.enable),
+  .rec_valid           (rec_valid),
+  .rec_ready           (rec_ready),
+  .rec_last            (rec_last)
 );
+
+// every clock gate
+bind clock_gate power_gate_probe u_power_gate_probe (
+  .clk_in (clk_in),
+  .enable (enable)
+);
+
+// registers behind the gates, where they can be listed
+`define POWER_GROUP(UNIT_NAME, CLOCK_NAME, GATE_NAME, REGISTERS) \
+  bind UNIT_NAME power_group_probe #(.GATE(`"GATE_NAME`"), .WIDTH($bits(REGISTERS))) GATE_NAME``_probe ( \
+    .clk    (CLOCK_NAME), \
+    .enable (GATE_NAME.enable), \
+    .state  (REGISTERS) \
+  );
+
+// configuration
+`POWER_GROUP(apb_regs, pclk, u_gate_pic_size, {width_m1, height_m1})
+`POWER_GROUP(apb_regs, pclk, u_gate_lambda, lambda)
+`POWER_GROUP(apb_regs, pclk, u_gate_discount, discount)
+`POWER_GROUP(apb_regs, pclk, u_gate_filter0, filter0)
+`POWER_GROUP(apb_regs, pclk, u_gate_filter1, filter1)
+`POWER_GROUP(apb_regs, pclk, u_gate_filter2, filter2)
+`POWER_GROUP(config_sync, clk, u_pending_gate, cfg_pending)
+`POWER_GROUP(config_sync, clk, u_status_gate, {status_snapshot_sof_error, status_snapshot_pictures})
+
+// tile ingest
+`POWER_GROUP(tile_ingest, clk, u_position_gate, {in_picture, beat, tile_column, tile_row, first_tile})
+`POWER_GROUP(tile_ingest, clk, u_snapshot_gate, picture_cfg)
+`POWER_GROUP(tile_ingest, clk, u_beat_gate, {beat_buffer, beat_address, beat_data})
+`POWER_GROUP(tile_ingest, clk, u_tile_gate, tile_cfg)
+
+// block fetch
+`POWER_GROUP(block_fetch, clk, u_walk_gate, {block_valid, tile_first, tile_x, tile_y, tx, ty})
+`POWER_GROUP(block_fetch, clk, u_picture_gate, picture_cfg)
+`POWER_GROUP(block_fetch, clk, u_fields_gate, {fr_blk_x, fr_blk_y, fr_pic_first, fr_pic_last, fr_tile_last, fr_cfg})
+`POWER_GROUP(block_fetch, clk, u_sequence_gate,
+             {read_active, read_step, return_issued, return_needed, return_line, return_step, ref_final})
+`POWER_GROUP(block_fetch, clk, u_corners_gate, {corner_left, corner_above})
+
+// reference builder
+`POWER_GROUP(reference_builder, clk, u_left_gate, left_group)
+`POWER_GROUP(reference_builder, clk, u_top_gate, top_group)
+`POWER_GROUP(reference_builder, clk, u_right_gate, right_group)
+`POWER_GROUP(reference_builder, clk, u_below_gate, {below_group, corner})
+`POWER_GROUP(reference_builder, clk, u_smooth_gate, fr_ref_smooth)
+`POWER_GROUP(reference_builder, clk, u_sum_gate,
+             {corner_sum, dc_quarter_sum[0], dc_quarter_sum[1], dc_quarter_sum[2], dc_quarter_sum[3],
+              horizontal_difference[0], horizontal_difference[1], horizontal_difference[2], horizontal_difference[3],
+              vertical_difference[0], vertical_difference[1], vertical_difference[2], vertical_difference[3]})
+`POWER_GROUP(reference_builder, clk, u_total_gate, {fr_dc, fr_plane_a, horizontal_gradient, vertical_gradient})
+`POWER_GROUP(reference_builder, clk, u_scale_gate, {fr_plane_b, fr_plane_c})
+
+// gradient unit
+`POWER_GROUP(gradient_unit, clk, u_upper_rows_gate, {row_above, row_middle})
+`POWER_GROUP(gradient_unit, clk, u_lower_row_gate, row_below)
+`POWER_GROUP(gradient_unit, clk, u_pipeline_gate,
+             {stage_valid, pair_weight,
+              gradient_x[0], gradient_x[1], gradient_y[0], gradient_y[1], vertical[0], vertical[1],
+              divisor[0], divisor[1], other[0], other[1], negative[0], negative[1],
+              family_weight[0], family_weight[1], family_vote[0], family_vote[1],
+              above_threshold[0], above_threshold[1], threshold_vertical[0], threshold_vertical[1],
+              threshold_negative[0], threshold_negative[1], threshold_weight[0], threshold_weight[1],
+              threshold_vote[0], threshold_vote[1], vote_bin[0], vote_bin[1], vote_weight[0], vote_weight[1],
+              vote[0], vote[1], read_bin[0], read_bin[1], read_value[0], read_value[1],
+              read_weight[0], read_weight[1], read_valid[0], read_valid[1],
+              update_bin[0], update_bin[1], update_value[0], update_value[1], update_valid[0], update_valid[1]})
+`POWER_GROUP(gradient_unit, clk, u_first_stage_gate,
+             {column_sum[0], column_sum[1], column_sum[2], column_sum[3],
+              column_difference[0], column_difference[1], column_difference[2], column_difference[3]})
+`POWER_GROUP(gradient_unit, clk, u_strongest_gate,
+             {strong_valid[0], strong_valid[1], strong_valid[2], strong_bin[0], strong_bin[1], strong_bin[2],
+              strong_value[0], strong_value[1], strong_value[2]})
+`POWER_GROUP(gradient_unit, clk, u_directions_gate, fr_dirs)
+
+// lane scheduler
+`POWER_GROUP(lane_scheduler, clk, u_plane_gate, {plane_a, plane_b, plane_c})
+`POWER_GROUP(lane_scheduler, clk, u_filter_gate, sequence_filter)
+`POWER_GROUP(lane_scheduler, clk, u_context_gate,
+             {pixels, ref_raw, ref_smooth, dc, blk_lambda, blk_discount, blk_dirs, blk_x, blk_y, blk_width_m1,
+              blk_pic_first, blk_pic_last, blk_tile_last})
+
+// ranker and MPM store
+`POWER_GROUP(mode_ranker, clk, u_next_gate, {next_lambda, next_discount, next_dirs, next_x, next_y, next_pic_last})
+`POWER_GROUP(mode_ranker, clk, u_block_gate,
+             {block_rate2, block_rate7, block_rate2_less, block_rate7_less, block_dirs, block_x, block_y,
+              block_pic_last})
+`POWER_GROUP(mode_ranker, clk, u_record_gate, {record_dirs, record_x, record_y, record_pic_last})
+`POWER_GROUP(mpm_store, clk, u_next_gate,
+             {next_x, next_y, next_width_m1, next_pic_first, next_tile_last, next_left_previous, next_above_previous})
+`POWER_GROUP(mpm_store, clk, u_block_gate, {block_x, block_y, block_tile_last, block_one_tile, mpm_left, mpm_above})
+`POWER_GROUP(mpm_store, clk, u_winners_gate,
+             {previous_winner,
+              row_winner[0], row_winner[1], row_winner[2], row_winner[3],
+              row_winner[4], row_winner[5], row_winner[6], row_winner[7],
+              column_winner[0], column_winner[1], column_winner[2], column_winner[3],
+              column_winner[4], column_winner[5], column_winner[6], column_winner[7]})
+`POWER_GROUP(mpm_store, clk, u_queue_gate, queue_valid)
+
+// record queue
+`POWER_GROUP(record_queue, clk, u_staging_gate, {rec_data, skid_data})
+
+// gate arrays, one probe a slice
+`define POWER_ARRAY(UNIT_NAME, CLOCK_NAME, ARRAY_NAME, COUNT, GATE_NAME, REGISTER) \
+  module UNIT_NAME``_``ARRAY_NAME``_probe; \
+    for (genvar i = 0; i < COUNT; i++) begin : gen_slice \
+      power_group_probe #( \
+        .GATE  (`"GATE_NAME`"), \
+        .ARRAY (`"ARRAY_NAME`"), \
+        .INDEX (i), \
+        .WIDTH ($bits(UNIT_NAME.ARRAY_NAME[0].REGISTER)) \
+      ) u_probe ( \
+        .clk    (UNIT_NAME.CLOCK_NAME), \
+        .enable (UNIT_NAME.ARRAY_NAME[i].GATE_NAME.enable), \
+        .state  (UNIT_NAME.ARRAY_NAME[i].REGISTER) \
+      ); \
+    end \
+  endmodule \
+  bind UNIT_NAME UNIT_NAME``_``ARRAY_NAME``_probe u_``ARRAY_NAME``_probe ();
+
+`POWER_ARRAY(block_fetch, clk, gen_row, 8, u_row_gate, row_samples)
+`POWER_ARRAY(block_fetch, clk, gen_store, 8, u_store_gate, column_rows)
+`POWER_ARRAY(gradient_unit, clk, gen_bin, 62, u_bin_gate, count)
+`POWER_ARRAY(mpm_store, clk, gen_group, 64, u_group_gate, group_data)
+
+`undef POWER_GROUP
+`undef POWER_ARRAY
