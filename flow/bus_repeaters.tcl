@@ -226,6 +226,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+global_connect
 source flow/region_members.tcl
 set_dont_touch [get_cells bus_repeater_*]
 puts [format "Bus: %d cells taken out, %d repeaters at x %.1f um, %d inverters in the fences, %d bits left as they were" \

@@ -391,9 +391,38 @@ foreach inst [$block getInsts] {
   dict set domain $inst [clock_port [[$inst findITerm CLK] getNet]]
 }
 puts "Spare flops with scan enable tied: $spare_flops, on no chain and left out of the chain count"
+# A flop behind a clock gate captures only when its gate opens, as a
+# qualified crossing's destination does (the configuration snapshot), so it
+# is no synchronizer stage.
+proc is_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return 1
+    }
+    if {![is_buffer $cell]} {
+      return 0
+    }
+    set net "NULL"
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+  return 0
+}
+
 set sync_inputs {rst_n presetn}
 set first_stages [dict create]
 dict for {inst clock} $domain {
+  if {[is_gated $inst]} continue
   foreach source [sources_of [[$inst findITerm D] getNet] 2] {
     if {$source in $sync_inputs || ([dict exists $domain $source] && [dict get $domain $source] ne $clock)} {
       set loads [lsearch -all -inline -not -exact [flop_loads [[$inst findITerm QN] getNet] 2] $inst]
