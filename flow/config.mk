@@ -22,8 +22,11 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # The platform bars scan flops and sets this list after ours, so it is
-# overridden. Cells without a scan twin stay barred.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+# overridden. Cells without a scan twin stay barred. The kit's delay cells
+# (HB1xp67 to HB4xp67) are let through the xp bar for hold repair, which
+# otherwise strung BUFx2 and BUFx4 chains on the bus inputs, the MPM store
+# and the configuration crossing (run 032: 2,462 hold cells against 3,409).
+override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp5* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
 # Floorplan
 # The outline was derived at the RTL freeze of release 1.0 (flow/outline.tcl,
