@@ -40,6 +40,7 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 029 b1a72b7 GDS (y)        +80.4     0        +6.0      none (c) 0 (z)   17,276     029-trial-sram-gates.rst
 030 32ea07b GDS (y)        +33.9     0        +6.8      none (c) 0 (z)   17,158     030-trial-register-groups.rst
 031 32ea07b GDS (y)        +8.4      0        +5.3      none (c) 0 (z)   17,118     031-trial-bus-repeaters.rst
+032 9dfcf0a GDS (y)        +29.3     0        +5.3      none (c) 0 (z)   16,923     032-trial-delay-cells.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -111,5 +112,6 @@ Notes:
 * (y) trials of the power recovery on level rmd-1100-lp: a clean clone
   built to GDS and the sign-off's parasitics, slack and power checks
   (029 also its clocks and electrical checks); area is the flow's cells,
-  taps and macros, and run 031 had the bus plan switched on over 32ea07b.
+  taps and macros; run 031 had the bus plan switched on over 32ea07b,
+  and run 032 the bus plan and the delay cells over 9dfcf0a.
 * (z) the router's count; the sign-off's DRC did not run.
