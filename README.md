@@ -88,10 +88,18 @@ again, on M1 to M4.
 
 ## Earlier releases
 
-Releases 2.1 and 2.2 build from commit 8c766ac, where `make signoff`
-builds release 2.1 from synthesis to GDS with its sign-off and own checks,
-then ECO 2 on its routed database (eco/ there holds the patch and the
-layout script), and `make eco2-views` writes release 2.2's hand-off views:
+Each earlier release builds from its own commit with `make signoff`, which
+runs its sign-off level with the project's own checks. The lock now holds
+release 3.0's testbench and the limits of level `rmd-1100-lp`, so the
+sign-off's lock check fails at every earlier commit; the rest of each
+build is that commit's own. `signoff lock`, run at each commit on this
+lock, reports these files:
+
+| Release | Commit | Level | `make signoff` builds | Lock check on today's lock |
+|---|---|---|---|---|
+| 2.1 and 2.2 | 8c766ac | `rmd-1100` | release 2.1, then ECO 2 on its routed database (release 2.2); `make eco2-views` writes release 2.2's hand-off views | fails: signoff/rmd-1100-lp.limits.toml missing, tb/rmd_tb.sv changed |
+| 2.0 | f51e5cf | `rmd-1100` | release 2.0 (no spares, REVISION 0) | fails: signoff/rmd-1100-lp.limits.toml missing, tb/rmd_tb.sv and tb/tie_cells.sv changed |
+| 1.0 and 1.1 | 9e1e139 | `rmd` (1.0 GHz) | release 1.0, then ECO 1 on its routed database (release 1.1) | fails: signoff/rmd-1100-lp.limits.toml and signoff/rmd-1100.limits.toml missing, tb/rmd_tb.sv and tb/tie_cells.sv changed |
 
 ```
 git worktree add ../rmd-release-2.2 8c766ac
@@ -100,24 +108,12 @@ make signoff          # release 2.1, then release 2.2 (ECO 2)
 make eco2-views       # hand-off views of release 2.2
 ```
 
-Release 2.0 (the same block without spares and revision, REVISION reads
-0) builds from commit f51e5cf, whose lock check passes against the
-current lock:
-
-```
-git worktree add ../rmd-release-2.0 f51e5cf
-cd ../rmd-release-2.0
-make signoff          # release 2.0
-```
-
-Release 1.1 (release 1.0 with ECO 1, STATUS.SOF_ERROR write-1-to-clear)
-and release 1.0 were signed off at 1.0 GHz (runs/010, 011, 017 and 018),
-and build from commit 9e1e139 in the same way (`make signoff` builds
-release 1.0, then ECO 1 on its routed database). At 9e1e139 the sign-off's
-lock check fails, because that commit lacks the grade's locked limits
-(signoff/rmd-1100.limits.toml), which the lock now holds; `signoff lock`
-there reports that one file missing. That build was not run again for
-release 2.1.
+A lock failure there comes from today's lock, not from the release, and
+the other checks judge that commit's own files. None of these builds was
+run again for release 3.0. Main no longer
+holds a configuration of level `rmd-1100`: releases 2.0 to 2.2 keep theirs
+at their commits, and release 3.0's sources on that level are run 028 at
+commit 2df5639.
 
 ## What is closed and open
 
