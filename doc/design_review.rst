@@ -727,8 +727,8 @@ the SRAM views and the 88-cycle schedule. The four SRAM clock pins take
 and the macros are clocked on about 40 of every 352 macro-cycles, so
 gating them saves about 10.5 mW. Three faults were shown and fixed in the
 plan. No requirement was eased. Run 027 is the power baseline of release
-2.1 that the recovery starts from, and the rows' coverage in the recovery
-itself has not been run yet.
+2.1 that the recovery starts from, runs 029 to 032 are its trials, and
+run 033 is release 3.0's recorded sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -757,13 +757,12 @@ itself has not been run yet.
        being read, and the line and record buffers' own request registers.
        The exact ``ce`` stays on the macro pin, and no enable of a new gate
        contains ``src_valid`` or ``rec_ready``.
-     - run 027 (each early enable's duty, the cycles in which ``ce`` is
-       high and the enable low, and its slack at a gate beside the macro on
-       release 2.1's layout); in the recovery, the port budgets and setup
-       at 909 ps in release 3.0's sign-off, and an assertion in each SRAM
-       wrapper, active in every testbench run, that the gate's enable is
-       high whenever ``ce`` is (in the design's sources, because release
-       3.0's testbench is locked before the gates are added)
+     - run 027 (each early enable's duty and its slack at a gate beside
+       the macro on release 2.1's layout); the port budgets, setup and the
+       gates' own timing at 909 ps in runs 029 to 033; the assertion
+       ``enable_covers_ce`` in each SRAM wrapper, active in every run of
+       the locked bench and seen to fail with an enable one cycle late;
+       ``make power-probe`` (no ``ce`` cycle with its gate closed)
    * - P2
      - A fixed chain length of 933 to 934 flops breaks as soon as a flop is
        added. Registering one late ``ce`` with its address adds 9 flops, and
@@ -773,7 +772,8 @@ itself has not been run yet.
        flop, counted from release 3.0's netlist. The floorplan check
        already counts this way, and the specification states the rule.
      - the chain check (``make check-place``) and the scan shift
-       simulation (``make scan-sim``) on release 3.0's final layout
+       simulation (``make scan-sim``) on release 3.0's final layout: 16
+       chains of 950 to 951 flops (run 033)
    * - P3
      - Gating the ranker's list saves little or hangs a gate on the insert
        loop. Its cost-valid enable is high on 65 of 88 cycles. The enable
@@ -784,8 +784,9 @@ itself has not been run yet.
      - The ranker's list and cost stage stay ungated. New gates go only on
        groups whose enable comes from registers outside the insert loop.
      - run 027 (free-running registers by unit with the duty of such an
-       enable); in the recovery, the ranker loop's own check (``make
-       ranker-loop``) and setup at 909 ps in release 3.0's sign-off
+       enable); the ranker loop's own check (``make ranker-loop``, +56.3
+       ps) and setup at 909 ps in run 033, with the list, insert and cost
+       stages free (459 flops)
 
 The recovery's second step
 --------------------------
@@ -817,9 +818,9 @@ and fixed in the plan before the RTL was written.
      - The accepted beat is registered in ``tile_ingest`` with its buffer
        select and word address, and the tile buffers are written from that
        register (specification, "The recovery as built").
-     - setup and hold on the source port at SS and FF and the hold buffers
-       by class in release 3.0's trials and sign-off (runs 029 to 032);
-       the locked bench
+     - setup and hold on the source port at SS and FF and the hold cells
+       by class in release 3.0's trials and sign-off (runs 029 to 033; the
+       worst paths left the port in run 029); the locked bench
    * - P5
      - The MPM winners' enable ``insert_valid & insert_last`` is made from
        the ranker's insert-stage registers, which match the insert loop's
@@ -831,8 +832,8 @@ and fixed in the plan before the RTL was written.
        ``insert_last`` keep one load each, and no bit of ``list_key[0]``
        gains one.
      - the ranker loop's own check (``make ranker-loop``) and setup at
-       909 ps on release 3.0's final layout; equivalence of the MPM store
-       with and without its gates
+       909 ps on release 3.0's final layout (run 033); equivalence of the
+       MPM store with and without its gates
    * - P6
      - The registered last beat of a tile lands after the fill state has
        moved on. Beat 255 of buffer 0 is accepted at edge k, the fill
@@ -874,5 +875,5 @@ and fixed in the plan before the RTL was written.
      - low
      - The plan states the margin and what it must absorb, and the source
        register is gated from ``src_ready``. The goal stays at 54.0 mW.
-     - release 3.0's sign-off power, with each measure's measured saving
-       against its estimate (runs 029 to 032)
+     - release 3.0's sign-off power, 49.39 mW, with each measure's
+       measured saving against its estimate (runs 029 to 033)

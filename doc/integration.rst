@@ -8,7 +8,11 @@ and ``pclk`` at 100 MHz, from one supply, and takes power from the chip's
 bump lattice through M9 straps. The ports and registers are in the
 interface description, "rmd_top interface".
 
-The hand-off is release 2.2. It is release 2.1, the base layers with
+The hand-off is release 3.0, a new set of base layers with release 2.2's
+function that draws 49.4 mW on the sustained workload against release
+2.1's 64.5 mW ("Release 3.0" below gives what changes for the chip). Its
+recorded sign-off is run 033 and its release run run 034. Before it, the
+hand-off was release 2.2. That is release 2.1, the base layers with
 spare cells and a revision number that a metal change can move, changed by
 ECO 2 in metal alone. Both are closed at 1.1 GHz in release 1.1's outline
 and pins. The closure of release 2.1 is run 024, the recorded sign-off of
@@ -17,9 +21,8 @@ from commit 8c766ac. Release 2.0, the same block without spares (runs 022
 and 023, specification, "The 1.1 GHz grade (release 2.0)"), was the
 hand-off before them. "Releases 2.1 and 2.2" says what they change for
 the chip. Figures that rest on the SRAMs' typical-only views are
-estimates. Main now holds the sources of release 3.0, which is not signed
-off. Each section below names the release that its figures belong to, and
-a note without a release holds for all of them.
+estimates. Each section below names the release that its figures belong
+to, and a note without a release holds for all of them.
 
 Pins
 ====
@@ -390,6 +393,46 @@ wires changed, read from the two routed layouts. A fix in metal alone
 keeps the base layers, so the chip remakes only the masks of those layers.
 A fix that needs more cells than the groups near its logic hold cannot be
 made in metal alone.
+
+Release 3.0
+===========
+
+Release 3.0 keeps release 2.2's pins, pin order, outline, register map,
+port budgets, reset lengths and function, and REVISION reads 0x30
+(specification, "Release 3.0 and the power recovery"). The rest of this
+section gives what changed for the chip, from run 033.
+
+Clocks. Each SRAM is clocked through a clock gate of its own, and the
+trees are built anew. The mean clock arrival at the registers that the
+port budgets count from is now 256.1 ps at SS and 160.8 ps at FF for
+clk, and the chip balances its own registers against that mean as
+before. Every register at a port lies within 11.6 ps of the mean.
+
+================ ================== ================= =========
+Clock, corner    Insertion          Skew              Limit
+================ ================== ================= =========
+clk, SS          241.6 to 268.9 ps  27.3 ps           350 ps
+clk, FF          149.6 to 170.8 ps  21.2 ps           250 ps
+pclk, SS         243.8 to 264.6 ps  20.9 ps           350 ps
+pclk, FF         142.2 to 154.6 ps  12.3 ps           250 ps
+================ ================== ================= =========
+
+Source port. The accepted beat is registered before the tile buffers, so
+the source inputs end at registers (479 ps inside at 909 ps, Port
+budgets). A beat reaches its tile buffer one cycle later than before,
+which the port does not show: ``src_ready`` keeps its definition.
+
+Scan. The chains hold 15,204 flops, 950 or 951 each (the source beat
+register and the read side's configuration copy came in), and the
+lockup latch is still ``scan_lockup_9``. Patterns must come from release
+3.0's final netlist. Every clock gate, the SRAM gates among them, passes
+the clock while ``scan_en`` is high, and the shift simulation of run 033
+passed a pattern through every chain in 1,966 cycles.
+
+Power. The block draws 49.4 mW on the sustained workload (estimate, SRAM
+views typical only): 22.5 mW in the SRAMs, of which 20.9 mW is the fixed
+figure, 11.5 mW in registers, 10.3 mW in logic and 5.1 mW in the clock
+trees. The static drop is 1.76% on VDD and 1.20% on VSS.
 
 Hand-off views
 ==============

@@ -1407,10 +1407,10 @@ Release 3.0 and the power recovery
 
 Release 3.0 is a new set of base layers for the same socket. It keeps
 release 2.2's function at 909 ps, release 1.1's outline, pins and pin
-order, and release 2.1's spare groups and revision ties, and it is meant
-to draw less power at the sustained workload. REVISION reads 0x30, and
-nothing else that software or the chip sees changes. Release 2.2 stays the
-hand-off until release 3.0 signs off.
+order, and release 2.1's spare groups and revision ties, and it draws
+less power at the sustained workload. REVISION reads 0x30, and nothing
+else that software or the chip sees changes. Release 2.2 stayed the
+hand-off until release 3.0 signed off (run 033).
 
 Release 3.0 is built in two steps. The first gives main release 3.0's
 sources, with ECO 2 in the RTL and the testbench and REVISION 0x30, and a
@@ -1572,6 +1572,20 @@ valid and last bits, so no register of the insert loop gains a load. The
 gradient unit's vote bits carry no reset and flush through the pipeline
 while the core reset holds its gate open, which takes 4 cycles, well
 inside the 32-cycle minimum of ``rst_n`` (Reset lengths at 909 ps).
+
+Bus and hold cells. Global placement keeps every cell out of the regions
+it does not belong to, and the band is covered by them, so the bus's
+inverters and the repair's buffers landed beside the record buffer, up to
+80 um off the bus, and the repair then buffered the detours. After the
+placement's repair the flow rebuilds every bus bit from its rank flops and
+ports: nothing from the input port to rank 1, an inverter in rank 1's
+fence and one repeater at mid-span, and an inverter in rank 2's fence
+where the polarity asks for one. The ranks and the latency of two stay.
+Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), so a path
+that needs padding gets one delay cell where it had a chain of buffers.
+
+Release 3.0 draws 49.39 mW on the workload against 64.47 mW for release
+2.1 (run 033), within the goal of 54.0 mW.
 
 Every other target of ``rmd-1100`` holds in release 3.0: setup and hold
 in both modes at every corner, the ranker's insert loop as a true

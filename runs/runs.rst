@@ -41,6 +41,7 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 030 32ea07b GDS (y)        +33.9     0        +6.8      none (c) 0 (z)   17,158     030-trial-register-groups.rst
 031 32ea07b GDS (y)        +8.4      0        +5.3      none (c) 0 (z)   17,118     031-trial-bus-repeaters.rst
 032 9dfcf0a GDS (y)        +29.3     0        +5.3      none (c) 0 (z)   16,923     032-trial-delay-cells.rst
+033 1c75f7e sign-off (aa)  +29.3     0        +5.3      none (c) 0       16,816     033-release-3.0-signoff.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -115,3 +116,6 @@ Notes:
   taps and macros; run 031 had the bus plan switched on over 32ea07b,
   and run 032 the bus plan and the delay cells over 9dfcf0a.
 * (z) the router's count; the sign-off's DRC did not run.
+* (aa) release 3.0 on level rmd-1100-lp (SIGNOFF PASS, every own check
+  passing, 49.39 mW against the goal of 54.0 mW); the figures were
+  recorded.
