@@ -14,3 +14,6 @@ FOUR_STATE_CMD = poppy sim --threads 4 --seed 1 --top rmd_tb -f $(FOUR_STATE_FIL
 # Ranker rate and the sustained run at picture width, outside the sign-off
 # bench. RANKER_PROBE compiles in the testbench's count of ranker inputs.
 PROBE_SIM_CMD = poppy sim --threads 4 --seed 1 --top rmd_tb -f tb/rmd_tb.f +define+RANKER_PROBE +period_ns=$(CLK_PERIOD_NS)
+
+# Unit tests of single modules outside the sign-off bench (tests/)
+UNIT_SIM_CMD = poppy sim --threads 4 --seed 1
