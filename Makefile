@@ -301,6 +301,18 @@ HOLD_STAGE ?= 6_final
 hold-buffers: $(RESULTS)/$(HOLD_STAGE).odb
 	$(ROUTE_ORFS) HOLD_STAGE=$(HOLD_STAGE) run RUN_SCRIPT=scripts/hold_buffers.tcl RUN_LOG_NAME_STEM=hold_buffers
 
+# Ingest alone on one-tile pictures that follow each other at once, a case
+# that the sign-off bench does not reach (verification, "The power
+# recovery"). INGEST_RTL can name another copy of tile_ingest.sv.
+INGEST_RTL ?= rtl/tile_ingest.sv
+.PHONY: ingest-unit
+ingest-unit:
+	@mkdir -p $(BUILD_DIR)
+	$(UNIT_SIM_CMD) --top tile_ingest_tb rtl/rmd_pkg.sv rtl/clock_gate.sv tb/icg_cell.sv $(INGEST_RTL) \
+	  tests/ingest/tile_ingest_tb.sv > $(BUILD_DIR)/ingest_unit.log 2>&1 || { tail -5 $(BUILD_DIR)/ingest_unit.log; exit 1; }
+	@grep -q '^UNIT PASS' $(BUILD_DIR)/ingest_unit.log || { tail -5 $(BUILD_DIR)/ingest_unit.log; echo "ingest-unit: no UNIT PASS"; exit 1; }
+	@grep '^UNIT PASS' $(BUILD_DIR)/ingest_unit.log
+
 # Top-level buffers by cause and path class of REPAIR_STAGE (3_place, 4_cts,
 # 6_final); REPAIR_POWER can name the sign-off power run's instance report of
 # the same layout

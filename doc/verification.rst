@@ -660,10 +660,87 @@ Not run
 -------
 
 Gate-level simulation, the layout checks and the rest of the sign-off were
-not run on release 3.0, nor were ``make sustained`` and ``make
-ranker-rate``. Release 2.1's RTL ran in the four-state simulator only.
-The runs of the fault copies are a record of how the new traffic was
-judged, and no target repeats them.
+not run on release 3.0's sources before the recovery, nor were ``make
+sustained`` and ``make ranker-rate``. Release 2.1's RTL ran in the
+four-state simulator only. The runs of the fault copies are a record of
+how the new traffic was judged, and no target repeats them.
+
+The power recovery
+------------------
+
+The recovery changed the RTL (the source beat register, a clock gate on
+each SRAM, gates on 24 register groups) and the layout, and the bench was
+locked before it, unchanged since. Its twelve runs in ``design.json`` are
+the same, and tb/pending is empty. The design adds its own assertions,
+which every simulation runs:
+
+============================= =============================================
+Assertion                     Holds
+============================= =============================================
+``enable_covers_ce``, in each the SRAM gate's enable is high in every cycle
+SRAM wrapper                  in which the macro's ``ce`` is high
+``write0_alone``,             no read of a tile buffer in a cycle in which
+``write1_alone``, in ingest   it is written
+============================= =============================================
+
+Each was seen to fail once on a bad input, in scratch copies of the
+sources that are not kept: with the record buffer's enable delayed by one
+register all twelve runs failed (``Assertion failed in
+rmd_tb.dut.u_record_buffer.enable_covers_ce``), and with fetch's reads
+swapped between the two tile buffers all twelve failed at
+``write1_alone``. The bench does not reach a one-tile picture followed at
+once by the next ``src_sof``, for which the read side's copy of the
+configuration exists (specification, "The recovery as built"): a copy of
+ingest that hands fetch ``picture_cfg`` itself passed all twelve runs. A
+scratch unit test of ingest alone, three one-tile pictures back to back,
+caught that copy (pictures 1 and 2 taken with the next picture's lambda)
+and passed on the design; it is not part of the project's checks, and the
+case stays a listed weakness of the bench.
+
+======================= ==================================================
+Check                   Release 3.0 with the recovery (run 033)
+======================= ==================================================
+sign-off bench          16 of 16 items, 12 runs, 88 cycles per block
+mutants                 29 of 30 (96.7%), 1 set aside; 17 of 20 (85%)
+coverage                100% of 1,205 lines, 443 of 444 branches (99.8%)
+gate-level bench        passed on the synthesized and final netlists
+four-state run          ``reset_core`` passed (``make four-state``)
+scan shift              16 chains of 950 to 951 flops, 1,966 cycles, with
+                        every clock gate open on ``scan_en``
+equivalence             final netlist against the synthesized one and the
+                        RTL (sign-off), placed netlist against the RTL
+                        (``make equiv`` in CI)
+power probe             no ``ce`` cycle with its gate closed, no register
+                        change with its gate's enable low
+======================= ==================================================
+
+The survivors are the four known ones (lane 2's rounding constant, the
+ingest's picture-start flag, two of lane 1's valid bits held high), so no
+new survivor needed a test. Two branches that the gates made unreachable
+(an ``else if`` whose condition the gate already implies, in fetch's walk
+and in the record staging) were written as plain ``else``, and the one
+uncovered branch is still the histogram saturation. The gated groups
+were also compared unit by unit against the ungated RTL with the
+equivalence checker, a gate taken as an enable: the scheduler, the MPM
+store, the configuration crossing and every group that does not load in
+each cycle of its enable were proved equal. The groups that load in every
+cycle of their enable (the builder's sums, the gradient pipeline) differ
+by nature in such a comparison, and the bench with the gates in place is
+their test. In that comparison the gradient unit also differs after a
+core reset shorter than 4 cycles, which leaves the vote bits behind the
+closed pipeline gate; the specified minimum is 32 cycles. The ranker's
+unit comparison was inconclusive on the new ``winner_valid`` register
+alone, and a random co-simulation of 20,000 blocks against the ungated
+ranker found no difference. These unit comparisons and the co-simulation
+were scratch runs and are not repeated by a target.
+
+``make power-probe`` binds a counter into every ``clock_gate`` and reads
+each SRAM wrapper's gate enable. On the workload every SRAM gate opens
+exactly on its ``ce`` (tile buffers 15.59%, line buffer 0.20%, record
+buffer 2.25%), and the 191 gates' duties and the share of their open
+cycles in which their registers change are printed. With
+``POWER_PROBE_ARGS=+power_probe_late`` it checks against the enables of
+the cycle before and fails.
 
 Release 2.1 and ECO 2
 =====================

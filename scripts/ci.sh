@@ -31,6 +31,7 @@ step cases cases_current
 step signoff-function signoff run signoff/rmd-1100-lp.toml --only lock,design,bench,mutants,coverage -j 8
 step flow-place make ci-place
 step four-state make four-state
+step ingest-unit make ingest-unit
 step scan-sim make scan-sim
 step slvt-share make slvt-share
 
