@@ -691,11 +691,10 @@ swapped between the two tile buffers all twelve failed at
 ``write1_alone``. The bench does not reach a one-tile picture followed at
 once by the next ``src_sof``, for which the read side's copy of the
 configuration exists (specification, "The recovery as built"): a copy of
-ingest that hands fetch ``picture_cfg`` itself passed all twelve runs. A
-scratch unit test of ingest alone, three one-tile pictures back to back,
-caught that copy (pictures 1 and 2 taken with the next picture's lambda)
-and passed on the design; it is not part of the project's checks, and the
-case stays a listed weakness of the bench.
+ingest that hands fetch ``picture_cfg`` itself passed all twelve runs, a
+weakness of the locked bench. ``make ingest-unit`` (tests/ingest, in CI)
+runs ingest alone on three one-tile pictures back to back; it passes on
+the design and fails on that copy (picture 2 taken with lambda 3).
 
 ======================= ==================================================
 Check                   Release 3.0 with the recovery (run 033)
