@@ -451,8 +451,12 @@ run 023 is byte for byte that of run 022. The views of release 2.2, the
 hand-off, come from the release run (run 026) in the same way, through
 ``make eco2-views`` and ``make eco2-views-check`` at commit 8c766ac, which
 write them into ``build/eco2/views`` with the ECO's own sign-off
-parasitics. Main builds release 3.0's sources, and ``make views`` there
-gives views of a layout that is not signed off.
+parasitics. The views of release 3.0, the hand-off now, are built by
+``make views`` from the database of its release run (run 034, commit
+fd228eb) and its sign-off parasitics, and ``make views-check`` read them
+back: 29.3 ps at sign-off's worst endpoint through the views, as at
+sign-off, 1,404 signal pins in the abstract, 1,415 pins in each Liberty
+view.
 
 ============================ ==================================================
 View                         Content
@@ -527,7 +531,10 @@ not apply the block's clock-to-clock exceptions to the view's pins. Timed
 without them, the arc is tighter than in the block, since it carries the
 300 ps setup uncertainty of pclk, which the pclk insertion delay inside
 the arc only partly offsets. The arc also gets a hold check that the block
-does not have. On run 023's views the arc reads as follows:
+does not have. On run 034's views of release 3.0 the same arc reads +263.9
+ps in the block, +497.3 ps through the slow view as written, -709.8 ps
+without the exceptions and +34.4 ps of hold. On run 023's views it read
+as follows:
 
 ==================================== ============ ============
 ``scan_in[9]`` at SS                 In the block Through the
@@ -564,7 +571,9 @@ parts of it stand on less than the whole design or on estimates:
   29 draws checked 367 of the 378 windows clean (run 026). The 11 left
   lie over the tile, line and record buffers, and none of 40 seeds draws
   them; run 026 names them. ECO 2 drew in 8 windows, and all 8 were
-  checked clean on its layout.
+  checked clean on its layout. Release 3.0's layout was checked clean on 372 of the 378
+  windows over 25 draws (run 034), and the six left, over the tile, line
+  and record buffers, are drawn by none of 60 seeds.
 * ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
   cells' pins, and no device was extracted.
 * The SRAMs have typical-only views, so every path through them carries a

@@ -42,6 +42,7 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 031 32ea07b GDS (y)        +8.4      0        +5.3      none (c) 0 (z)   17,118     031-trial-bus-repeaters.rst
 032 9dfcf0a GDS (y)        +29.3     0        +5.3      none (c) 0 (z)   16,923     032-trial-delay-cells.rst
 033 1c75f7e sign-off (aa)  +29.3     0        +5.3      none (c) 0       16,816     033-release-3.0-signoff.rst
+034 fd228eb release (ab)   +29.3     0        +5.3      none (c) 0       16,816     034-release-3.0.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -119,3 +120,6 @@ Notes:
 * (aa) release 3.0 on level rmd-1100-lp (SIGNOFF PASS, every own check
   passing, 49.39 mW against the goal of 54.0 mW); the figures were
   recorded.
+* (ab) release 3.0 under the release bars with the record compared (same
+  final DEF as run 033), every own check passing, the hand-off views built
+  and read back; the DRC count covers further draws on that layout.
