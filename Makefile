@@ -6,7 +6,7 @@
 BUILD_DIR ?= build/rmd
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
-SIGNOFF_CONFIG ?= signoff/rmd-1100-lp.toml
+SIGNOFF_CONFIG ?= signoff/rmd4-1100.toml
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # The testbench's clk period, as the sign-off bench runs it
@@ -186,7 +186,7 @@ clocks: $(RESULTS)/6_final.odb
 # parasitics are the sign-off run's extraction, so the views time as
 # sign-off did: make views follows make signoff. Before a sign-off run,
 # VIEW_SPEF_SLOW and VIEW_SPEF_FAST can name the flow's $(RESULTS)/6_final.spef.
-SIGNOFF_OUT    ?= build/signoff/rmd-1100-lp
+SIGNOFF_OUT    ?= build/signoff/rmd4-1100
 VIEWS_DIR      ?= $(BUILD_DIR)/views
 VIEW_SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 VIEW_SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
@@ -354,7 +354,7 @@ ranker-spare-stage: $(RESULTS)/6_final.odb
 # POWER_BUILD names another build (a clean clone's build/), POWER_LEVEL its
 # sign-off level, and POWER_OUT where the tables go.
 POWER_BUILD   ?= $(patsubst %/,%,$(dir $(BUILD_DIR)))
-POWER_LEVEL   ?= rmd-1100-lp
+POWER_LEVEL   ?= rmd4-1100
 POWER_RESULTS ?= $(POWER_BUILD)/rmd/flow/results/asap7/rmd/base
 POWER_SIGNOFF ?= $(POWER_BUILD)/signoff/$(POWER_LEVEL)
 POWER_LIMITS  ?= signoff/$(POWER_LEVEL).limits.toml

@@ -6,7 +6,7 @@
 module apb_regs
   import rmd_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic        pclk,
   input  logic        prst_n,
@@ -43,7 +43,7 @@ module apb_regs
   localparam logic [9:0] ADDR_FILTER2 = 10'h008;
 
   localparam logic [15:0] BLOCK_ID = 16'h524d;
-  localparam logic [7:0] REVISION = 8'h30;
+  localparam logic [7:0] REVISION = 8'h40;
   localparam logic [8:0] RESET_WIDTH_M1 = 9'd479;
   localparam logic [8:0] RESET_HEIGHT_M1 = 9'd269;
   localparam logic [19:0] RESET_LAMBDA = 20'd24;

@@ -13,7 +13,7 @@
 // lanes through one 128-bit register in each, which delays it by the lane's
 // stagger.
 module lane_scheduler #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

@@ -7,7 +7,7 @@
 // to itself is a single AND-OR gate. After a block's last key the list is
 // sent to the record queue and cleared in one cycle.
 module mode_ranker #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -2,7 +2,7 @@
 module rmd_top
   import rmd_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

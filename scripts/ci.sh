@@ -28,7 +28,7 @@ cases_current() {
 
 step model python3 model/test_model.py
 step cases cases_current
-step signoff-function signoff run signoff/rmd-1100-lp.toml --only lock,design,bench,mutants,coverage -j 8
+step signoff-function signoff run signoff/rmd4-1100.toml --only lock,design,bench,mutants,coverage -j 8
 step flow-place make ci-place
 step four-state make four-state
 step ingest-unit make ingest-unit

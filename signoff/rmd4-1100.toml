@@ -1,8 +1,7 @@
-# Release 3.0 (release 2.2's function, REVISION 0x30, the power recovery) on
-# level rmd-1100-lp: the 1.1 GHz grade's bars and release 3.0's power goal,
-# with release 2.1's spares and revision ties, in the outline and pins of
-# release 1.1
-include = ["signoff/rmd-1100-lp.limits.toml", "signoff/sources.toml"]
+# Release 4.0, the four-lane part (release 3.0's function with four lanes,
+# REVISION 0x40), on level rmd4-1100: the 1.1 GHz grade's bars and the part's
+# own goals, in its own outline
+include = ["signoff/rmd4-1100.limits.toml", "signoff/sources.toml"]
 design = "design.json"
 
 # The build folder; a trial layout is judged with -D build=build/NAME.
@@ -13,13 +12,6 @@ build = "build/rmd"
 synth = "$build/synth/rmd_top.v"
 def = "$build/flow/results/asap7/rmd/base/6_final.def"
 gds = "$build/flow/results/asap7/rmd/base/6_final.gds"
-
-# The grade drops into the core's floorplan in place of release 1.1, so its
-# outline, pin shapes and pin order stay those of release 1.1's layout.
-[frozen]
-start = "signoff/release-1.1-pins.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "each release on this level takes release 1.1's place in the core's floorplan; the view holds release 1.1's die, rows and pins (scripts/pins_view.py)"
 
 [[mode]]
 name = "func"
