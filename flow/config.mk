@@ -29,14 +29,14 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp5* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
 # Floorplan
-# The outline was derived at the RTL freeze of release 1.0 (flow/outline.tcl,
-# 47% at 2:1) and every later release keeps it, so it is given here. The
-# pins are placed as in release 1.1's layout (flow/pins.tcl).
-export DIE_AREA                = 0 0 260.01 131.76
-export CORE_AREA               = 1.35 1.35 258.66 130.41
-export PINS_VIEW               = signoff/release-1.1-pins.def
+# The four-lane part takes its own outline from the 47% rule
+# (flow/outline.tcl), with every flop counted as its scan twin. It keeps
+# release 1.1's rows, so the core stays 129.06 um tall and the width alone
+# grows. The pins follow their units along the new edges in release 1.1's
+# order, and the bus keeps release 1.1's tracks (flow/pins.tcl).
+export CORE_HEIGHT             = 129.06
+export PIN_ORDER_VIEW          = signoff/release-1.1-pins.def
 export CORE_UTILIZATION_TARGET = 47
-export CORE_ASPECT             = 2
 export BUS_BAND_HEIGHT         = 42
 export MACRO_HALO              = 2
 export TILE_CHANNEL_WIDTH      = 12

@@ -1,4 +1,4 @@
-# Die and core from the 47% rule at 2:1, unless the outline is already fixed
+# Die and core from the 47% rule, unless the outline is already fixed
 
 # The floorplan step repairs timing without reading the barred cells itself.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -52,9 +52,14 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
+# With CORE_HEIGHT given, the rows are kept and the width alone grows.
 set core_area [expr {$area * 100.0 / $::env(CORE_UTILIZATION_TARGET)}]
-set height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
-set rows [expr {int(ceil($height / $row_height))}]
+if {[info exists ::env(CORE_HEIGHT)] && $::env(CORE_HEIGHT) ne ""} {
+  set rows [expr {int(round($::env(CORE_HEIGHT) / $row_height))}]
+} else {
+  set height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
+  set rows [expr {int(ceil($height / $row_height))}]
+}
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
@@ -68,5 +73,6 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "Outline: %.0f um2 of cells and macros, core %.3f x %.3f um (%.1f%%)" \
-  $area $core_width $core_height [expr {100.0 * $area / ($core_width * $core_height)}]]
+puts [format "Outline: %.0f um2 of cells and macros, core %.3f x %.3f um (%.1f%%, %.2f:1), die %s" \
+  $area $core_width $core_height [expr {100.0 * $area / ($core_width * $core_height)}] \
+  [expr {$core_width / $core_height}] $::env(DIE_AREA)]

@@ -6,6 +6,11 @@
 # source over the tile buffers, clock and reset at the centre and the APB over
 # its region on the north edge, records under the record column and scan on the
 # south edge.
+#
+# PINS_VIEW places every pin as a given view does, for a layout that drops into
+# an earlier one's place. PIN_ORDER_VIEW instead keeps a view's bus heights and
+# each interface's pin order, while the pins follow their units along the
+# edges of a new outline.
 
 source flow/util.tcl
 
@@ -29,6 +34,28 @@ proc view_pins {path} {
   }
   close $handle
   return $pins
+}
+
+# Names in the order of the view's pins along their edge
+set ::order_view {}
+if {[info exists ::env(PIN_ORDER_VIEW)] && $::env(PIN_ORDER_VIEW) ne ""} {
+  foreach pin [view_pins $::env(PIN_ORDER_VIEW)] {
+    lassign $pin name layer x0 y0 x1 y1 x y
+    dict set ::order_view $name [list [expr {$x + ($x0 + $x1) / 2}] [expr {$y + ($y0 + $y1) / 2}]]
+  }
+}
+proc in_view_order {names} {
+  if {$::order_view eq ""} {
+    return $names
+  }
+  foreach name $names {
+    if {![dict exists $::order_view $name]} {
+      error "Pin $name is not in $::env(PIN_ORDER_VIEW)"
+    }
+  }
+  lsort -command {apply {{a b} {
+    expr {[lindex [dict get $::order_view $a] 0] - [lindex [dict get $::order_view $b] 0]}
+  }}} $names
 }
 
 if {[info exists ::env(PINS_VIEW)] && $::env(PINS_VIEW) ne ""} {
@@ -117,9 +144,18 @@ if {[llength $tracks] < [llength $bus_in]} {
 }
 
 # Centre the bus in the free tracks, bit i of both sides on the same track.
+# With an order view, each bit keeps the view's track instead, so that the
+# motion search's bus lines up with the earlier outline's.
 set first [expr {([llength $tracks] - [llength $bus_in]) / 2}]
 foreach in $bus_in out $bus_out {
-  set y [microns [lindex $tracks $first]]
+  set track [lindex $tracks $first]
+  if {$::order_view ne ""} {
+    set track [lindex [dict get $::order_view $in] 1]
+    if {$track ni $tracks || [lindex [dict get $::order_view $out] 1] != $track} {
+      error "Bus pin $in of $::env(PIN_ORDER_VIEW) is not on a free M6 track of the band"
+    }
+  }
+  set y [microns $track]
   place_pin -pin_name $in -layer M6 -location [list [microns [$die xMin]] $y] -force_to_die_boundary
   place_pin -pin_name $out -layer M6 -location [list [microns [$die xMax]] $y] -force_to_die_boundary
   incr first
@@ -130,18 +166,28 @@ set tiles [lsort -integer -index 0 [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
   list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
 }]]
-set_io_pin_constraint -pin_names [ports src_*] -region top:[microns [lindex $tiles 0 0]]-[microns [lindex $tiles 1 1]]
+set source_pins [in_view_order [ports src_*]]
+set_io_pin_constraint -pin_names $source_pins -region top:[microns [lindex $tiles 0 0]]-[microns [lindex $tiles 1 1]]
 
 set centre [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
-set_io_pin_constraint -pin_names {clk rst_n} -region top:[expr {$centre - 5}]-[expr {$centre + 5}]
+set clock_pins [in_view_order {clk rst_n}]
+set_io_pin_constraint -pin_names $clock_pins -region top:[expr {$centre - 5}]-[expr {$centre + 5}]
 
 set apb [region_box apb]
-set apb_pins [concat pclk presetn [ports paddr*] psel penable pwrite [ports pwdata*] [ports prdata*] pready pslverr]
+set apb_pins [in_view_order [concat pclk presetn [ports paddr*] psel penable pwrite [ports pwdata*] [ports prdata*] pready pslverr]]
 set_io_pin_constraint -pin_names $apb_pins -region top:[microns [$apb xMin]]-[microns [$apb xMax]]
 
 # South edge
 set ranker [region_box ranker]
-set_io_pin_constraint -pin_names [ports rec_*] -region bottom:[microns [$ranker xMin]]-[microns [$ranker xMax]]
+set record_pins [in_view_order [ports rec_*]]
+set_io_pin_constraint -pin_names $record_pins -region bottom:[microns [$ranker xMin]]-[microns [$ranker xMax]]
+
+# An order view also fixes the order inside each interface.
+if {$::order_view ne ""} {
+  foreach group [list $source_pins $clock_pins $apb_pins $record_pins] {
+    set_io_pin_constraint -group -order -pin_names $group
+  }
+}
 
 set scan_west {}
 set scan_east {}
@@ -154,6 +200,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   }
 }
 lappend scan_west scan_en
+set scan_west [in_view_order $scan_west]
+set scan_east [in_view_order $scan_east]
 set_io_pin_constraint -pin_names $scan_west -region bottom:[microns [$core xMin]]-[microns [expr {[$ranker xMin] - [dbu 2]}]]
 set_io_pin_constraint -pin_names $scan_east -region bottom:[microns [expr {[$ranker xMax] + [dbu 2]}]]-[microns [$core xMax]]
 set_io_pin_constraint -group -order -pin_names $scan_west

@@ -3,8 +3,8 @@
 # The north band carries the bus over the macros and over fetch, the APB side
 # and the gradient unit, with the two bus ranks in fenced columns at its ends.
 # Below the band the ranker and record queue stand over the record buffer, and
-# the scheduler and the three lanes follow eastwards to the core's edge, in
-# the order that the data takes. The MPM store lies under the macros. The
+# the lanes follow eastwards to the core's edge, with the scheduler in the
+# middle of the lane row. The MPM store lies under the macros. The
 # band's regions share the band, and those below it share the width below
 # it, each in proportion to its cells' area, so that all have the same fill.
 
@@ -176,9 +176,9 @@ set top [grid_down [expr {$row_y0 - $halo}] [$core yMin] $row_height]
 make_region mpm [list [list [$core xMin] [$core yMin] [expr {[$core xMin] + $width}] $top]] [unit_cells {u_mpm_store}]
 
 # Ranker and record queue over the record buffer, east of fetch's strip.
-# The scheduler stands between lane 0 and lane 1, because its context
-# registers feed every lane directly, and lane 2 is then one lane away from
-# it. One fill, the one that makes them share the width exactly, sets every
+# The scheduler stands in the middle of the lane row, between lanes 1 and 2
+# at four lanes, because its context registers feed every lane directly, and
+# no lane is then more than one lane away from it. One fill, the one that makes them share the width exactly, sets every
 # width, and the ranker's column reaches at least the record buffer's east
 # side.
 set column_x0 $strip_x1
@@ -191,7 +191,8 @@ foreach inst [unit_cells {gen_lane*}] {
   dict lappend lane_cells [unit_of $inst] $inst
 }
 set lanes [lsort -dictionary [dict keys $lane_cells]]
-set columns [list [lindex $lanes 0] u_lane_scheduler {*}[lrange $lanes 1 end]]
+set middle [expr {[llength $lanes] / 2}]
+set columns [list {*}[lrange $lanes 0 [expr {$middle - 1}]] u_lane_scheduler {*}[lrange $lanes $middle end]]
 dict set lane_cells u_lane_scheduler [unit_cells {u_lane_scheduler}]
 set full_area 0.0
 foreach unit $columns {

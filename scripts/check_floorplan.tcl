@@ -6,6 +6,7 @@
 
 set target_utilization 47.0
 set target_aspect 2.0
+set target_aspect_tolerance 0.2
 set target_halo 2.0
 set target_band 42.0
 set target_chains 16
@@ -33,7 +34,7 @@ proc area_of {master} {
 }
 
 # Flow settings
-foreach {variable expected} [list CORE_UTILIZATION_TARGET $target_utilization CORE_ASPECT $target_aspect \
+foreach {variable expected} [list CORE_UTILIZATION_TARGET $target_utilization \
   MACRO_HALO $target_halo BUS_BAND_HEIGHT $target_band SCAN_CHAINS $target_chains MAX_ROUTING_LAYER $target_signal_layer] {
   if {![info exists ::env($variable)]} {
     fail "setting $variable is missing"
@@ -68,8 +69,40 @@ set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
 if {abs($utilization - $target_utilization) > 0.5} {
   fail [format "starting utilization %.1f%%, not %.0f%%" $utilization $target_utilization]
 }
-if {abs($core_width / $core_height - $target_aspect) > 0.05} {
-  fail [format "core %.1f x %.1f um is not %.0f:1" $core_width $core_height $target_aspect]
+if {abs($core_width / $core_height - $target_aspect) > $target_aspect_tolerance} {
+  fail [format "core %.1f x %.1f um is not about %.0f:1" $core_width $core_height $target_aspect]
+}
+
+# The order view's die and rows: the core keeps its height and rows, and
+# its pins give each edge's order and the bus heights.
+set view_pins [dict create]
+set view_rows 0
+set view_row_y {}
+set in [open $::env(PIN_ORDER_VIEW)]
+set name ""
+while {[gets $in line] >= 0} {
+  if {[regexp {^ROW \S+ \S+ -?\d+ (-?\d+) } $line -> y]} {
+    incr view_rows
+    lappend view_row_y $y
+  } elseif {[regexp {^\s*- (\S+) \+ NET } $line -> pin]} {
+    set name [expr {[string match {*+ SPECIAL*} $line] ? "" : $pin}]
+  } elseif {$name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+    set shape [list $layer $x0 $y0 $x1 $y1]
+  } elseif {$name ne "" && [regexp {\+ (FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) N ;} $line -> - x y]} {
+    lassign $shape layer x0 y0 x1 y1
+    dict set view_pins $name [list $layer [expr {$x + ($x0 + $x1) / 2}] [expr {$y + ($y0 + $y1) / 2}]]
+    set name ""
+  }
+}
+close $in
+if {![dict size $view_pins] || !$view_rows} {
+  fail "the order view $::env(PIN_ORDER_VIEW) holds no pins or rows"
+}
+set rows [$block getRows]
+if {[llength $rows] != $view_rows} {
+  fail "the core has [llength $rows] rows, the order view $view_rows"
+} elseif {[lsort -integer [lmap row $rows { lindex [$row getOrigin] 1 }]] ne [lsort -integer $view_row_y]} {
+  fail "the core's rows do not stand at the order view's heights"
 }
 
 # Macros: R0 or MY, on the placement grid, halos clear of cells
@@ -212,6 +245,56 @@ foreach bterm [$block getBTerms] {
   }
   if {[scan [string range $layer 1 end] %d] > [scan [string range $target_signal_layer 1 end] %d]} {
     fail "pin $name is on $layer, above $target_signal_layer"
+  }
+}
+
+# Each edge holds the order view's pins in the view's order, on the view's
+# layers, and each bus pin at the view's height.
+set edges [dict create]
+set view_edges [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set place [pin_place $bterm]
+  if {$place eq ""} continue
+  if {![dict exists $view_pins $name]} {
+    fail "pin $name is not in the order view"
+    continue
+  }
+  lassign $place layer x y
+  lassign [dict get $view_pins $name] view_layer view_x view_y
+  if {$layer ne $view_layer} {
+    fail "pin $name is on $layer, on $view_layer in the order view"
+  }
+  if {[string match bus_* $name]} {
+    if {$y != $view_y} {
+      fail [format "bus pin %s is at y %.3f um, at %.3f um in the order view" $name [um $y] [um $view_y]]
+    }
+    dict lappend edges [string range $name 0 5] [list $name $y]
+    dict lappend view_edges [string range $name 0 5] [list $name $view_y]
+  } else {
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set side [expr {$y > $middle ? "north" : "south"}]
+    set view_side [expr {$view_y > $middle ? "north" : "south"}]
+    dict lappend edges $side [list $name $x]
+    dict lappend view_edges $view_side [list $name $view_x]
+  }
+}
+foreach side [lsort -unique [concat [dict keys $edges] [dict keys $view_edges]]] {
+  set order {}
+  set view_order {}
+  if {[dict exists $edges $side]} {
+    set order [lmap pin [lsort -integer -index 1 [dict get $edges $side]] { lindex $pin 0 }]
+  }
+  if {[dict exists $view_edges $side]} {
+    set view_order [lmap pin [lsort -integer -index 1 [dict get $view_edges $side]] { lindex $pin 0 }]
+  }
+  if {$order ne $view_order} {
+    set index 0
+    while {[lindex $order $index] eq [lindex $view_order $index]} {
+      incr index
+    }
+    fail "the $side pins leave the order view's order at position $index ([lindex $order $index] where the view has [lindex $view_order $index])"
   }
 }
 
