@@ -390,21 +390,14 @@ power-tables:
 # the share of its open cycles in which its registers change. It fails on a
 # cycle with ce high and the gate closed, or on a register change with its
 # gate's enable low, and POWER_PROBE_ARGS=+power_probe_late checks against
-# the enables of a cycle before, which must fail. sram-gate-slack estimates
-# the setup slack of release 2.1's early enables at a gate beside each SRAM
-# on release 2.1's layout (run 027); release 3.0's gates are timed by the
-# sign-off. POWER_PROBE_SOURCES names another checkout whose rtl/, tb/ and
-# tests/cases/ are simulated instead of this one's. SRAM_GATE_LAYOUT and
-# SRAM_GATE_SPEF can name another build's layout and parasitics. Neither
-# target changes a layout.
+# the enables of a cycle before, which must fail. POWER_PROBE_SOURCES names
+# another checkout whose rtl/, tb/ and tests/cases/ are simulated instead of
+# this one's. The SRAM gates' enables are timed by the sign-off.
 POWER_PROBE_SOURCES ?= .
 POWER_PROBE_OUT     ?= $(BUILD_DIR)/power_probe
 POWER_PROBE_ARGS    ?=
-SRAM_GATE_LAYOUT    ?= $(RESULTS)/6_final.odb
-SRAM_GATE_SPEF      ?= $(SIGNOFF_SPEF)
-SRAM_GATE_OUT       ?= $(BUILD_DIR)/sram_gates
 
-.PHONY: power-probe sram-gate-slack
+.PHONY: power-probe
 power-probe: FOUR_STATE_FILES = $(POWER_PROBE_OUT)/files.f
 power-probe:
 	@mkdir -p $(POWER_PROBE_OUT)
@@ -414,7 +407,3 @@ power-probe:
 	  > $(POWER_PROBE_OUT)/power_probe.log 2>&1 || (grep -E '^(ERROR|power_probe)' $(POWER_PROBE_OUT)/power_probe.log; exit 1)
 	@grep -q '^BENCH PASS' $(POWER_PROBE_OUT)/power_probe.log || (tail -20 $(POWER_PROBE_OUT)/power_probe.log; echo "power-probe: no BENCH PASS"; exit 1)
 	@grep '^power_probe:' $(POWER_PROBE_OUT)/power_probe.log
-
-sram-gate-slack:
-	$(ROUTE_ORFS) WORK_HOME=$(abspath $(SRAM_GATE_OUT)) SRAM_GATE_LAYOUT=$(abspath $(SRAM_GATE_LAYOUT)) \
-	  SIGNOFF_SPEF=$(abspath $(SRAM_GATE_SPEF)) run RUN_SCRIPT=scripts/sram_gate_slack.tcl RUN_LOG_NAME_STEM=sram_gate_slack

@@ -567,7 +567,7 @@ parts of it stand on less than the whole design or on estimates:
   49,747 markers lie in 14 rules that the kit's stock blocks break as
   well, and were not judged. With the further draws of the release run
   (run 023), 347 of the 378 windows were checked clean, and its record
-  names the 31 left out. On the base of release 2.1, which is taped out,
+  names the 31 left out. On the base of release 2.1, the layout that ECO 2 was made on,
   29 draws checked 367 of the 378 windows clean (run 026). The 11 left
   lie over the tile, line and record buffers, and none of 40 seeds draws
   them; run 026 names them. ECO 2 drew in 8 windows, and all 8 were

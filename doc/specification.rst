@@ -1097,9 +1097,9 @@ Spares and the metal revision (releases 2.1 and 2.2)
 ====================================================
 
 Release 2.1 is release 2.0 with spare logic and a metal-programmable
-revision number in its base layers, and it is the layout that would be
-taped out. Release 2.2 (ECO 2) is the first change made on it in metal
-alone. Both are closed at 909 ps on level ``rmd-1100`` under the grade's
+revision number in its base layers. Its routed layout is the base that
+ECO 2 was made on: release 2.2 (ECO 2) is the first change made on it in
+metal alone. Both are closed at 909 ps on level ``rmd-1100`` under the grade's
 locked limits, in release 1.1's outline, pins and pin order, and every
 other target of release 2.0 still holds. Both build from commit 8c766ac,
 where the sign-off configuration of release 2.1 is

@@ -33,6 +33,9 @@ these commands, on main's scripts::
   make power-probe POWER_PROBE_SOURCES=<clone>
   make sram-gate-slack SRAM_GATE_LAYOUT=<clone>/build/rmd/flow/results/asap7/rmd/base/6_final.odb SRAM_GATE_SPEF=<parasitics>/SS.spef
 
+The last target was retired with release 4.0, since release 3.0's gates
+are timed by the sign-off; it runs from commit 3699534.
+
 ``power-baseline`` takes the sign-off's per-instance report and a second
 power session on the same inputs for the clock pins, and fails unless
 every table adds up to the sign-off's figures. ``power-probe`` runs the

@@ -180,7 +180,6 @@ only its SIGNOFF PASS signs the design off.
 | `make power-probe` | SRAM accesses against each SRAM gate's enable, and every clock gate's duty, on the workload run of the RTL (`POWER_PROBE_SOURCES=` another checkout) |
 | `make ingest-unit` | ingest alone on one-tile pictures back to back (tests/ingest), a case that the locked bench does not reach |
 | `make repair-buffers` | top-level buffers of a stage by the step that added them and their path class (`REPAIR_STAGE=6_final`) |
-| `make sram-gate-slack` | release 2.1's early enables' setup slack at a clock gate beside each SRAM, on release 2.1's layout (run 027) |
 | `make spares` | spare groups and revision ties of a layout (`CHECK_STAGE=6_final`; `SPARES_DROP=g050` leaves a group out and must fail) |
 | `make ranker-spare-stage` | the cost of one spare inverter in the ranker's insert loop on the final layout |
 | `python3 scripts/drc_windows.py [--list] [--planned] RUN...` | distinct windows that DRC runs checked clean; with `--planned`, the windows a draw cut out, to choose seeds (never a result) |
