@@ -150,15 +150,21 @@ signoff: $(RESULTS)/6_final.odb
 	done; \
 	exit $$status
 
-# The pins view of release 1.1's layout that the sign-off's frozen check
-# holds the outline, pins and pin order to (signoff/rmd-1100-lp.toml). It is
-# made once from release 1.1's 6_final.def (README, "Earlier releases"), given as
-# RELEASE_11_DEF, and committed.
-PINS_VIEW := signoff/release-1.1-pins.def
+# Pins views: die, rows, pins and macros of a routed layout. Release 1.1's
+# view (signoff/release-1.1-pins.def) gives the four-lane part its pin order
+# and bus heights (flow/pins.tcl, scripts/check_floorplan.tcl), and was made
+# once from release 1.1's 6_final.def (README, "Earlier releases"). The
+# four-lane part's own view (signoff/release-4.0-pins.def) is made from its
+# final layout at its RTL freeze, for its later releases. PINS_VIEW_DEF names
+# the layout, PINS_VIEW_SOURCE the run and commit that made it, and
+# PINS_VIEW_OUT the view.
+PINS_VIEW_DEF    ?= $(RESULTS)/6_final.def
+PINS_VIEW_OUT    ?= signoff/release-4.0-pins.def
+PINS_VIEW_SOURCE ?=
 .PHONY: pins-view
 pins-view:
-	test -n "$(RELEASE_11_DEF)" || { echo "pins-view: give RELEASE_11_DEF"; exit 1; }
-	$(PYTHON) scripts/pins_view.py $(RELEASE_11_DEF) --source "$(RELEASE_11_SOURCE)" -o $(PINS_VIEW)
+	test -n "$(PINS_VIEW_SOURCE)" || { echo "pins-view: give PINS_VIEW_SOURCE"; exit 1; }
+	$(PYTHON) scripts/pins_view.py $(PINS_VIEW_DEF) --source "$(PINS_VIEW_SOURCE)" -o $(PINS_VIEW_OUT)
 
 # Feed points of the grid under the chip's bumps (specification, Power),
 # from the floorplan's M9 straps; check-sources fails if the committed file

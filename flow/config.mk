@@ -32,8 +32,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp5* ICG* DF
 # The four-lane part takes its own outline from the 47% rule
 # (flow/outline.tcl), with every flop counted as its scan twin. It keeps
 # release 1.1's rows, so the core stays 129.06 um tall and the width alone
-# grows. The pins follow their units along the new edges in release 1.1's
-# order, and the bus keeps release 1.1's tracks (flow/pins.tcl).
+# grows. The outline was derived at the part's first synthesis (run 035)
+# and is fixed here from its RTL freeze; without DIE_AREA and CORE_AREA the
+# script derives it again from CORE_HEIGHT. The pins follow their units
+# along the new edges in release 1.1's order, and the bus keeps release
+# 1.1's tracks (flow/pins.tcl).
+export DIE_AREA                = 0 0 280.368 131.76
+export CORE_AREA               = 1.35 1.35 279.018 130.41
 export CORE_HEIGHT             = 129.06
 export PIN_ORDER_VIEW          = signoff/release-1.1-pins.def
 export CORE_UTILIZATION_TARGET = 47
