@@ -877,3 +877,79 @@ and fixed in the plan before the RTL was written.
        register is gated from ``src_ready``. The goal stays at 54.0 mW.
      - release 3.0's sign-off power, 49.39 mW, with each measure's
        measured saving against its estimate (runs 029 to 033)
+
+The four-lane part (release 4.0)
+================================
+
+The plan for release 4.0 (specification, "The four-lane part (release
+4.0)") went to one reviewer with the requirements and the whole plan. The
+review recomputed the 4K120 bound, the cost arrivals, the left-winner
+read, the tile and record ports, the power estimate and the drop, and
+found no high-severity fault. Two medium and three low ones were fixed in
+the plan before the RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The 47% rule at 2:1 grows the core to about 266 x 133 um, so the
+       die would grow about 4 um in height, and each of the 1,088 bus pins
+       would move about 4 um up from the block's origin (about 62 M6
+       tracks). Placed at release 3.0's origin, every pin would miss the
+       motion search's bus.
+     - medium
+     - The die keeps release 1.1's height (131.76 um) and rows, and the
+       growth is taken in width alone (core 277.668 x 129.06 um, 2.15:1).
+       Each bus bit stays on release 1.1's M6 track, and rank 2's fence
+       moves with the east edge.
+     - the floorplan check of the rows, every edge's pin order, the pin
+       layers and the bus heights against release 1.1's pins view (seen
+       to fail on a bus pin moved by 0.576 um and on a source pin moved
+       out of order); run 035
+   * - F2
+     - A register at a lane's output, 130 to 170 um from the ranker, would
+       launch into the same wire, select and arithmetic, so a
+       lane-to-ranker path that failed at placement would still fail.
+     - medium
+     - The fallback is a per-lane register at the ranker's input. It was
+       not needed: the ranker already registers the selected cost
+       (``input_satd``) behind a 27-bit AND-OR select, and the rate and
+       cost arithmetic come after that register, so the path from a lane
+       is wire and one select.
+     - the lane-to-ranker paths at placement (lane 3 +273.3 ps at SS) and
+       at sign-off (run 035)
+   * - F3
+     - "One cost (12 nets)" cannot carry the SATD. A 4x4 Hadamard SATD
+       of a residual of up to 255 per sample reaches 16,320 per sub-block
+       and 65,280 over the block, so 12 bits would clamp every mode of a
+       high-contrast block.
+     - low
+     - The lane's cost port carries a 17-bit SATD, a 7-bit mode, valid,
+       first and last, 27 nets a lane, as the RTL has had since release
+       1.0.
+     - the lane-to-ranker paths at placement and sign-off (run 035)
+   * - F4
+     - The placed-cell estimate of 72,000 was too low: release 3.0's
+       sources placed about 69,900 cells (run 028), and the fourth lane
+       adds 7,235 synthesized cells and its share of scan, repair, hold
+       cells, spares and tree.
+     - low
+     - The plan gives about 64,000 synthesized and about 78,000 placed
+       cells.
+     - the part's first synthesis (64,171 cells) and first full pass (run
+       035, cells by class)
+   * - F5
+     - The section gave the record buffer "one write and four reads" per
+       block against one 256-bit read per record. Four reads per record
+       would keep the single port busy in every cycle while a full ring
+       drains, and the write would have no free cycle.
+     - low
+     - One 256-bit write and one 256-bit read per block; the four 64-bit
+       beats leave from the output stage.
+     - the bench's back-to-back and backpressure runs at four lanes

@@ -2,8 +2,9 @@
 Integration notes
 =================
 
-``rmd_top`` is one flat hard block of 260.01 x 131.76 um with four SRAM
-macros inside. It runs on two clocks, ``clk`` at up to 1.1 GHz (909 ps)
+``rmd_top`` is one flat hard block of 260.01 x 131.76 um (releases 1.1 to
+3.0; the four-lane release 4.0 is 280.368 um wide) with four SRAM macros
+inside. It runs on two clocks, ``clk`` at up to 1.1 GHz (909 ps)
 and ``pclk`` at 100 MHz, from one supply, and takes power from the chip's
 bump lattice through M9 straps. The ports and registers are in the
 interface description, "rmd_top interface".
@@ -20,8 +21,9 @@ release 2.1 with ECO 2 run 025 and the release run run 026, and both build
 from commit 8c766ac. Release 2.0, the same block without spares (runs 022
 and 023, specification, "The 1.1 GHz grade (release 2.0)"), was the
 hand-off before them. "Releases 2.1 and 2.2" says what they change for
-the chip. Figures that rest on the SRAMs' typical-only views are
-estimates. Each section below names the release that its figures belong
+the chip. Release 4.0, the four-lane part for 4K120 cores, has had its first full
+pass and is not yet signed off ("Release 4.0, the four-lane part").
+Figures that rest on the SRAMs' typical-only views are estimates. Each section below names the release that its figures belong
 to, and a note without a release holds for all of them.
 
 Pins
@@ -433,6 +435,49 @@ Power. The block draws 49.4 mW on the sustained workload (estimate, SRAM
 views typical only): 22.5 mW in the SRAMs, of which 20.9 mW is the fixed
 figure, 11.5 mW in registers, 10.3 mW in logic and 5.1 mW in the clock
 trees. The static drop is 1.76% on VDD and 1.20% on VSS.
+
+Release 4.0, the four-lane part
+===============================
+
+Release 4.0 is release 3.0 with four prediction lanes, for cores that
+must take a 4K120 stream (68 cycles per block at 909 ps against the
+stream's 70.7). It is not yet signed off: its first full pass (run 035)
+passed every check of the sign-off but the record check, which needs a
+recorded run, and every own check. Release 3.0 stays the hand-off for
+4K60 cores. The register map, port budgets, reset lengths, clocks and
+function are release 3.0's, and ID reads 0x524d4004 (REVISION 0x40,
+LANES 4). What changes for the chip, from run 035:
+
+Outline. The die is 280.368 x 131.76 um (core 277.668 x 129.06 um from
+(1.35, 1.35)), 20.358 um wider than release 3.0 and as tall. Neighbours
+east of the block move east by that much.
+
+Pins. Each interface keeps its edge, its layer and its pin order. The
+west bus pins keep their places, and the east bus pins stand on the new
+east edge at the same heights, so every bus bit still runs straight
+across on release 1.1's M6 track. The north and south pins have new x
+positions: the source pins stay over the tile buffers (x 18.2 to 30.7
+um), ``clk`` and ``rst_n`` move to the new centre (x 135.3 and 135.2 um),
+the APB pins stand over the APB registers (x 155.0 to 162.9 um), and the
+record pins (x 103.0 to 109.3 um) and scan pins (x 72.1 to 116.8 um) stay
+around the ranker. The part's pins view, ``signoff/release-4.0-pins.def``,
+holds every position.
+
+Clocks. The mean clock arrival at the registers is 285.6 ps at SS and
+182.7 ps at FF for ``clk`` (release 3.0: 256.1 and 160.8 ps), with
+insertion from 270.5 to 300.2 ps at SS and skew 29.6 ps. The chip
+balances its own registers against the new mean.
+
+Scan. The 16 chains hold 16,280 flops, 1,017 or 1,018 each. Patterns must
+come from release 4.0's final netlist.
+
+Power. The block draws 56.2 mW on the sustained workload (estimate, SRAM
+views typical only): 22.8 mW in the SRAMs with the fixed 20.9 mW, 14.4 mW
+in registers, 12.7 mW in logic and 6.3 mW in the clock trees. The static
+drop is 2.50% on VDD, at the east end of the lane row, and 1.17% on VSS.
+The chip's VDD bump column at x 280 um lies over the die's east margin, so
+the block takes no feed from it; a lattice that put a VDD bump over the
+east 25 um of the core would lower the drop there.
 
 Hand-off views
 ==============

@@ -119,8 +119,16 @@ From release 2.2 (release 2.1 with ECO 2) a write to ID completes with
 ``pslverr`` low. Its data are ignored and ID reads back unchanged, so a
 boot routine that writes the whole register table, ID included, sees no
 bus error. The read data of a write to ID are zero. Release 2.2 made the
-change in metal alone, and release 3.0 has it in its RTL. REVISION tells
-the releases apart.
+change in metal alone, and releases 3.0 and 4.0 have it in their RTL.
+REVISION tells the releases apart, and LANES the three-lane part (4K60,
+up to release 3.0) from the four-lane part (4K120, release 4.0):
+
+========= ======== ===== ==========
+Release   REVISION LANES ID
+========= ======== ===== ==========
+3.0       0x30     3     0x524d3003
+4.0       0x40     4     0x524d4004
+========= ======== ===== ==========
 
 Registers
 =========
@@ -129,10 +137,13 @@ Registers
 Address Name      Bits  Access Reset     Meaning
 ======= ========= ===== ====== ========= ====================================
 0x000   ID        31:16 RO     0x524d    block identifier
-0x000   ID        15:8  RO     0x30      REVISION: 0x30 in release 3.0,
-                                         0x21 in release 2.1, 0x22 in
-                                         release 2.2, zero before
-0x000   ID        3:0   RO     LANES     prediction lanes
+0x000   ID        15:8  RO     0x40      REVISION: 0x40 in release 4.0,
+                                         0x30 in release 3.0, 0x21 in
+                                         release 2.1, 0x22 in release 2.2,
+                                         zero before
+0x000   ID        3:0   RO     4         LANES: prediction lanes, 4 in
+                                         release 4.0 and 3 in every
+                                         earlier release
 0x004   CTRL      0     WO     0         COMMIT: write 1 to send a snapshot
 0x008   STATUS    0     RO     1         BUSY: a commit is not yet delivered
 0x008   STATUS    1     RO     0         CONFIGURED: the core holds a

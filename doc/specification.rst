@@ -18,7 +18,9 @@ Release 2.1 adds spare cells and a revision number that a metal change can
 move, and release 2.2 is the first change made on it in metal alone
 ("Spares and the metal revision (releases 2.1 and 2.2)"). Release 3.0 is a
 new set of base layers with release 2.2's function, built to draw less
-power ("Release 3.0 and the power recovery").
+power ("Release 3.0 and the power recovery"). Release 4.0 is release 3.0
+with four lanes, for 4K120 streams, in an outline of its own ("The
+four-lane part (release 4.0)").
 
 This document is the specification. The reference model in ``model/``
 follows it bit for bit, and the testbench checks the RTL against that
@@ -44,9 +46,12 @@ LANES  rounds cycles/block margin to 128.6
 
 The specification's limit is 88 cycles per block sustained, so every other
 task (ingest, fetch, gradient, record output) overlaps the lanes, and the
-lanes start the next block in the cycle after they finish the last. The
-design is built with ``LANES`` = 3, chosen at the first synthesis (runs/).
-The margin at 1.1 GHz is given in "The 1.1 GHz grade (release 2.0)".
+lanes start the next block in the cycle after they finish the last.
+Releases 1.0 to 3.0 are built with ``LANES`` = 3, chosen at the first
+synthesis (runs/). The margin at 1.1 GHz is given in "The 1.1 GHz grade
+(release 2.0)". Release 4.0 is built with ``LANES`` = 4 for 4K120 streams,
+and its limit is 68 cycles per block ("The four-lane part (release
+4.0)").
 
 Picture format
 ==============
@@ -1596,3 +1601,153 @@ the scan chains (16, within one flop of each other, counted from release
 outline, pins and pin order against release 1.1's pins view. The SRAM
 clock gates join the clock tree checks as gates, and the SRAM clock pins
 stay within the skew limit of the registers around them.
+
+The four-lane part (release 4.0)
+================================
+
+Release 4.0 is a derivative for encoder cores that must take a 4K120
+stream. It is release 3.0 built with ``LANES`` = 4, with every measure of
+the power recovery kept, and it reads REVISION 0x40 and a lanes field of
+4 in ID. Nothing else that software sees changes. Clocks, modes, port
+budgets, scan, the SLVT share, the drop, the routing layers, the clock
+trees' targets, the spare coverage, the two bus ranks and the ranker's
+insert loop as a true one-cycle path are those of the 1.1 GHz grade. The
+part is signed off on level ``rmd4-1100`` (``signoff/rmd4-1100.toml``,
+which includes the locked ``signoff/rmd4-1100.limits.toml``). Release 3.0,
+the three-lane part, stays the hand-off for 4K60 cores and builds from
+its own commit (README, "Earlier releases").
+
+Throughput at 4K120
+-------------------
+
+A 4K120 stream carries 129,600 x 120 = 15.552 M blocks/s. At 909 ps that
+leaves 70.7 cycles per block. Four lanes take 17 rounds of four cycles, 68
+cycles per block, 4% under the bound. The part's limit is 68 cycles per
+block sustained, measured by the workload run as for three lanes.
+
+============================ ============ ============
+Figure                       Three lanes  Four lanes
+============================ ============ ============
+rounds per block             22           17
+cycles per block             88           68
+stream                       4K60         4K120
+bound at 909 ps              141.5        70.7
+costs into the ranker        65 of 88     65 of 68
+============================ ============ ============
+
+The ranker at four lanes
+------------------------
+
+Lane i starts round r at cycle 4r + i of the block, so at most one cost
+reaches the ranker in any cycle, as at three lanes. Mode m = 4r + i
+starts at cycle m, so its cost arrives in cycle m + L of the block, where L
+is the lane's fixed latency. The 65 costs of a block then arrive in 65
+consecutive cycles, and the insert loop runs back to back for the whole
+block with three free cycles before the next block's first cost. Its logic
+is unchanged, and the cost stage selects among four lanes instead of
+three.
+
+Mode 64 runs on lane 0 in round 16 and starts at cycle 64 of the block,
+and mode 0 of the next block starts at cycle 68. The ranker needs three
+cycles between the last insert of a block and the rate stage of the
+next block's first cost, because the left winner is read in the cycle of
+the last insert. Four lanes give four, one more than needed.
+
+The rest of the pipeline
+------------------------
+
+Fetch with the reference builder and the gradient unit take at most 60
+cycles a block (Block pipeline), inside the 68-cycle period. Each tile
+buffer takes 4 source beats per block and at most 34 reads. The record
+buffer takes one 256-bit write and one 256-bit read per block, and the
+four 64-bit beats of a record leave from the output stage, so 4 of every
+68 cycles carry a record beat at the sustained rate. No SRAM port is near
+its limit.
+
+Outline and floorplan
+---------------------
+
+The outline comes from the 47% rule at the part's first synthesis, with
+every flop counted as its scan twin. The cells and macros take 16,841 um2,
+so the core needs 35,832 um2. The core keeps release 1.1's 478 rows
+(129.06 um), and the width is rounded up to the site:
+
+================== ===================== =====================
+Figure             Release 1.1 to 3.0    Release 4.0
+================== ===================== =====================
+die (um)           260.01 x 131.76       280.368 x 131.76
+core (um)          257.31 x 129.06       277.668 x 129.06
+core aspect        1.99:1                2.15:1
+starting fill      47%                   47.0%
+================== ===================== =====================
+
+The core's origin is (1.35, 1.35) in both. With the height fixed, the bus
+band, its 544 tracks and the y position of every bus pin are those of
+release 1.1, so the motion search's bus lines up as before and only the
+neighbours east of the block move by 20.358 um. A larger aspect is the
+cost of that. The outline is fixed at the part's RTL freeze and is given
+to the flow in ``flow/config.mk``.
+
+The macro row, the ingest channel, the MPM store, the record buffer with
+the ranker over it and rank 1's fence keep their places from the core's
+west edge, and rank 2's fence moves with the east edge. Below the band the
+width is shared by the ranker, two lanes, the scheduler and two more
+lanes, in that order from west to east, so the scheduler stands between
+lanes 1 and 2 and no lane is more than one lane's width from it. The
+shares follow the units' cell area at the floorplan, at one fill of
+38.1% (run 035):
+
+=========== ===================== ======== ============
+Region      Place (um)            Cells    Fill
+=========== ===================== ======== ============
+ranker      x 75.6 to 113.3       2,884    38.1%
+lane0       x 113.3 to 148.7      7,408    38.1%
+lane1       x 148.7 to 187.0      8,156    38.1%
+scheduler   x 187.0 to 202.9      2,231    38.1%
+lane2       x 202.9 to 245.2      8,904    38.1%
+lane3       x 245.2 to 279.0      7,073    38.2%
+=========== ===================== ======== ============
+
+The band's regions keep their order (fetch, apb, gradient) at about 32.5%
+fill, and the MPM store and ingest keep the room that the macros leave
+them. Lane 3 stands 130 to 170 um from the ranker. Its cost reaches the
+ranker's input register through wire and the four-way AND-OR select
+alone, since the ranker forms the rate and the cost after that register.
+
+Each interface keeps its edge and its pin order from release 1.1. The
+source pins stay over the tile buffers, clock and reset move to the new
+centre of the north edge, the APB pins stand over the apb region, the
+record pins under the ranker and the scan pins on either side of them.
+West bus pins are where they were, and east bus pins are on the new east
+edge at the same heights. The floorplan check holds the rows, the pin
+order of every edge, the layers and the bus heights to release 1.1's pins
+view. The part's own pins view, ``signoff/release-4.0-pins.def``, is made
+from its first full pass at the freeze, for its later releases.
+
+The power grid keeps its straps and pitches. The bumps of the chip's
+lattice that lie over the core are the same 15 VDD and 18 VSS bumps as in
+release 1.1, because the VDD column at x 280 um stands over the die's east
+margin and the next block. The straps east of x 255 um are fed from the
+bumps to their west.
+
+Size and power
+--------------
+
+The part synthesizes to 64,171 cells (release 3.0: 56,838), and the first
+full pass placed 76,410 cells besides the macros, at a final utilization
+of 50.5% (run 035). The planned size is therefore about 64,000 synthesized
+and 76,400 placed cells.
+
+Power on release 3.0's sustained workload, which four lanes finish in 68
+cycles a block, is estimated part by part from release 3.0's run 033. The
+fixed macro figures stay at 20.9 mW. The lanes, busy in every round at
+three lanes and at four, go from 14.2 to about 18.9 mW. The clock tree
+gains the fourth lane's 1,100 sinks, from 4.95 to about 5.3 mW, and the
+bus keeps its 3.7 mW because its traffic does not change. The remaining
+5.7 mW scale with the block rate, 88/68, to about 7.4 mW. With 0.5 mW for
+a new layout that is about 56.7 mW. The goal is at most 60.0 mW, 3.71 nJ
+per block at 68 cycles against release 3.0's 3.95 nJ. The first full pass
+drew 56.17 mW (estimate, SRAM views typical only), with the clock tree 1.0
+mW over its share and the remaining units 1.6 mW under theirs. The static
+drop at that power is 2.50% on VDD, at the east end of the lane row, which
+the bumps at x 230 um feed (run 035).
