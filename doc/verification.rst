@@ -33,6 +33,11 @@ locked for the power recovery that follows ("Release 3.0"). The patch of
 ECO 2 and its configuration are no longer on main, and stay in commit
 8c766ac and the commits before it.
 
+Release 4.0 is the same design built with four lanes, on level
+``rmd4-1100`` at the same period. Its bench is release 3.0's, no longer
+locked, and takes the lane count of the build from ID ("The four-lane
+part (release 4.0)").
+
 Testbench runs
 ==============
 
@@ -118,9 +123,9 @@ testbench then counts the cycles in which a lane result reaches the ranker
 (any bit of ``u_mode_ranker.lane_satd_valid``) and the cycles in which one
 arrives right after another, so that the insert loop compares and shifts in
 consecutive cycles. The run fails with ``$error`` when no cost follows
-another, or when fewer do than ``+ranker_least=N`` asks for. Lanes 0 to 2
-start a round one cycle apart, so three costs arrive back to back and the
-fourth cycle is idle. The last round has two modes, so a block gives 43
+another, or when fewer do than ``+ranker_least=N`` asks for. At three
+lanes, lanes 0 to 2 start a round one cycle apart, so three costs arrive
+back to back and the fourth cycle is idle. The last round has two modes, so a block gives 43
 costs that follow another.
 
 ``make sustained`` sends one 3840x128 picture (the use case's width, two
@@ -129,7 +134,8 @@ The reference model writes its case into the build folder, which
 takes about 35 s and 1.5 MB, so it is not kept in ``tests/cases``. Cycles
 per block are measured from the record times as in the workload run, over
 each tile row and from record 32 to the last, and the run fails if the
-worst of the three exceeds 88.
+worst of the three exceeds the block period of the build (88 cycles at
+three lanes, 68 at four).
 
 ================================= ============ ==========================
 Figure                            Result       Run
@@ -740,6 +746,243 @@ buffer 2.25%), and the 191 gates' duties and the share of their open
 cycles in which their registers change are printed. With
 ``POWER_PROBE_ARGS=+power_probe_late`` it checks against the enables of
 the cycle before and fails.
+
+The four-lane part (release 4.0)
+================================
+
+Release 4.0 is release 3.0 built with four lanes, and its bench is
+release 3.0's (commit 3699534) with the changes below. Release 3.0 is
+released, so the bench is no longer locked, and every check of it stays.
+A block takes 68 cycles at four lanes, and a cost reaches the ranker in
+65 of them.
+
+Lanes and the block period
+--------------------------
+
+The bench takes the lane count from the lanes field of ID and derives the
+block period from it, 4 ceil(65 / LANES) cycles, so it follows the build.
+Every run but ``workload`` reads ID once after the first reset and checks
+the whole register there. ``workload`` reads it only after its traffic,
+because the power goal is measured on that run and its traffic keeps
+release 3.0's timing. A read of ID now passes only with 0x524d40 in bits
+31:8, zero in bits 7:4 and exactly that lane count in bits 3:0.
+
+A count taken from ID alone would let a wrong field pass, so the field is
+held to the build in two ways. The workload and sustained runs fail if
+the measured rate is above the period, or a cycle or more below it, since
+no block can run faster than its lanes. With ``RANKER_PROBE`` the bench
+also compares the field with the design's ``LANES`` parameter. The other
+runs accept any nonzero field that matches their first read of ID.
+
+Every figure that was derived from 88 cycles per block now comes from the
+period:
+
+=============================== =========== ========== ======================
+Figure (cycles)                 Three lanes Four lanes Used by
+=============================== =========== ========== ======================
+rate limit per block            88          68         workload, sustained
+record stall before the burst   12,448      10,528     backpressure
+``src_ready`` low for a stop    6,632       5,352      the idle part of
+                                                       backpressure and the
+                                                       reset_traffic part of
+                                                       reset_core
+time allowed for the stop       16,896      13,056     the same
+mode 64 to the next mode 0      3           4          workload, sustained
+                                                       (with the probe)
+=============================== =========== ========== ======================
+
+The stall is one and a half tile periods and 4,000 cycles, the stopped
+fetch one tile period and 1,000 cycles, and the time allowed three tile
+periods, as before. The record time-outs (400 cycles a record) and the
+watchdogs were not derived from the period and are unchanged.
+
+Block schedule at the ranker
+----------------------------
+
+Three checks watch the ranker from inside the design. The sign-off bench
+also runs on netlists and must not reach inside, so they are compiled only
+with ``RANKER_PROBE``, like the count of ranker inputs, and ``make
+ranker-rate`` and ``make sustained`` run them. They sample on the falling
+edge of ``clk`` and start again after every core reset.
+
+======================= ========================================= ==============================
+Check                   Rule                                      Signals of ``u_mode_ranker``
+======================= ========================================= ==============================
+one cost a cycle        no cycle with more than one lane's cost   ``lane_satd_valid``
+costs back to back      mode m = LANES r + i comes from lane i in ``lane_satd_valid``,
+                        cycle 4r + i after the block's first      ``lane_satd_mode``,
+                        cost, with first on mode 0 and last on    ``lane_satd_first``,
+                        mode 64. At four lanes that is cycle m,   ``lane_satd_last``
+                        so the 65 costs take 65 consecutive
+                        cycles, and a cycle without a cost inside
+                        a block fails.
+spacing between blocks  at least 3 cycles from a block's last     the same
+                        cost to the next block's first, and in
+                        ``workload`` and ``sustained`` every
+                        boundary at the specified spacing (4 at
+                        four lanes)
+left winner read        the next block's first cost reaches the   ``rate_valid``, ``rate_first``,
+                        rate stage no earlier than the last       ``insert_valid``,
+                        insert of the block before, counted block ``insert_last``
+                        by block
+======================= ========================================= ==============================
+
+The insert stage is three stages behind the rate stage, and the left
+winner is read in the cycle of the last insert. A spacing of four at the
+ranker's input therefore brings the next block into the rate stage one
+cycle after the last insert, where three lanes brought it in the same
+cycle. The runs print the spacing and this margin as figures
+(``ranker_block_spacing_cycles`` 4, ``left_winner_lead_cycles`` 1).
+Whether the winner read there is the right one is shown by the records,
+which are compared with the model as before. ``+block_spacing=N`` and
+``+left_winner_lead=N`` set other expectations, to see the checks fail.
+
+At four lanes every cost but the first of a block follows another, so
+``make ranker-rate`` counts 64 costs a block in the cycle after another
+and runs of 65 cycles, where three lanes gave 43 and 3.
+
+Back-to-back pictures and backpressure
+--------------------------------------
+
+The ``b2b`` and ``backpressure`` runs pass at 68 cycles per block, and
+two checks now make sure that they still exercise their cases. In ``b2b``
+each picture's ``src_sof`` beat must be taken before the last record of
+the picture before it leaves, and each picture must run at the period
+from its first record to its last. Picture 1 starts 201 cycles before
+picture 0's last record, and both pictures run at 68.00 cycles per block.
+The 190 cycles between the two pictures' records are the 256 beats of
+picture 1's first tile, which follows a last tile of one block. In
+``backpressure``, ``src_ready`` must stay low for longer than one tile
+period during the record stall, which shows that the record buffer filled
+and fetch stopped. It stays low for 5,240 cycles against 4,352.
+
+Pictures against the record stream
+----------------------------------
+
+At three lanes the one-tile pictures of ``single``, sent at random
+spacing, met fetch at many phases, because the column picture (one block
+wide, three tall) keeps three lanes busy for 264 cycles, about as long as
+its 256 beats take. Four lanes finish it in 204 cycles, so every tile now
+completes after the lanes have gone idle, and each picture starts from
+the same state. The first coverage run showed it: the read sequence's
+branch for a first read that waits behind a gradient row read
+(``block_fetch.sv`` line 315) was no longer reached.
+
+``single`` therefore ends with a new part (``test_phase``). With
+``rec_ready`` low, 22 column pictures fill the record buffer's 64 slots,
+so that the last block of a picture waits for a slot while the next tile
+is held short of its last beat. Each of 32 trials then lets three records
+out, which starts that block and the next picture's first two, and sends
+the held beat d cycles after the first of those records has left, for d
+= 0 to 31. The next picture's first block is then ready at every cycle
+around the end of the period, and the first read of its second block
+meets each of the gradient unit's row reads, which have the tile buffer
+first. All 165 records are compared with the model. A scratch count in
+the four-state simulator found the waiting first read 5 times at four
+lanes and 12 times on a three-lane build, and none in the 12 runs without
+this part. It adds 17 us to ``single``.
+
+Seen to fail
+------------
+
+Each new check was seen to fail once on a bad input, in the four-state
+simulator, with copies of the RTL or bench outside the project:
+
+============================= ================================= =========================================
+Check                         Bad input                         First error
+============================= ================================= =========================================
+lanes field, by the rate      ID reporting 3 lanes on the       ``workload: 68.00 cycles per block,
+                              four-lane build, without the      faster than 3 lanes can run (88
+                              probe                             cycles)``
+lanes field, by the design    the same, with the probe          ``ID gives 3 lanes, the design is built
+                                                                with 4``
+rate limit                    a three-lane build whose ID       ``workload: 88.00 cycles per block,
+                              reports 4 lanes                   over the limit of 68 for 4 lanes``
+one cost a cycle              lane 1 started with lane 0 in the ``2 costs reach the ranker in one
+                              scheduler                         cycle (lane_satd_valid 0011)``
+costs back to back            lane 2's cost held one round      ``no cost in cycle 2 of a block``
+                              before the ranker
+spacing between blocks        ``+block_spacing=5``              ``0 of 1023 block boundaries at the
+                                                                specified spacing of 5 cycles``
+left winner read              two more stages between the       ``first cost of block 1 in the rate
+                              ranker's clamp and compare stages stage before the last insert of the
+                                                                block before``, then wrong records
+left winner margin            ``+left_winner_lead=2``           ``next block in the rate stage 1
+                                                                cycles after the last insert, at
+                                                                least 2 wanted``
+pictures overlap in ``b2b``   a bench that drains each picture  ``picture 1 started 2 cycles after
+                              of ``b2b``                        the last record of picture 0``
+fetch stops in backpressure   a stall of half a tile period and ``src_ready stayed low for at most
+                              4,000 cycles                      3906 cycles during the stall``
+============================= ================================= =========================================
+
+The ID check itself failed in ``apb``, ``reset_apb`` and
+``sof_clear_all`` with release 3.0's bench on these sources (``ID reads
+0x524d4004``). A build of the whole part at three lanes, with REVISION
+0x40, passed the workload run with the probe (88 cycles per block,
+spacing 3, the next block in the rate stage in the cycle of the last
+insert), so the bench follows the lanes of the build.
+
+Runs
+----
+
+All runs are on release 4.0's sources as committed in ce3b08f, with this
+bench, at 909 ps. Coverage and mutants ran in a copy of the checkout with
+the same sources, bench, cases and configuration, made while the checkout
+still held both ``tb/pending`` and ``signoff/pending``, which the command
+refuses.
+
+The sign-off runs are ``signoff run signoff/rmd4-1100.toml --only GROUP``
+with ``-j 4``. From release 4.0 the sign-off's open items stand in
+``signoff/pending``, and ``tb/pending`` is gone.
+
+========================== =====================================================
+Run                        Result
+========================== =====================================================
+sign-off, ``bench``        bench 16 of 16 items passed, the 12 runs in 19 s of
+                           simulation. ``bench_cycles_per_block`` 68,
+                           ``bench_bus_latency_cycles`` 2, clear at clk edge 3,
+                           STATUS cleared from 11 pclk cycles.
+sign-off, ``coverage``     coverage 3 of 3 items passed. 100% of 1,205 lines,
+                           443 of 444 branches (99.8%).
+sign-off, ``mutants``      mutants 2 of 2 items passed. 29 of 30 over all
+                           modules (96.7%, 1 set aside), 17 of 20 in control
+                           logic (85%).
+``make four-state``        ``BENCH PASS`` on ``reset_core``
+``make ranker-rate``       ``BENCH PASS``. 66,560 costs, 65,536 right after
+                           another, runs of 65, 1,024 blocks, no cycle with two
+                           costs, all 1,023 boundaries at 4 cycles, the next
+                           block in the rate stage 1 cycle after the last insert
+``make sustained``         ``BENCH PASS``. 68.00 cycles per block in both tile
+                           rows and from record 32 on, 7,680 blocks, all 7,679
+                           boundaries at 4 cycles, margin 1 cycle
+``make ingest-unit``       ``UNIT PASS``
+``make power-probe``       ``BENCH PASS``, every ``ce`` cycle covered by its
+                           gate's enable and no register change with its gate's
+                           enable low
+========================== =====================================================
+
+The 12 runs also passed in the four-state simulator with and without
+``RANKER_PROBE``, and in Verilator with it, so the block schedule held in
+every run, resets and stalls included.
+
+The uncovered branch is still the saturation of a histogram bin
+(``gradient_unit.sv`` line 323). The mutant set aside ties a clock gate's
+test enable low, and the four survivors are the known ones of release 3.0
+("Release 3.0"): lane 2's rounding constant (``prediction_lane.sv`` line
+254), the ingest's picture-start flag written on every cycle
+(``tile_ingest.sv`` line 196), and two of lane 1's valid bits held high
+outside reset (``prediction_lane.sv`` line 139). No new mutant survived,
+so no test was added for one.
+
+Not run
+-------
+
+Gate-level simulation and the rest of the sign-off were not run with this
+bench. The probe's checks run in ``make ranker-rate`` and ``make
+sustained`` and in the scratch runs above, not in the sign-off bench. The
+bad inputs were run in the four-state simulator only, and no target
+repeats them.
 
 Release 2.1 and ECO 2
 =====================

@@ -21,6 +21,10 @@ module rmd_tb;
   localparam int POLL_LIMIT = 400;
   localparam int MAX_ERRORS = 30;
 
+  // block schedule: one mode per lane in each round of four cycles
+  localparam int MODES = 65;
+  localparam int ROUND_CYCLES = 4;
+
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -39,7 +43,7 @@ module rmd_tb;
 
   // ID contents and the answer to a write to ID
   localparam logic [15:0] BLOCK_ID = 16'h524d;
-  localparam logic [7:0] REVISION = 8'h30;
+  localparam logic [7:0] REVISION = 8'h40;
   localparam bit ID_WRITE_ERROR = 1'b0;
 
   // configuration {filter, discount, lambda, height_m1, width_m1}
@@ -398,10 +402,40 @@ module rmd_tb;
                      expected_value));
   endtask
 
+  // Lanes of the build, from the first read of ID. The block period follows from them, and the
+  // measured rate of the workload and sustained runs must match it, so a lanes field that
+  // differs from the build fails there.
+  int lanes = 0;
+
   function automatic bit id_valid(input logic [31:0] value);
-    return value[31:16] === BLOCK_ID && value[15:8] === REVISION && value[3:0] >= 3 && value[3:0] <= 4 &&
+    return value[31:16] === BLOCK_ID && value[15:8] === REVISION && value[3:0] === 4'(lanes) &&
            (value & ~MASK_ID) === 32'h0;
   endfunction
+
+  function automatic int block_cycles();
+    return ROUND_CYCLES * ((MODES + lanes - 1) / lanes);
+  endfunction
+
+  // cycles from the start of a block's last mode to the start of the next block's first
+  function automatic int block_spacing();
+    return block_cycles() - ROUND_CYCLES * ((MODES - 1) / lanes) - (MODES - 1) % lanes;
+  endfunction
+
+  task automatic read_lanes();
+    logic [31:0] value;
+    apb_read(ADDR_ID, value);
+    if ($isunknown(value[3:0]) || value[3:0] == 4'd0) begin
+      fail($sformatf("ID reads 0x%08h, which gives no lane count", value));
+      finish_bench();
+    end
+    lanes = value[3:0];
+    if (!id_valid(value)) fail($sformatf("ID reads 0x%08h", value));
+`ifdef RANKER_PROBE
+    if (lanes != dut.LANES)
+      fail($sformatf("ID gives %0d lanes, the design is built with %0d", lanes, dut.LANES));
+`endif
+    $display("ID 0x%08h: %0d lanes, %0d cycles per block", value, lanes, block_cycles());
+  endtask
 
   // write to ID, read back unchanged
   task automatic id_write(input logic [31:0] write_data, input string what,
@@ -460,6 +494,7 @@ module rmd_tb;
   bit stream_abort = 1'b0;
   int stream_next = 0;
   bit sof_accepted [0:MAX_PICTURES-1];
+  longint sof_cycle [0:MAX_PICTURES-1];
   bit config_ready [0:MAX_PICTURES-1];
 
   task automatic stream_beats(input int first, input int count, input int gap_percent,
@@ -478,7 +513,10 @@ module rmd_tb;
       end
       @(posedge clk);
       if (offered && src_ready === 1'b1) begin
-        if (index == first && picture >= 0) sof_accepted[picture] = 1'b1;
+        if (index == first && picture >= 0) begin
+          sof_accepted[picture] = 1'b1;
+          sof_cycle[picture] = cycle;
+        end
         index++;
         offered = 1'b0;
         src_valid <= 1'b0;
@@ -711,6 +749,164 @@ module rmd_tb;
   end
 `endif
 
+  // Block schedule at the ranker, also compiled only with RANKER_PROBE. The cost of mode
+  // m = LANES r + i reaches the ranker in cycle 4r + i of its block, one cost a cycle. The next
+  // block's first cost reads the left winner in the rate stage, three stages ahead of the
+  // insert, so it may get there no earlier than the last insert of the block before.
+`ifdef RANKER_PROBE
+  localparam int LEFT_WINNER_CYCLES = 3;
+  localparam int SPACING_BINS = 16;
+
+  longint block_costs_many = 0;
+  longint block_count = 0;
+  longint block_boundaries = 0;
+  longint block_spacing_count [0:SPACING_BINS-1];
+  int block_spacing_least = 1000000;
+  int block_lead_least = 1000000;
+  int block_span_most = 0;
+  bit block_open = 1'b0;
+  bit block_before = 1'b0;
+  longint block_first_cycle = 0;
+  longint block_last_cycle = 0;
+  longint block_inserted = 0;
+  longint block_rated = 0;
+  longint block_insert_cycle = 0;
+
+  initial block_spacing_count = '{default: 0};
+
+  // Sampled on the falling edge, between the ranker's register updates.
+  always @(negedge clk) begin
+    int count;
+    int lane;
+    int offset;
+    int expected_offset;
+    int spacing;
+    logic [6:0] mode;
+    logic first;
+    logic last;
+    if (dut.u_mode_ranker.rst_n !== 1'b1) begin
+      block_open = 1'b0;
+      block_before = 1'b0;
+      block_inserted = 0;
+      block_rated = 0;
+    end else begin
+      if ($isunknown(dut.u_mode_ranker.lane_satd_valid))
+        fail($sformatf("lane_satd_valid %b at the ranker", dut.u_mode_ranker.lane_satd_valid));
+      count = 0;
+      lane = 0;
+      mode = '0;
+      first = 1'b0;
+      last = 1'b0;
+      for (int i = 0; i < dut.LANES; i++) begin
+        if (dut.u_mode_ranker.lane_satd_valid[i] === 1'b1) begin
+          count++;
+          lane = i;
+          mode = dut.u_mode_ranker.lane_satd_mode[i];
+          first = dut.u_mode_ranker.lane_satd_first[i];
+          last = dut.u_mode_ranker.lane_satd_last[i];
+        end
+      end
+
+      // one cost a cycle, each in its own cycle of the block
+      if (count > 1) begin
+        block_costs_many++;
+        fail($sformatf("%0d costs reach the ranker in one cycle (lane_satd_valid %b)", count,
+                       dut.u_mode_ranker.lane_satd_valid));
+      end
+      offset = int'(cycle - block_first_cycle);
+      if (count > 0 && first === 1'b1) begin
+        if (block_open)
+          fail($sformatf("first cost of a block on lane %0d in cycle %0d of the block before", lane, offset));
+        if (block_before) begin
+          spacing = int'(cycle - block_last_cycle);
+          block_boundaries++;
+          block_spacing_count[spacing < SPACING_BINS ? spacing : SPACING_BINS - 1]++;
+          if (spacing < block_spacing_least) block_spacing_least = spacing;
+          if (spacing < LEFT_WINNER_CYCLES)
+            fail($sformatf("first cost of a block %0d cycles after the last of the block before, at least %0d needed",
+                           spacing, LEFT_WINNER_CYCLES));
+        end
+        block_open = 1'b1;
+        block_first_cycle = cycle;
+        offset = 0;
+      end
+      if (count > 0 && !block_open) begin
+        fail($sformatf("cost of mode %0d on lane %0d outside a block", mode, lane));
+      end else if (count > 0) begin
+        expected_offset = ROUND_CYCLES * (int'(mode) / dut.LANES) + int'(mode) % dut.LANES;
+        if (offset != expected_offset || lane != int'(mode) % dut.LANES || first !== (mode == 7'd0) ||
+            last !== (mode == 7'(MODES - 1)))
+          fail($sformatf("cost of mode %0d on lane %0d (first %b, last %b) in cycle %0d of its block, expected lane %0d in cycle %0d",
+                         mode, lane, first, last, offset, int'(mode) % dut.LANES, expected_offset));
+        if (last === 1'b1) begin
+          block_open = 1'b0;
+          block_before = 1'b1;
+          block_last_cycle = cycle;
+          block_count++;
+          if (offset + 1 > block_span_most) block_span_most = offset + 1;
+        end
+      end else if (block_open && offset > ROUND_CYCLES * ((MODES - 1) / dut.LANES) + (MODES - 1) % dut.LANES) begin
+        fail($sformatf("no last cost %0d cycles after the first of a block", offset));
+        block_open = 1'b0;
+      end else if (block_open && offset % ROUND_CYCLES < dut.LANES) begin
+        fail($sformatf("no cost in cycle %0d of a block", offset));
+      end
+
+      // the left winner is read after the last insert of the block before
+      if (dut.u_mode_ranker.insert_valid === 1'b1 && dut.u_mode_ranker.insert_last === 1'b1) begin
+        block_inserted++;
+        block_insert_cycle = cycle;
+      end
+      if (dut.u_mode_ranker.rate_valid === 1'b1 && dut.u_mode_ranker.rate_first === 1'b1) begin
+        if (block_inserted != block_rated) begin
+          fail($sformatf("first cost of block %0d in the rate stage before the last insert of the block before",
+                         block_rated));
+        end else if (block_rated > 0) begin
+          if (int'(cycle - block_insert_cycle) < block_lead_least)
+            block_lead_least = int'(cycle - block_insert_cycle);
+        end
+        block_rated = block_inserted + 1;
+      end
+    end
+  end
+`endif
+
+  // Spacing between blocks and the left winner's margin. With +block_spacing=N the run
+  // expects N cycles between blocks instead of the specified spacing, and with
+  // +left_winner_lead=N a margin of N cycles, so that each check can be seen to fail.
+  task automatic check_block_schedule(input bit back_to_back);
+`ifdef RANKER_PROBE
+    int spacing_wanted;
+    int lead_wanted;
+    int bin;
+    string counts;
+    if (!$value$plusargs("block_spacing=%d", spacing_wanted)) spacing_wanted = block_spacing();
+    if (!$value$plusargs("left_winner_lead=%d", lead_wanted)) lead_wanted = 0;
+    counts = "";
+    for (int s = 0; s < SPACING_BINS - 1; s++)
+      if (block_spacing_count[s] != 0) counts = {counts, $sformatf(" %0d:%0d", s, block_spacing_count[s])};
+    if (block_spacing_count[SPACING_BINS - 1] != 0)
+      counts = {counts, $sformatf(" %0d or more:%0d", SPACING_BINS - 1, block_spacing_count[SPACING_BINS - 1])};
+    $display("ranker: %0d blocks, costs over at most %0d cycles a block, %0d cycles with more than one cost",
+             block_count, block_span_most, block_costs_many);
+    $display("ranker: spacing between blocks in cycles, with the number of boundaries:%s", counts);
+    $display("ranker: next block in the rate stage at least %0d cycles after the last insert", block_lead_least);
+    $display("FIGURE ranker_block_spacing_cycles %0d", block_spacing_least);
+    $display("FIGURE left_winner_lead_cycles %0d", block_lead_least);
+    if (block_count == 0 || block_boundaries == 0)
+      fail("no block boundary reached the ranker");
+    if (block_lead_least < lead_wanted)
+      fail($sformatf("next block in the rate stage %0d cycles after the last insert, at least %0d wanted",
+                     block_lead_least, lead_wanted));
+    bin = spacing_wanted < SPACING_BINS ? spacing_wanted : SPACING_BINS - 1;
+    if (back_to_back && block_spacing_count[bin] != block_boundaries)
+      fail($sformatf("%0d of %0d block boundaries at the specified spacing of %0d cycles", block_spacing_count[bin],
+                     block_boundaries, spacing_wanted));
+`else
+    $display("block schedule not checked: the bench was built without RANKER_PROBE");
+`endif
+  endtask
+
   task automatic check_ranker_rate();
     int least;
     if (!$value$plusargs("ranker_least=%d", least)) least = 1;
@@ -882,9 +1078,21 @@ module rmd_tb;
     return real'(record_cycle[last] - record_cycle[first]) / real'(last - first);
   endfunction
 
+  // No block can take fewer cycles than the lanes need, so a rate a cycle or more below the
+  // period says that ID reports more lanes than the build has.
+  task automatic check_block_rate(input real rate, input string what);
+    if (rate > real'(block_cycles()))
+      fail($sformatf("%s: %0.2f cycles per block, over the limit of %0d for %0d lanes", what, rate,
+                     block_cycles(), lanes));
+    if (rate < real'(block_cycles() - 1))
+      fail($sformatf("%s: %0.2f cycles per block, faster than %0d lanes can run (%0d cycles)", what,
+                     rate, lanes, block_cycles()));
+  endtask
+
   task automatic test_workload();
     real picture_rate;
     real overall_rate;
+    real worst_rate;
     int boundary;
     watchdog_cycles = 300000;
     ready_mode = READY_ALWAYS;
@@ -899,6 +1107,9 @@ module rmd_tb;
     join
     if (picture_gaps != 0) fail("the workload stream had a gap between pictures");
 
+    // ID is read only now, so that the traffic keeps the timing on which power is measured
+    read_lanes();
+
     // throughput
     boundary = picture_records_mem[0];
     if (received < record_total || boundary < 64) begin
@@ -908,10 +1119,13 @@ module rmd_tb;
       overall_rate = cycles_per_block(32, record_total - 1);
       $display("cycles per block: %0.2f within picture 0, %0.2f from record 32 to the last", picture_rate,
                overall_rate);
-      $display("FIGURE cycles_per_block %0.2f", picture_rate > overall_rate ? picture_rate : overall_rate);
+      worst_rate = picture_rate > overall_rate ? picture_rate : overall_rate;
+      $display("FIGURE cycles_per_block %0.2f", worst_rate);
+      check_block_rate(worst_rate, "workload");
     end
 
     check_ranker_rate();
+    check_block_schedule(1'b1);
 
     // bus latency
     begin
@@ -941,12 +1155,30 @@ module rmd_tb;
     if (record_total > 2 * TILE_BLOCKS && received == record_total)
       $display("%s: %0.2f cycles per block from record 32 to the last", name,
                cycles_per_block(32, record_total - 1));
+    if (name == "b2b" && received == record_total) check_pictures_overlap(name);
+  endtask
+
+  // Each picture's first beat must be taken while the picture before still has records to
+  // come, and each picture must run at the lanes' rate.
+  task automatic check_pictures_overlap(input string name);
+    int first;
+    int last;
+    for (int p = 0; p < picture_count; p++) begin
+      first = picture_record_first[p];
+      last = first + picture_records_mem[p] - 1;
+      if (p > 0 && sof_cycle[p] >= record_cycle[first - 1])
+        fail($sformatf("case %s: picture %0d started %0d cycles after the last record of picture %0d", name, p,
+                       sof_cycle[p] - record_cycle[first - 1], p - 1));
+      else if (p > 0)
+        $display("%s: picture %0d started %0d cycles before the last record of picture %0d", name, p,
+                 record_cycle[first - 1] - sof_cycle[p], p - 1);
+      if (last - first >= 2)
+        check_block_rate(cycles_per_block(first, last), $sformatf("case %s, picture %0d", name, p));
+    end
   endtask
 
   // One picture at the use case's width, 60 tiles a row, from a case that is generated at run
   // time into the folder that +cases= names.
-  localparam real CYCLES_PER_BLOCK_LIMIT = 88.0;
-
   task automatic test_sustained();
     int row_blocks;
     real first_row_rate;
@@ -969,16 +1201,16 @@ module rmd_tb;
       worst_rate = first_row_rate > second_row_rate ? first_row_rate : second_row_rate;
       if (overall_rate > worst_rate) worst_rate = overall_rate;
       $display("FIGURE sustained_cycles_per_block %0.2f", worst_rate);
-      if (worst_rate > CYCLES_PER_BLOCK_LIMIT)
-        fail($sformatf("%0.2f cycles per block at 3840 samples wide, over the limit of %0.1f", worst_rate,
-                       CYCLES_PER_BLOCK_LIMIT));
+      check_block_rate(worst_rate, "3840 samples wide");
     end
     check_ranker_rate();
+    check_block_schedule(1'b1);
   endtask
 
   // One-tile pictures back to back at random spacing. A picture one block wide and three
-  // tall keeps the lanes busy about as long as its tile takes to arrive, so each tile starts
-  // at a different point of the previous picture's evaluation.
+  // tall keeps three lanes busy about as long as its tile takes to arrive, so each tile starts
+  // at a different point of the previous picture's evaluation. Four lanes finish it before
+  // the next tile can be complete, and test_phase covers those points instead.
   task automatic test_spacing(input int pictures_before);
     load_case("column");
     program_config(picture_config(0));
@@ -992,6 +1224,70 @@ module rmd_tb;
     wait_records(expected_count, 20000, "one-tile pictures at random spacing");
     wait_quiet(500);
     check_pictures_count(pictures_before + SPACING_PICTURES, "after the one-tile pictures");
+  endtask
+
+  // The same pictures, each picture's last block started by a record leaving the full record
+  // buffer, and the next tile's last beat sent 0 to PHASE_TRIALS - 1 cycles later. The next
+  // picture's first reads then meet the gradient unit's row reads, which have the tile buffer
+  // first, at every phase.
+  localparam int RECORD_SLOTS = 64;
+  localparam int PHASE_TRIALS = 32;
+
+  task automatic release_records(input int count);
+    int target;
+    target = received + count;
+    rec_ready <= 1'b1;
+    while (received < target) @(posedge clk);
+    rec_ready <= 1'b0;
+  endtask
+
+  task automatic test_phase();
+    logic [31:0] status;
+    int pictures_before;
+    int blocks;
+    int spare;
+    int fill;
+    int last_beat;
+    int base;
+    apb_read(ADDR_STATUS, status);
+    pictures_before = status[31:16];
+    load_case("column");
+    blocks = picture_records_mem[0];
+    last_beat = beat_total - 1;
+
+    // records let out first, so that the block left waiting is the last of its picture
+    spare = (blocks - 1 - RECORD_SLOTS % blocks) % blocks;
+    fill = (RECORD_SLOTS + spare) / blocks + 1;
+    program_config(picture_config(0));
+    commit_config("configuration of the one-tile pictures");
+    expect_clear();
+    for (int p = 0; p < fill + PHASE_TRIALS + 1; p++) expect_records(0, record_total);
+    ready_mode = READY_MANUAL;
+    rec_ready <= 1'b0;
+
+    // record buffer full and the next tile short of its last beat
+    for (int p = 0; p < fill; p++) stream_beats(0, beat_total, 0, -1);
+    stream_beats(0, last_beat, 0, -1);
+    release_records(spare);
+
+    for (int d = 0; d < PHASE_TRIALS; d++) begin
+      repeat (block_cycles()) @(posedge clk);
+      base = received;
+      fork
+        release_records(blocks);
+        begin
+          while (received == base) @(posedge clk);
+          repeat (d) @(posedge clk);
+          offer_beat(last_beat);
+          stream_beats(0, last_beat, 0, -1);
+        end
+      join
+    end
+    offer_beat(last_beat);
+    ready_mode = READY_ALWAYS;
+    wait_records(expected_count, expected_count * 400 + 20000, "one-tile pictures against the records");
+    wait_quiet(500);
+    check_pictures_count(pictures_before + fill + PHASE_TRIALS + 1, "after the one-tile pictures against the records");
   endtask
 
   // Records pile up behind rec_ready, then drain in a burst from the record buffer.
@@ -1009,7 +1305,7 @@ module rmd_tb;
     expect_records(0, record_total);
     ready_mode = READY_MANUAL;
     rec_ready <= 1'b0;
-    stall = TILE_BLOCKS * 88 * 3 / 2 + 4000;
+    stall = TILE_BLOCKS * block_cycles() * 3 / 2 + 4000;
     fork
       run_pictures(30, 1'b0, limit);
       begin
@@ -1030,6 +1326,9 @@ module rmd_tb;
         $display("backpressure: %0d records in 1024 cycles after a stall of %0d cycles, src_ready held low for up to %0d cycles",
                  burst, stall, src_low_longest);
         if (records_before != 0) fail("records passed while rec_ready was low");
+        if (src_low_longest <= TILE_BLOCKS * block_cycles())
+          fail($sformatf("src_ready stayed low for at most %0d cycles during the stall, no longer than a tile period, so fetch never stopped",
+                         src_low_longest));
         if (burst < (record_total < 64 ? record_total : 64))
           fail($sformatf("only %0d records left the record buffer in 1024 cycles after the stall",
                          burst));
@@ -1134,22 +1433,23 @@ module rmd_tb;
 
   // With rec_ready low, the record buffer fills and fetch stops, so src_ready stays low for
   // longer than the tile period that it can stay low for in normal flow.
-  localparam int STOPPED_CYCLES = TILE_BLOCKS * 88 + 1000;
-  localparam int STOP_LIMIT = 3 * TILE_BLOCKS * 88;
-
   task automatic wait_source_stopped(input string what);
     int src_low;
+    int stopped;
+    int limit;
     longint start;
+    stopped = TILE_BLOCKS * block_cycles() + 1000;
+    limit = 3 * TILE_BLOCKS * block_cycles();
     src_low = 0;
     start = cycle;
-    while (src_low < STOPPED_CYCLES && cycle - start < STOP_LIMIT) begin
+    while (src_low < stopped && cycle - start < limit) begin
       @(posedge clk);
       if (pin_src_valid === 1'b1 && src_ready === 1'b0) src_low++;
       else src_low = 0;
     end
-    if (src_low < STOPPED_CYCLES)
+    if (src_low < stopped)
       fail($sformatf("%s: rec_ready low for %0d cycles, but src_ready never stayed low for %0d", what,
-                     cycle - start, STOPPED_CYCLES));
+                     cycle - start, stopped));
   endtask
 
   // Long gaps in the source stream and long stalls of the record stream, so that every memory
@@ -2514,6 +2814,7 @@ module rmd_tb;
     #0;
     $display("run %s, clk period %0.3f ns", test_name, clk_period_ns);
     initial_reset();
+    if (test_name != "workload") read_lanes();
     case (test_name)
       "workload": test_workload();
       "b2b", "edges", "clamp", "wide": test_case(test_name);
@@ -2521,6 +2822,7 @@ module rmd_tb;
       "single": begin
         test_case(test_name);
         test_spacing(picture_count);
+        test_phase();
       end
       "backpressure": begin
         test_backpressure();
