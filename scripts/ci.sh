@@ -32,6 +32,8 @@ step signoff-function signoff run signoff/rmd4-1100.toml --only lock,design,benc
 step flow-place make ci-place
 step four-state make four-state
 step ingest-unit make ingest-unit
+step ranker-rate make ranker-rate
+step sustained make sustained
 step scan-sim make scan-sim
 step slvt-share make slvt-share
 
