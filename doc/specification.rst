@@ -1648,10 +1648,13 @@ is unchanged, and the cost stage selects among four lanes instead of
 three.
 
 Mode 64 runs on lane 0 in round 16 and starts at cycle 64 of the block,
-and mode 0 of the next block starts at cycle 68. The ranker needs three
-cycles between the last insert of a block and the rate stage of the
-next block's first cost, because the left winner is read in the cycle of
-the last insert. Four lanes give four, one more than needed.
+and mode 0 of the next block starts at cycle 68, so the last cost of a
+block and the first of the next reach the ranker four cycles apart. The
+insert stage is three stages behind the rate stage, and the left winner is
+read in the cycle of the last insert, so the ranker needs at least three
+cycles between the two costs. Four lanes give four, and the next block's
+first cost reaches the rate stage one cycle after the last insert, where
+three lanes bring it in the same cycle.
 
 The rest of the pipeline
 ------------------------
@@ -1750,4 +1753,6 @@ per block at 68 cycles against release 3.0's 3.95 nJ. The first full pass
 drew 56.17 mW (estimate, SRAM views typical only), with the clock tree 1.0
 mW over its share and the remaining units 1.6 mW under theirs. The static
 drop at that power is 2.50% on VDD, at the east end of the lane row, which
-the bumps at x 230 um feed (run 035).
+the bumps at x 230 um feed (run 035). The grid keeps release 3.0's straps,
+and a drop that grows with the power would reach about 2.7% at the goal's
+60 mW, inside the 3% per rail.
