@@ -43,6 +43,7 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 032 9dfcf0a GDS (y)        +29.3     0        +5.3      none (c) 0 (z)   16,923     032-trial-delay-cells.rst
 033 1c75f7e sign-off (aa)  +29.3     0        +5.3      none (c) 0       16,816     033-release-3.0-signoff.rst
 034 fd228eb release (ab)   +29.3     0        +5.3      none (c) 0       16,816     034-release-3.0.rst
+035 b19a13d sign-off (ac)  +39.3     0        +6.0      none (c) 0       18,102     035-release-4.0-first-pass.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -123,3 +124,6 @@ Notes:
 * (ab) release 3.0 under the release bars with the record compared (same
   final DEF as run 033), every own check passing, the hand-off views built
   and read back; the DRC count covers further draws on that layout.
+* (ac) the four-lane part's first full pass on level ``rmd4-1100`` in the
+  working build: every check passing but the record check, which had no
+  recorded figures; the bench simulated a working copy of the testbench.
