@@ -9,140 +9,119 @@ stream, records leave on a 64-bit stream, and a 544-bit bus for the motion
 search passes through with two register stages. The block is flat, on
 ASAP7, with four SRAM macros.
 
-![routed layout of release 3.0](runs/img/final_033.png)
+![routed layout of release 4.0's first full pass](runs/img/final_035.png)
 
-Release 3.0 is the hand-off. It is a new set of base layers for the same
-socket: release 2.2's function (a write to ID completes with `pslverr`
-low), REVISION 0x30, spare groups and revision ties as in release 2.1
-(109 groups, placed by coverage), in release 1.1's outline, pins and pin
-order, at 1.1 GHz (`clk` at
-909 ps at the slow corner), and 49.39 mW on the sustained workload against
-release 2.1's 64.47 mW. The power comes down through a clock gate on each
-SRAM, gates on the register groups that ran free, a register for the
-source beat, planned repeaters on the pass-through bus and delay cells for
-hold (specification, "Release 3.0 and the power recovery"). Its recorded
-sign-off on level `rmd-1100-lp` (runs/033: `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit 1c75f7e) ended
-**SIGNOFF PASS** with every own check passing, and its release run
-(runs/034: `make signoff SIGNOFF_ARGS=--release` from a clean clone of
-commit fd228eb, which holds the record) ended **SIGNOFF PASS** under the
-release bars with the record compared and every own check passing, on a
-final DEF byte for byte run 033's. The hand-off views were built from the
-release run's database and read back (29.3 ps at sign-off's worst
-endpoint, as at sign-off). The figures below
-come from run 033 unless a row says otherwise. What release 3.0 changes
-for the chip is in the integration notes ("Release 3.0"), and the tools
-that run each step are named in tools/README.rst. Release 2.2, the
-hand-off before it, builds from commit 8c766ac ("Earlier releases").
+Main builds release 4.0, the four-lane part for encoder cores that must
+take a 4K120 stream: release 3.0's function and power measures with four
+prediction lanes (68 cycles per block against the stream's 70.7 at 909
+ps), REVISION 0x40 and an ID lanes field of 4, in an outline of its own
+(die 280.368 x 131.76 um, release 1.1's height and bus tracks, 20.358 um
+wider). Its first full pass (runs/035) ran `make signoff` on level
+`rmd4-1100` in the working build: every check of the sign-off passed
+but the record check, which fails until a run records the level's
+figures, and every own check passed. **Release 4.0 is not signed off.**
+Its RTL is frozen at this pass, and closure to SIGNOFF PASS, the record
+and release runs and the hand-off views are the next job.
 
-## Targets and results (release 3.0)
+Release 3.0, the three-lane part, stays the hand-off for 4K60 cores. It
+signed off on level `rmd-1100-lp` (runs/033, recorded, and runs/034, the
+release run, both **SIGNOFF PASS** with every own check) at 49.39 mW, and
+it builds from commit 3699534 ("Earlier releases"). What each release
+changes for the chip is in the integration notes, and the tools that run
+each step are named in tools/README.rst.
 
-| Target | Limit | Release 3.0 | Release 2.2 (on 2.1) | Source |
+## Targets and results (release 4.0, first full pass)
+
+| Target | Limit | Release 4.0 (runs/035) | Release 3.0 (runs/033) | Source |
 |---|---|---|---|---|
-| Setup, both modes, SS, FF and TT | no violation at 909 ps | +29.3 ps worst (func, SS, the ranker's rate stage) | +46.4 ps | runs/033, runs/025 |
-| Hold, both modes, SS, FF and TT | no violation | +5.3 ps worst (FF, the ranker's list into the record buffer) | +4.9 ps | runs/033, runs/025 |
-| Ranker insert loop | one cycle at 909 ps, no exception | +56.3 ps; no exception or case reaches the ranker | +61.8 ps | own checks in runs/033 |
-| Cycles per block, sustained | at most 88 | 88 | 88 | sign-off bench |
+| Setup, both modes, SS, FF and TT | no violation at 909 ps | +39.3 ps worst (func, SS, lane 2's residual stage) | +29.3 ps | sign-off |
+| Hold, both modes, SS, FF and TT | no violation | +6.0 ps worst (FF, the source beat register into tile buffer 1) | +5.3 ps | sign-off |
+| Ranker insert loop | one cycle at 909 ps, no exception | +78.1 ps; no exception or case reaches the ranker | +56.3 ps | own checks |
+| Cycles per block, sustained | at most 68 (4.0), 88 (3.0) | 68 | 88 | sign-off bench |
 | Bus latency | exactly 2 cycles | 2 | 2 | sign-off bench |
-| Clear of SOF_ERROR seen in STATUS | from 11 pclk cycles | 11 | 11 | sign-off bench |
-| ID | REVISION of the release; write to ID | 0x30, `pslverr` low | 0x22, `pslverr` low | sign-off bench |
-| Power, sustained workload | at most 54.0 mW (goal of `rmd-1100-lp`) | 49.39 mW (estimate: SRAM views are typical only) | 64.5 mW | runs/033 |
-| Outline, pins, pin order | those of release 1.1 | unchanged (frozen check against the pins view of release 1.1's layout); die 260.01 x 131.76 um | unchanged | runs/033 |
-| Spare groups | every cell within 15 um | 109 groups, 1,526 cells; worst 11.53 um; REVISION ties read 0x30 | 110 groups; worst 11.78 um | own check in runs/033 |
-| Static IR drop per rail | 3% | VDD 1.76%, VSS 1.20% (estimate) | VDD 2.48%, VSS 1.80% | runs/033 |
-| SLVT share of cells | at most 32% | 13.99% | 11.52% | own check in runs/033 |
-| Utilization | at most 60% final | 50.6% | 51.0% | own check in runs/033 |
-| Clock insertion and skew | at most 350 ps (SS) and 250 ps (FF), skew at most 80 ps | clk 241.6 to 268.9 ps (SS), skew 27.3 ps; 149.6 to 170.8 ps (FF), skew 21.2 ps; each SRAM clock pin within 14.0 ps of the registers within 50 um | clk 222 to 256 ps (SS), skew 34 ps | own check in runs/033 |
-| Clock-path slew | Liberty's and the SDC's limits | 18,273 tree pins in both modes at SS and FF, least margin 180.6 ps (record buffer's clock pin) | not measured this way | own check in runs/033 |
-| Scan chains | 16, within one flop | 950 to 951 flops; shift simulation passed with every gate forced on | 933 to 934 | own checks in runs/033 |
-| Slew, capacitance, routing, DRC, LVS | clean | passed; 0 router violations; DRC clean on 372 of the die's 378 windows over 25 draws (6 over the macros unchecked, named in runs/034); LVS by tracing | DRC clean on 367 of 378 windows | runs/033, runs/034 |
-| Mutants caught | 85% and 70% | 96.7% and 85% | 96.7% and 85% | runs/033 |
-| Coverage | 90% lines and branches | 100% and 99.8% (443 of 444) | 100% and 99.8% | runs/033 |
-| Hold cells | | 2,462 (delay cells) | 2,587 | `make power-baseline` on runs/033 |
+| ID | REVISION and lanes of the release | 0x40, 4 lanes | 0x30, 3 lanes | sign-off bench |
+| Power, sustained workload | at most 60.0 mW (4.0), 54.0 mW (3.0) | 56.17 mW (estimate: SRAM views are typical only) | 49.39 mW | sign-off |
+| Outline | 47% starting utilization, about twice as wide as tall | 47.0%, core 277.668 x 129.06 um (2.15:1), rows and bus heights of release 1.1 | release 1.1's outline | own floorplan check |
+| Spare groups | every cell within 15 um | 117 groups, 1,638 cells; worst 11.65 um; REVISION ties read 0x40 | 109 groups; worst 11.53 um | own check |
+| Static IR drop per rail | 3% | VDD 2.50%, VSS 1.17% (estimate) | VDD 1.76%, VSS 1.20% | sign-off |
+| SLVT share of cells | at most 32% | 15.43% | 13.99% | own check |
+| Utilization | at most 60% final | 50.5% | 50.6% | own check |
+| Clock insertion and skew | at most 350 ps (SS) and 250 ps (FF), skew at most 80 ps | clk 270.5 to 300.2 ps (SS), skew 29.6 ps; 170.8 to 192.2 ps (FF), skew 21.3 ps; each SRAM clock pin within 15.8 ps of the registers within 50 um | clk 241.6 to 268.9 ps (SS), skew 27.3 ps | own check |
+| Clock-path slew | Liberty's and the SDC's limits | 19,453 tree pins in both modes at SS and FF, least margin 170.2 ps | least margin 180.6 ps | own check |
+| Scan chains | 16, within one flop | 1,017 to 1,018 flops; shift simulation passed with every gate forced on | 950 to 951 | own checks |
+| Slew, capacitance, routing, DRC, LVS | clean | passed; 0 router violations; DRC clean on the draw's 82 of the die's 406 windows; LVS by tracing | DRC clean on 372 of 378 windows | sign-off |
+| Mutants caught | 85% and 70% | 96.7% and 85% (the four survivors of release 3.0) | 96.7% and 85% | sign-off, committed bench (runs/035) |
+| Coverage | 90% lines and branches | 100% and 99.8% (443 of 444) | 100% and 99.8% (443 of 444) | sign-off, committed bench (runs/035) |
+| Recorded figures | a recorded run | none yet: the record check fails | recorded (runs/033) | sign-off |
 
-### Power against release 2.1
+## How release 4.0 was made
 
-Typical corner on release 2.1's sustained workload, by the sign-off's
-classes (`make power-baseline` on runs/027 and runs/033):
-
-| Class | Release 2.1 (mW) | Release 3.0 (mW) | Saved (mW) |
-|---|---|---|---|
-| SRAMs, with the fixed 20.9 mW | 33.33 | 22.48 | 10.86 |
-| registers | 13.80 | 11.50 | 2.30 |
-| combinational | 11.54 | 10.34 | 1.20 |
-| clock trees and gates | 5.80 | 5.06 | 0.74 |
-| total | 64.47 | 49.39 | 15.09 (23.4%) |
-
-Each measure was judged on a trial layout of its own (runs/029 to 032):
-the SRAM gates saved 10.85 mW against an estimate of 10.5 mW, the
-register gates 2.84 mW against 2.3 mW, the planned bus repeaters 1.08 mW,
-and the delay cells 0.64 mW with the placement that changed with them.
-
-## How release 3.0 was made
-
-The accepted source beat is registered in ingest before the tile buffers,
-so every term of each SRAM's `ce` comes from registers, and each SRAM
-wrapper clocks its macro through its own gate enabled by that `ce`, with
-an assertion that the enable covers `ce` in every simulation. 1,832 flops
-of 24 register groups sit behind new gates with enables from registers,
-and the ranker's list, insert and cost stages stay free. The flow places
-each SRAM gate (an SLVT ICGx5) beside its macro's clock pin and builds the
-tree through the four gates, rebuilds the pass-through bus with planned
-repeaters after the placement's repair, and lets hold repair use the
-kit's delay cells. Review rows P1 to P8 (doc/design_review.rst) give each
-fault of the plan with its fix and the test or run that covers it.
+`LANES` is 4 at the top, and REVISION reads 0x40 from the revision ties;
+no other RTL changed. The outline comes from the 47% rule at the part's
+first synthesis (64,171 cells) with release 1.1's rows, so the growth is
+taken in width alone, and the scheduler stands between lanes 1 and 2 in
+the lane row. Pins are placed by query over their units, in release 1.1's
+order on every edge and with each bus bit on release 1.1's M6 track, and
+the project's floorplan check holds both to release 1.1's pins view. The
+lane-to-ranker paths needed no extra register stage, since the ranker
+registers the selected cost before its arithmetic. Review rows F1 to F5
+(doc/design_review.rst) give each fault of the plan with its fix and the
+test or run that covers it.
 
 ## Earlier releases
 
 Each earlier release builds from its own commit with `make signoff`, which
 runs its sign-off level with the project's own checks. The lock now holds
-release 3.0's testbench and the limits of level `rmd-1100-lp`, so the
-sign-off's lock check fails at every earlier commit; the rest of each
-build is that commit's own. `signoff lock`, run at each commit on this
-lock, reports these files:
+the limits of level `rmd4-1100` besides the earlier levels', and no
+testbench, so the sign-off's lock check fails at every earlier commit;
+the rest of each build is that commit's own. `signoff lock`, run at each
+commit on this lock, reports these files:
 
 | Release | Commit | Level | `make signoff` builds | Lock check on today's lock |
 |---|---|---|---|---|
-| 2.1 and 2.2 | 8c766ac | `rmd-1100` | release 2.1, then ECO 2 on its routed database (release 2.2); `make eco2-views` writes release 2.2's hand-off views | fails: signoff/rmd-1100-lp.limits.toml missing, tb/rmd_tb.sv changed |
-| 2.0 | f51e5cf | `rmd-1100` | release 2.0 (no spares, REVISION 0) | fails: signoff/rmd-1100-lp.limits.toml missing, tb/rmd_tb.sv and tb/tie_cells.sv changed |
-| 1.0 and 1.1 | 9e1e139 | `rmd` (1.0 GHz) | release 1.0, then ECO 1 on its routed database (release 1.1) | fails: signoff/rmd-1100-lp.limits.toml and signoff/rmd-1100.limits.toml missing, tb/rmd_tb.sv and tb/tie_cells.sv changed |
+| 3.0 | 3699534 | `rmd-1100-lp` | release 3.0; `make views` writes its hand-off views | fails: signoff/rmd4-1100.limits.toml missing |
+| 2.1 and 2.2 | 8c766ac | `rmd-1100` | release 2.1, then ECO 2 on its routed database (release 2.2); `make eco2-views` writes release 2.2's hand-off views | fails: signoff/rmd-1100-lp.limits.toml and signoff/rmd4-1100.limits.toml missing |
+| 2.0 | f51e5cf | `rmd-1100` | release 2.0 (no spares, REVISION 0) | fails: signoff/rmd-1100-lp.limits.toml and signoff/rmd4-1100.limits.toml missing |
+| 1.0 and 1.1 | 9e1e139 | `rmd` (1.0 GHz) | release 1.0, then ECO 1 on its routed database (release 1.1) | fails: signoff/rmd-1100-lp.limits.toml, signoff/rmd-1100.limits.toml and signoff/rmd4-1100.limits.toml missing |
 
 ```
-git worktree add ../rmd-release-2.2 8c766ac
-cd ../rmd-release-2.2
-make signoff          # release 2.1, then release 2.2 (ECO 2)
-make eco2-views       # hand-off views of release 2.2
+git worktree add ../rmd-release-3.0 3699534
+cd ../rmd-release-3.0
+make signoff          # release 3.0
+make views            # hand-off views of release 3.0
 ```
 
 A lock failure there comes from today's lock, not from the release, and
 the other checks judge that commit's own files. None of these builds was
-run again for release 3.0. Main no longer
-holds a configuration of level `rmd-1100`: releases 2.0 to 2.2 keep theirs
-at their commits, and release 3.0's sources on that level are run 028 at
+run again for release 4.0. Main holds no configuration of levels
+`rmd-1100` and `rmd-1100-lp`: releases 2.0 to 3.0 keep theirs at their
+commits, and release 3.0's sources on level `rmd-1100` are run 028 at
 commit 2df5639.
 
 ## What is closed and open
 
-Closed: every check of the sign-off command on level `rmd-1100-lp` and
-every own check on release 3.0's layout (runs/033 and 034), the power
-goal of at most 54.0 mW (49.39 mW), and the review rows P1 to P8. The
-locked testbench passes unchanged and tb/pending is empty.
+Closed for release 4.0's first step: the part's sources, testbench and
+first synthesis, its outline and floorplan (fixed at the RTL freeze, with
+its own pins view, signoff/release-4.0-pins.def), and a first full pass
+in which every sign-off check but the record check and every own check
+passed, with 56.17 mW against the goal of 60.0 mW. Review rows F1 to F5
+are fixed in the plan and covered.
 
-Open, as limits of the sign-off rather than misses: the DRC deck runs on
-sampled windows of 10 um chosen by a seed. The record's draw and 24 more
-checked 372 of the die's 378 windows clean on release 3.0's layout; the
-six left lie over the tile, line and record buffers, and none of the 60
-seeds probed draws them (runs/034). ASAP7 has no LVS deck,
-so wires are traced to pins. Power and IR drop are estimates, since the
-SRAM views are typical only. No chip-level timing has used the hand-off
-views yet. The STATUS latency of the clear equals its bound, 11 pclk
-cycles, with no cycle to spare. The project's ranker-loop check loads one
-corner without clock reconvergence credit and reads lower than sign-off's
-settings would, and a spare inverter in the loop costs about 44.8 ps of
-its 56.3 ps (measured on release 2.1, runs/024). The hold cells come from
-clocks and 0 ps minimum input delays that arrive before their capture
-clocks; each class is padded with delay cells, but no class was removed
-at its cause by moving clock arrivals (runs/033).
+Open: release 4.0 has no recorded sign-off, so the record check fails
+and it is not signed off; closure, the record and release runs and the
+hand-off views follow with this step's testbench locked and the outline
+in the level's limits. At placement the core reset's fanout missed by
+345.9 ps, because the placement repair left its tree weak; the repair
+after the clock tree buffered it (+24.7 ps before routing), but the tree
+should be built at placement (runs/035). The VDD drop rose to 2.50% at
+the east end of the lane row, which the chip's bump lattice feeds from
+x 230 um. The DRC deck ran on the draw's 82 of the die's 406 windows
+only. ASAP7 has no LVS deck, so wires are traced to pins. Power and IR
+drop are estimates, since the SRAM views are typical only. Release 3.0's
+open items stand as its records give them (runs/033 and 034): six DRC
+windows over the macros unchecked, hold classes padded with delay cells
+rather than removed at their cause, the STATUS clear latency equal to its
+bound of 11 pclk cycles, and the ranker loop's margin for a metal fix.
 
 ## Layout of the repository
 
@@ -151,14 +130,14 @@ at its cause by moving clock arrivals (runs/033).
 | doc/ | specification (the plan, with floorplan and clocking), interface, integration notes, design review |
 | rtl/ | SystemVerilog, one module per file, with the macro models in rtl/macros/ |
 | model/ | reference model in Python and its unit tests |
-| tb/ | self-checking top-level testbench of release 3.0 (locked), cell models for the simulator, the power probe, and the list of open items (tb/pending, empty) |
+| tb/ | self-checking top-level testbench of release 4.0, cell models for the simulator, and the power probe; the open items of the sign-off stand in signoff/pending |
 | tests/cases/ | generated test inputs and expected records, with their generator |
 | constraints/ | SDC per mode (func, shift) and the flow's SDC |
 | flow/ | floorplan, macro, pin, region, power-grid, SLVT, scan, spare-group, revision-tie, SRAM clock gate, bus repeater, clock-tree, hold ECO and hand-off view scripts for OpenROAD-flow-scripts |
 | tools/ | tool-specific scripts, the make include, and which tool runs each step |
-| signoff/ | the sign-off configuration of level rmd-1100-lp (release 3.0), the locked limits of the levels, the feed points of the grid, and the pins view of release 1.1's layout |
+| signoff/ | the sign-off configuration of level rmd4-1100 (release 4.0), the locked limits of the levels, the feed points of the grid, the pins view of release 1.1's layout (pin order and bus heights) and release 4.0's own pins view |
 | runs/ | table of runs and a record of each run that decided something |
-| scripts/ | the project's own checks (floorplan and scan targets, spare groups, utilization, clock trees and clock-path slews, hold buffers, top-level buffers by cause, ranker exceptions and loop, scan enable paths, view read-back, feed points, congestion map), the grade's endpoint list, the spare-stage estimate, threshold swaps by stage, the spare map, the DRC seed plan, the power tables and SRAM gate slack, the pins view and the CI script |
+| scripts/ | the project's own checks (floorplan and scan targets, spare groups, utilization, clock trees and clock-path slews, hold buffers, top-level buffers by cause, ranker exceptions and loop, scan enable paths, view read-back, feed points, congestion map), the grade's endpoint list, the spare-stage estimate, threshold swaps by stage, the spare map, the DRC seed plan, the power tables, cells by unit, the pins view and the CI script |
 
 ## Use
 
@@ -170,15 +149,15 @@ only its SIGNOFF PASS signs the design off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, cases up to date, sign-off of lock, design, testbench, mutants and coverage, then synthesis, floorplan and placement with their checks (spare groups among them), the early sign-off of the placed layout, the feed points against the floorplan, equivalence of the placed netlist with the RTL, the four-state run, the ingest unit test, the scan shift simulation and the SLVT share |
+| `make ci` | the test command: model tests, cases up to date, sign-off of lock, design, testbench, mutants and coverage, then synthesis, floorplan and placement with their checks (spare groups among them), the early sign-off of the placed layout, the feed points against the floorplan, equivalence of the placed netlist with the RTL, the four-state run, the ingest unit test, the ranker's block schedule in the workload and sustained runs (`make ranker-rate`, `make sustained`), the scan shift simulation and the SLVT share |
 | `make synth` | synthesis into build/rmd/synth |
 | `make place` | floorplan and placement into build/rmd/flow |
 | `make report-place` | worst paths by unit, region fill, congestion and a picture |
 | `make final` | clock tree, routing with the hold and slew ECO, fill and GDS into build/rmd/flow |
-| `make signoff` | release 3.0 from synthesis to GDS, the feed-point check, the sign-off command on level rmd-1100-lp, and the project's own checks on the final layout (scan shift simulation, SLVT share, four-state run, utilization, clock trees and slews, exceptions on the ranker, the ranker loop, the scan enable paths and the spare groups); `SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make signoff` | release 4.0 from synthesis to GDS, the feed-point check, the sign-off command on level rmd4-1100, and the project's own checks on the final layout (scan shift simulation, SLVT share, four-state run, utilization, clock trees and slews, exceptions on the ranker, the ranker loop, the scan enable paths and the spare groups); `SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` applies the release bars |
 | `make power-baseline` | power tables of a signed-off layout by class, unit, clock tree level, clock source and threshold, and hold buffers by path class, from its sign-off power run (`POWER_BUILD=` another build folder) |
 | `make power-probe` | SRAM accesses against each SRAM gate's enable, and every clock gate's duty, on the workload run of the RTL (`POWER_PROBE_SOURCES=` another checkout) |
-| `make ingest-unit` | ingest alone on one-tile pictures back to back (tests/ingest), a case that the locked bench does not reach |
+| `make ingest-unit` | ingest alone on one-tile pictures back to back (tests/ingest), a case that the top-level bench does not reach |
 | `make repair-buffers` | top-level buffers of a stage by the step that added them and their path class (`REPAIR_STAGE=6_final`) |
 | `make spares` | spare groups and revision ties of a layout (`CHECK_STAGE=6_final`; `SPARES_DROP=g050` leaves a group out and must fail) |
 | `make ranker-spare-stage` | the cost of one spare inverter in the ranker's insert loop on the final layout |
@@ -187,11 +166,12 @@ only its SIGNOFF PASS signs the design off.
 | `make views-check` | reads every view back and times the netlist, parasitics and constraints against the sign-off run |
 | `python3 scripts/drc_seeds.py CONFIG GDS --seeds ... --work DIR` | the sign-off DRC seeds whose windows cover the die, or given windows, from probe runs that are stopped once their windows are cut (a plan, never a result) |
 | `make hold-buffers` | hold buffers of the final layout by class and unit, and the scan links by clock relation |
-| `make ranker-rate`, `make sustained` | the ranker's input rate in the workload run, and one 3840x128 picture at full rate |
+| `make ranker-rate`, `make sustained` | the ranker's input rate and block schedule (one cost a cycle, costs back to back, block spacing, the left winner's read) in the workload run, and one 3840x128 picture at full rate |
 | `make sources` | the grid's feed points under the chip's bumps, into signoff/sources.toml |
 | `make picture` | a picture of the final layout |
-| `make pins-view RELEASE_11_DEF=...` | the pins view of release 1.1's layout, from its 6_final.def |
+| `make pins-view PINS_VIEW_SOURCE=...` | a pins view (die, rows, pins, macros) of the final layout, by default the four-lane part's own (`PINS_VIEW_DEF=`, `PINS_VIEW_OUT=` for another) |
 | `scripts/grade_paths.tcl` | endpoints under a threshold on a routed layout, by cone (runs/019 gives the command) |
+| `python3 scripts/cells_by_unit.py LABEL=NETLIST ...` | cells of flat netlists by unit, as a table (runs/035) |
 | `python3 model/test_model.py` | model unit tests |
 | `python3 tests/cases/gen_cases.py` | regenerate the test cases |
 
