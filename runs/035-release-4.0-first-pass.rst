@@ -117,9 +117,10 @@ driving 52.5 fF with a 1,000 ps edge, and a NOR2xp33 into rank 2's
 sideband with 1,281 ps). The resize step after global placement added one
 buffer to the whole design where release 3.0's added 1,234, and the
 setup repair then set the reset's ends apart as lying far behind the
-others. Two trials in a scratch worktree left the miss where it was
+others. Three trials in a scratch worktree did not remove the miss
 (-323 ps with the synchronizer in lane 0's region, -324 ps with the delay
-cells barred from the setup repair), so neither went in. After the clock
+cells barred from the setup repair, -445.8 ps with a slew repair at 288 ps
+ahead of the setup repair), so none went in. After the clock
 tree the repair buffers the net, and every path meets 909 ps with +24.7 ps
 at SS before routing. The placement figure stays a weakness of the flow
 for the closure job: the reset tree should be built at placement.
