@@ -162,7 +162,7 @@ scan chains                      16 of 1,017 to 1,018   16 of 950 to 951
 static IR drop (VDD, VSS)        2.50%, 1.17%           1.76%, 1.20%
 power, workload (estimate)       56.17 mW               49.39 mW
 router violations, overflow      0, none (a)            0, none
-DRC on the draw                  0 (82 of 406 windows)  0 (76 of 378)
+DRC, three draws                 0 (196 of 406 windows) 0 (76 of 378)
 ================================ ====================== ========================
 
 (a) The global router ends with 5,008 gcell edges over the adjusted
@@ -322,6 +322,10 @@ The sign-off ran once, without ``--record``, so its record check failed
 and the level has no recorded figures; the miss stands in
 ``signoff/pending``. The sign-off's gate-level runs used the working copy
 of the bench, not the committed one. DRC ran on the 82 windows that the
-draw cut out; no further seeds were drawn on this layout. LVS is by
+draw cut out. Two further draws on the same GDS (``signoff run
+signoff/rmd4-1100.toml --only drc --seed 2`` and ``--seed 3``, each in
+its own folder, about 20 minutes each) passed, and
+``scripts/drc_windows.py`` counts 196 of the die's 406 windows checked
+clean over the three draws; the other 210 were not checked. LVS is by
 tracing, as ASAP7 has no LVS deck, and power and drop are estimates,
 since the SRAM views are typical only. No hand-off views were built.

@@ -49,7 +49,7 @@ each step are named in tools/README.rst.
 | Clock insertion and skew | at most 350 ps (SS) and 250 ps (FF), skew at most 80 ps | clk 270.5 to 300.2 ps (SS), skew 29.6 ps; 170.8 to 192.2 ps (FF), skew 21.3 ps; each SRAM clock pin within 15.8 ps of the registers within 50 um | clk 241.6 to 268.9 ps (SS), skew 27.3 ps | own check |
 | Clock-path slew | Liberty's and the SDC's limits | 19,453 tree pins in both modes at SS and FF, least margin 170.2 ps | least margin 180.6 ps | own check |
 | Scan chains | 16, within one flop | 1,017 to 1,018 flops; shift simulation passed with every gate forced on | 950 to 951 | own checks |
-| Slew, capacitance, routing, DRC, LVS | clean | passed; 0 router violations; DRC clean on the draw's 82 of the die's 406 windows; LVS by tracing | DRC clean on 372 of 378 windows | sign-off |
+| Slew, capacitance, routing, DRC, LVS | clean | passed; 0 router violations; DRC clean on 196 of the die's 406 windows over three draws; LVS by tracing | DRC clean on 372 of 378 windows | sign-off |
 | Mutants caught | 85% and 70% | 96.7% and 85% (the four survivors of release 3.0) | 96.7% and 85% | sign-off, committed bench (runs/035) |
 | Coverage | 90% lines and branches | 100% and 99.8% (443 of 444) | 100% and 99.8% (443 of 444) | sign-off, committed bench (runs/035) |
 | Recorded figures | a recorded run | none yet: the record check fails | recorded (runs/033) | sign-off |
@@ -115,8 +115,8 @@ in the level's limits. At placement the core reset's fanout missed by
 after the clock tree buffered it (+24.7 ps before routing), but the tree
 should be built at placement (runs/035). The VDD drop rose to 2.50% at
 the east end of the lane row, which the chip's bump lattice feeds from
-x 230 um. The DRC deck ran on the draw's 82 of the die's 406 windows
-only. ASAP7 has no LVS deck, so wires are traced to pins. Power and IR
+x 230 um. The DRC deck checked 196 of the die's 406 windows clean over
+three draws, and the other 210 were not checked. ASAP7 has no LVS deck, so wires are traced to pins. Power and IR
 drop are estimates, since the SRAM views are typical only. Release 3.0's
 open items stand as its records give them (runs/033 and 034): six DRC
 windows over the macros unchecked, hold classes padded with delay cells
