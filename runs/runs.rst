@@ -44,6 +44,7 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 033 1c75f7e sign-off (aa)  +29.3     0        +5.3      none (c) 0       16,816     033-release-3.0-signoff.rst
 034 fd228eb release (ab)   +29.3     0        +5.3      none (c) 0       16,816     034-release-3.0.rst
 035 b19a13d sign-off (ac)  +39.3     0        +6.0      none (c) 0       18,102     035-release-4.0-first-pass.rst
+036 895b9cd sign-off (ad)  +39.3     0        +6.0      none (c) 0       18,102     036-release-4.0-clean-clone.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -127,3 +128,6 @@ Notes:
 * (ac) the four-lane part's first full pass on level ``rmd4-1100`` in the
   working build: every check passing but the record check, which had no
   recorded figures; the bench simulated a working copy of the testbench.
+* (ad) run 035 repeated from a clean clone with the committed bench:
+  SIGNOFF OPEN with the record check's miss listed, every own check
+  passing, the same final DEF.

@@ -19,7 +19,10 @@ ps), REVISION 0x40 and an ID lanes field of 4, in an outline of its own
 wider). Its first full pass (runs/035) ran `make signoff` on level
 `rmd4-1100` in the working build: every check of the sign-off passed
 but the record check, which fails until a run records the level's
-figures, and every own check passed. **Release 4.0 is not signed off.**
+figures, and every own check passed. The same pass from a clean clone
+with the committed bench (runs/036) ended **SIGNOFF OPEN** with that miss
+listed in signoff/pending, every own check passing and the same final
+DEF. **Release 4.0 is not signed off.**
 Its RTL is frozen at this pass, and closure to SIGNOFF PASS, the record
 and release runs and the hand-off views are the next job.
 
