@@ -321,7 +321,8 @@ Not run
 The sign-off ran once, without ``--record``, so its record check failed
 and the level has no recorded figures; the miss stands in
 ``signoff/pending``. The sign-off's gate-level runs used the working copy
-of the bench, not the committed one. DRC ran on the 82 windows that the
+of the bench, not the committed one; run 036 repeats the whole pass with
+the committed bench. DRC ran on the 82 windows that the
 draw cut out. Two further draws on the same GDS (``signoff run
 signoff/rmd4-1100.toml --only drc --seed 2`` and ``--seed 3``, each in
 its own folder, about 20 minutes each) passed, and
