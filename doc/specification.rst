@@ -1612,8 +1612,9 @@ the power recovery kept, and it reads REVISION 0x40 and a lanes field of
 budgets, scan, the SLVT share, the drop, the routing layers, the clock
 trees' targets, the spare coverage, the two bus ranks and the ranker's
 insert loop as a true one-cycle path are those of the 1.1 GHz grade. The
-part is signed off on level ``rmd4-1100`` (``signoff/rmd4-1100.toml``,
-which includes the locked ``signoff/rmd4-1100.limits.toml``). Release 3.0,
+part's sign-off level is ``rmd4-1100`` (``signoff/rmd4-1100.toml``, which
+includes the locked ``signoff/rmd4-1100.limits.toml``), and it is not yet
+signed off (runs 035 and 036). Release 3.0,
 the three-lane part, stays the hand-off for 4K60 cores and builds from
 its own commit (README, "Earlier releases").
 
