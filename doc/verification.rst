@@ -395,7 +395,7 @@ Step             What it runs
 model            the reference model's unit tests
 cases            the case generator, failing if a case differs from the
                  committed ``tests/cases``
-signoff-function ``signoff run signoff/rmd-1100.toml --only
+signoff-function ``signoff run signoff/rmd4-1100.toml --only
                  lock,design,bench,mutants,coverage``
 flow-place       ``make ci-place``: synthesis through placement, then
                  ``check-place`` (the flow's rules, the floorplan and scan
@@ -403,6 +403,11 @@ flow-place       ``make ci-place``: synthesis through placement, then
                  run --early`` on the placed DEF), ``check-sources`` and
                  ``equiv``
 four-state       ``make four-state``
+ingest-unit      ``make ingest-unit``, ingest alone on one-tile pictures
+ranker-rate      ``make ranker-rate``, the workload run with the ranker's
+                 block-schedule probes
+sustained        ``make sustained``, one 3840x128 picture at full rate with
+                 the same probes
 scan-sim         ``make scan-sim`` on the placed and stitched netlist
 slvt-share       ``make slvt-share`` on the placed design
 ================ ===========================================================
@@ -415,7 +420,10 @@ CI does not route. The utilization of the final layout, the clock trees,
 the ranker's checks on the final layout, the scan enable paths and
 gate-level simulation are therefore measured only by ``make signoff``.
 
-The CI run of commit 377c6d7 passed every step in 11 minutes:
+On release 4.0's sources the CI run of commit 84a9582, from a clean clone
+with an empty home folder, passed all ten steps in 10.4 minutes. The
+table below is the run of commit 377c6d7 (release 2.0), which passed
+every step it then had in 11 minutes:
 
 ================ ===========================================================
 Step             Result
