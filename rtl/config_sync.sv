@@ -73,6 +73,8 @@ module config_sync
   logic status_acknowledge;
   logic core_running;
   logic status_landing;
+  logic status_sof_error_held;
+  logic [15:0] status_pictures_held;
 
   // configuration request
   assign config_idle = !config_request & !config_acknowledge_sync;
@@ -252,14 +254,15 @@ module config_sync
   // status landing
   assign status_landing = status_request_sync & !status_acknowledge & core_running;
 
-  // The core's status fields read zero while the core is seen in reset,
-  // because no status transfer runs then. A request that arrives meanwhile
-  // waits unacknowledged, so none is lost after an APB reset.
+  // The held status fields are cleared while the core is seen in reset,
+  // because no status transfer runs then, and stay zero until the first
+  // transfer after the release. A request that arrives meanwhile waits
+  // unacknowledged, so none is lost after an APB reset.
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       status_acknowledge <= 1'b0;
-      status_sof_error <= 1'b0;
-      status_pictures <= '0;
+      status_sof_error_held <= 1'b0;
+      status_pictures_held <= '0;
     end else begin
       if (status_landing) begin
         status_acknowledge <= 1'b1;
@@ -267,13 +270,19 @@ module config_sync
         status_acknowledge <= 1'b0;
       end
       if (!core_running) begin
-        status_sof_error <= 1'b0;
-        status_pictures <= '0;
+        status_sof_error_held <= 1'b0;
+        status_pictures_held <= '0;
       end else if (status_landing) begin
-        status_sof_error <= status_snapshot_sof_error;
-        status_pictures <= status_snapshot_pictures;
+        status_sof_error_held <= status_snapshot_sof_error;
+        status_pictures_held <= status_snapshot_pictures;
       end
     end
   end
+
+  // The outputs read zero from the pclk edge at which the core is first seen
+  // in reset, with no further edge, so a read set up at the next edge
+  // returns zero.
+  assign status_sof_error = status_sof_error_held & core_running;
+  assign status_pictures = status_pictures_held & {16{core_running}};
 
 endmodule

@@ -61,7 +61,7 @@ reason = "the core's synchronized reset clears the clk-side flag that the pclk s
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.config_snapshot", "u_config_sync.status_snapshot_sof_error", "u_config_sync.status_snapshot_pictures"]
-to = ["u_config_sync.cfg_pending", "u_config_sync.status_sof_error", "u_config_sync.status_pictures"]
+to = ["u_config_sync.cfg_pending", "u_config_sync.status_sof_error_held", "u_config_sync.status_pictures_held"]
 reason = "held snapshots, loaded when the request rises and captured only after the synchronized request arrives"
 
 # Equivalence across synthesis
