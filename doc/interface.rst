@@ -86,7 +86,9 @@ with ``rec_last`` high on the fourth. Records leave in processing order.
 buffer (64 records). Once all 64 slots are taken, no block starts
 evaluation, fetch stops after its next block, and ``src_ready`` falls once
 both tile buffers are full. Nothing is lost, and traffic resumes where it
-stopped when ``rec_ready`` rises.
+stopped when ``rec_ready`` rises. A block takes a slot when it starts
+evaluation, and the slot is freed when its record's fourth beat is taken.
+So with ``rec_ready`` held low, 64 blocks start and fetch takes one more.
 
 Motion search bus
 =================
@@ -100,7 +102,9 @@ APB
 ===
 
 The APB3 slave has no wait states: ``pready`` is high in every access
-phase, except while the APB side is in reset, when it is low. Addresses
+phase, except while the APB side is in reset, when it is low. pready
+falls after edge 1 of an APB reset, so the last access completes at edge
+1. Addresses
 are byte addresses of 32-bit registers, and ``paddr[1:0]`` is ignored. An
 access to an address that is not in the table, or a write to a read-only
 register, completes with ``pslverr`` high, has no effect and reads zero.
@@ -165,13 +169,15 @@ Address Name      Bits  Access Reset     Meaning
 ======= ========= ===== ====== ========= ====================================
 
 Reads of CTRL return zero. BUSY reads 1 after an APB reset, because the
-reset values are committed automatically. The STATUS fields from the core
-domain (CONFIGURED, SOF_ERROR, PICTURES) cross by handshake and are at
-most 10 pclk cycles old. After an APB reset they read zero until the first
-status transfer, within 10 pclk cycles. A clear of SOF_ERROR reaches the
-core at the third or fourth clk edge after the write's access phase, so a
-STATUS read whose access phase is 11 pclk cycles or more after the write
-returns SOF_ERROR as cleared, unless a new discard has set it again.
+reset values are committed automatically. SOF_ERROR and PICTURES cross
+from the core by the status handshake, and CONFIGURED through a
+synchronizer of its own. Each is at most 10 pclk cycles old, and after an
+APB reset each reads zero until it has crossed again, within 10 pclk
+cycles. A clear of SOF_ERROR reaches the core at the third or fourth clk
+edge after the write's access phase, so a STATUS read whose access phase
+is 11 pclk cycles or more after the write returns SOF_ERROR as cleared,
+unless a new discard has set it again. These figures hold while one pclk
+cycle spans at least five clk cycles.
 
 Where requests meet
 ===================
@@ -221,9 +227,10 @@ Second clear before the first has taken effect
   seen.
 
 Clear during a core reset
-  STATUS reads SOF_ERROR as zero from two pclk edges after the core's
-  synchronized reset falls until the first status transfer after the
-  release. A clear whose pulse falls inside the reset is lost, with no
+  A STATUS read whose setup phase ends at the third pclk edge after the
+  core's synchronized reset falls, or later, returns SOF_ERROR and
+  PICTURES as zero, until the first status transfer after the release. A
+  clear whose pulse falls inside the reset is lost, with no
   effect, since the reset clears the flag. One still on its way when the
   reset ends acts at edge 4 or 5 of the release, long before the first
   beat can be accepted, so no discard after the reset is lost.
@@ -231,8 +238,7 @@ Clear during a core reset
 Clear during an APB reset
   No access completes while ``pready`` is low, so no clear starts. A
   clear written just before the reset, up to an access that completes at
-  the edge at which the reset takes effect, still reaches the core, since
-  its pulse is set at that edge. The APB reset never clears the core's
+  edge 1, still reaches the core, since its pulse is set at that edge. The APB reset never clears the core's
   SOF_ERROR: STATUS reads zero until the first status transfer after the
   reset and then the core's flag. That first transfer can carry a
   snapshot taken before the reset, so a clear made just before it shows

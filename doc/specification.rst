@@ -325,10 +325,10 @@ discount (DISCOUNT, 20 bits)::
 
   cost = SATD + lambda * bits - (discount if m is dir0, dir1 or dir2)
 
-computed signed, then clamped to 0..1,048,575 (20 bits). A block that a
-discounted direction predicts exactly costs 0 and ranks first. With
-lambda of at least 149,797 every non-MPM mode clamps at 1,048,575,
-whatever its SATD.
+computed signed, then clamped to 0..1,048,575 (20 bits). A discounted
+mode that predicts the block exactly costs 0 when the discount is at
+least lambda times its bits. With lambda of at least 149,797, every
+non-MPM mode without the discount clamps at 1,048,575, whatever its SATD.
 
 Ranking
 -------
@@ -421,9 +421,10 @@ that software can clear it between pictures without a core reset:
   discard has set it again. A read before that may still return the flag
   from before the clear. If an APB reset falls between, the first status
   transfer after it can carry a snapshot taken before the reset, so the
-  11 pclk cycles then count from edge 2 of the reset's release. While the
-  core is seen in reset, and until its first status transfer after the
-  release, STATUS reads SOF_ERROR and PICTURES as zero.
+  11 pclk cycles then count from edge 2 of the reset's release. A STATUS
+  read whose setup phase ends at the third pclk edge after the core's
+  synchronized reset falls, or later, returns SOF_ERROR and PICTURES as
+  zero, until the first status transfer after the release.
 * Software reads STATUS, handles what it finds, and then clears. A beat
   discarded between that read and the clear's effect is cleared with the
   rest without having been seen, which is the usual hazard of a
