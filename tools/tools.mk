@@ -19,7 +19,8 @@ export OPENROAD_EXE := $(shell command -v laypnr)
 export HOLD_REPAIR_ARGS := -hold_missed_only
 export PRE_GLOBAL_ROUTE_TCL := tools/grt_hold.tcl
 
-# Equivalence of the last netlist of the placement flow with the RTL
+# Equivalence of a layout stage's netlist with the RTL: the placed one in CI
+# (make ci-place), the final one in make signoff (equiv-final)
 #
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so the job runs in the real folder behind build/ with its inputs in
@@ -29,19 +30,24 @@ export PRE_GLOBAL_ROUTE_TCL := tools/grt_hold.tcl
 # An x of the reference is left free (EQUIV_X=free), so the netlist must agree
 # whatever value it holds. EQUIV_X=dont_care gives the weaker job, in which an
 # x may take any value that serves, where the findings name open values.
-EQUIV_DIR  := $(BUILD_DIR)/equiv
+EQUIV_STAGE ?= 3_place
+EQUIV_DIR  := $(BUILD_DIR)/equiv$(if $(filter-out 3_place,$(EQUIV_STAGE)),_$(EQUIV_STAGE))
 EQUIV_LIBS  = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) $(SRAM_LIBS)
 
 .PHONY: equiv
-equiv: $(RESULTS)/3_place.odb
+equiv: $(RESULTS)/$(EQUIV_STAGE).odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(ORFS) 3_place.odb.v
-	python3 tools/drop_ports.py scan_out < $(RESULTS)/3_place.odb.v > $(EQUIV_DIR)/in/net.v
+	$(ORFS) $(EQUIV_STAGE).odb.v
+	python3 tools/drop_ports.py scan_out < $(RESULTS)/$(EQUIV_STAGE).odb.v > $(EQUIV_DIR)/in/net.v
 	gatesyn ref --top rmd_top $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	python3 tools/equiv_job.py $(EQUIV_DIR)/in/findings.txt $(EQUIV_X) $(EQUIV_THREADS) $(EQUIV_LIBS) > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
 	tail -1 $(EQUIV_DIR)/run.log
+
+.PHONY: equiv-final
+equiv-final:
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_final
