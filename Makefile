@@ -140,7 +140,7 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final
 # checks on the final layout. Each check runs even if the one before failed,
 # and any failure fails the target. SIGNOFF_ARGS=--record writes
 # runs/signoff.csv.
-OWN_CHECKS := scan-sim slvt-share four-state utilization clocks ranker-exceptions ranker-loop scan-enable spares
+OWN_CHECKS := scan-sim slvt-share four-state utilization clocks ranker-exceptions ranker-loop scan-enable spares equiv-final
 signoff: $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-sources
 	@status=0; \

@@ -380,8 +380,25 @@ bad netlist the check exited with a failure and named 1,852 points that
 differ, the first at a tile buffer address pin
 (``u_tile_buffer0.u_macro.addr_in[1]``).
 
-The check covers the placed netlist only. The routed netlist is checked by
-the sign-off command.
+``make signoff`` runs the same job on the final netlist
+(``make equiv-final``). It is the proof of the final netlist against the
+RTL, since the sign-off's ``rtl`` check does not pair the ranker's insert
+selects. That check reads each of the three copies of ``insert_shift``,
+declared ``[7:1]``, as a word numbered 0 to 6, while synthesis and the
+final netlist keep 1 to 7, so it pairs them one bit apart and reports 216
+registers as different (``insert_shift``, and ``insert_new``,
+``insert_keep`` and ``list_key``, which read it). Synthesis merges none of
+the copies: all 69 are in the final netlist. With ``insert_shift`` alone
+taken out of the pairing in a scratch configuration, the check passed.
+The miss stands in ``signoff/pending`` as the command's, and the
+configuration lists no register under ``[[retimed]]``. The sign-off's
+``equiv`` check proves the final netlist against the synthesized one.
+
+On release 4.0's final layout (run 037) ``make equiv-final`` proved
+equivalence in 3 min 44 s with the reference written, four threads,
+dropping the 129,363 fill, decap and tap cells. A copy of the job with one
+AND2 in the ranker made an OR2 ended inconclusive after 10 min 50 s, which
+fails the target.
 
 Continuous integration
 ======================

@@ -64,7 +64,3 @@ from = ["u_config_sync.config_snapshot", "u_config_sync.status_snapshot_sof_erro
 to = ["u_config_sync.cfg_pending", "u_config_sync.status_sof_error_held", "u_config_sync.status_pictures_held"]
 reason = "held snapshots, loaded when the request rises and captured only after the synchronized request arrives"
 
-# Equivalence across synthesis
-[[retimed]]
-registers = ["u_mode_ranker.*"]
-reason = "synthesis shares the ranker's duplicated insert-select copies (insert_keep, insert_shift), which are equal by construction; the equivalence checker proves the placed netlist equal to the RTL, and the random runs cover the rest"
