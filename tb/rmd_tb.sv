@@ -2801,6 +2801,305 @@ module rmd_tb;
     report_clear_probe();
   endtask
 
+  // STATUS across core resets
+  localparam int STATUS_PHASES = 32;
+  localparam int STATUS_ZERO_EDGE = 3;
+  localparam int STATUS_READS_BEFORE = 2;
+  localparam int STATUS_READS_AFTER = 4;
+  localparam int STATUS_SEARCH_LIMIT = 400;
+  localparam int STATUS_EDGES_SHOWN = 12;
+  localparam logic [31:0] STATUS_PICTURE_DISCARD = 32'h0001_0006;
+  localparam logic [31:0] STATUS_CORE_FIELDS = 32'hffff_0004;
+
+  realtime clk_period_seen = 0.0;
+  realtime clk_last_edge = 0.0;
+  realtime pclk_period_seen = 0.0;
+  realtime pclk_last_edge = 0.0;
+  logic rst_n_sampled = 1'b0;
+  realtime core_fall_time = 0.0;
+  int core_fall_edges = 0;
+  realtime rst_n_fall_time = 0.0;
+  realtime rst_n_rise_time = 0.0;
+  realtime status_setup_time = 0.0;
+  int status_setup_edges = 0;
+  int status_reads [STATUS_EDGES_SHOWN + 1];
+  int status_reads_set [STATUS_EDGES_SHOWN + 1];
+
+  // The core's synchronizer takes rst_n low at clk edge 0 and its output falls at edge 1. The
+  // time of edge 1 is set at edge 0, so that a pclk edge at the same time as edge 1 is counted
+  // the same way whichever always block runs first.
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_last_edge;
+    clk_last_edge = $realtime;
+    if (pin_rst_n === 1'b0 && rst_n_sampled === 1'b1) begin
+      core_fall_time = $realtime + clk_period_seen;
+      core_fall_edges = 0;
+    end
+    rst_n_sampled = pin_rst_n;
+  end
+
+  // pclk edges after that fall, and the edge that ends each setup phase
+  always @(posedge pclk) begin
+    pclk_period_seen = $realtime - pclk_last_edge;
+    pclk_last_edge = $realtime;
+    if ($realtime > core_fall_time) core_fall_edges++;
+    if (pin_psel === 1'b1 && pin_penable === 1'b0) begin
+      status_setup_time = $realtime;
+      status_setup_edges = core_fall_edges;
+    end
+  end
+
+  always @(negedge rst_n) rst_n_fall_time = $realtime;
+  always @(posedge rst_n) rst_n_rise_time = $realtime;
+
+  // time from this pclk edge to the next clk edge, in steps of the clk period
+  function automatic int status_phase();
+    realtime ahead;
+    int phase;
+    ahead = clk_edge_time + clk_period_seen - $realtime;
+    phase = $rtoi(ahead / clk_period_seen * STATUS_PHASES);
+    if (phase < 0) phase = 0;
+    return phase % STATUS_PHASES;
+  endfunction
+
+  function automatic int clk_edges_per_pclk();
+    return $rtoi(pclk_period_seen / clk_period_seen);
+  endfunction
+
+  // Checks the last STATUS read against a core reset that started at time start, and returns
+  // the pclk edge after the synchronized reset fell at which the read's setup phase ended, or
+  // -1 if it ended before rst_n fell. From edge 3 on, SOF_ERROR and PICTURES must read zero.
+  // No beat is sent after the reset, so they stay zero after the first status transfer too.
+  function automatic int status_check_read(input logic [31:0] status, input realtime start,
+                                           input string what);
+    int setup_edge;
+    int shown;
+    if (rst_n_fall_time < start || status_setup_time < rst_n_fall_time) begin
+      if (status !== STATUS_PICTURE_DISCARD)
+        fail($sformatf("%s: STATUS read set up before rst_n fell gives 0x%08h, expected 0x%08h", what,
+                       status, STATUS_PICTURE_DISCARD));
+      return -1;
+    end
+    setup_edge = status_setup_time > core_fall_time ? status_setup_edges : 0;
+    shown = setup_edge < STATUS_EDGES_SHOWN ? setup_edge : STATUS_EDGES_SHOWN;
+    status_reads[shown]++;
+    if ((status & STATUS_CORE_FIELDS) !== 32'h0) status_reads_set[shown]++;
+    if (setup_edge >= STATUS_ZERO_EDGE) begin
+      if ((status & STATUS_CORE_FIELDS) !== 32'h0 || status[15:3] !== 13'd0)
+        fail($sformatf("%s: STATUS read set up at pclk edge %0d after the synchronized core reset fell gives 0x%08h, expected SOF_ERROR and PICTURES zero",
+                       what, setup_edge, status));
+    end else if ((status[31:16] !== 16'd0 && status[31:16] !== STATUS_PICTURE_DISCARD[31:16]) ||
+                 status[15:3] !== 13'd0) begin
+      fail($sformatf("%s: STATUS read set up at pclk edge %0d after the synchronized core reset fell gives 0x%08h, expected the fields of 0x%08h or zero",
+                     what, setup_edge, status, STATUS_PICTURE_DISCARD));
+    end
+    return setup_edge;
+  endfunction
+
+  task automatic status_load_picture();
+    load_case("single");
+    if (picture_records_mem[0] != 1) begin
+      fail("picture 0 of case single is not a single block");
+      finish_bench();
+    end
+    program_config(picture_config(0));
+    commit_config("configuration of a single block");
+    ready_mode = READY_ALWAYS;
+    status_reads = '{default: 0};
+    status_reads_set = '{default: 0};
+  endtask
+
+  // Sends picture 0 of single and then a discarded beat, and returns on a pclk edge after the
+  // read that shows both in STATUS.
+  task automatic status_set_fields(input string what);
+    logic [31:0] status;
+    int polls;
+    expect_clear();
+    expect_records(picture_record_first[0], picture_records_mem[0]);
+    stream_beats(picture_beat_first[0], picture_beats_mem[0], 0, -1);
+    send_discard(what);
+    wait_records(picture_records_mem[0], picture_records_mem[0] * 400 + 10000, what);
+    polls = 0;
+    do begin
+      apb_read(ADDR_STATUS, status, 1'b0, 1'b1);
+      polls++;
+    end while (status !== STATUS_PICTURE_DISCARD && polls < 2 * STATUS_AGE);
+    if (status !== STATUS_PICTURE_DISCARD)
+      fail($sformatf("%s: STATUS reads 0x%08h after the picture and a discarded beat, expected 0x%08h", what,
+                     status, STATUS_PICTURE_DISCARD));
+  endtask
+
+  function automatic string status_edge_counts();
+    string counts;
+    counts = "";
+    for (int e = 0; e < STATUS_EDGES_SHOWN; e++)
+      if (status_reads[e] != 0) counts = {counts, $sformatf(" %0d:%0d/%0d", e, status_reads_set[e], status_reads[e])};
+    if (status_reads[STATUS_EDGES_SHOWN] != 0)
+      counts = {counts, $sformatf(" %0d or later:%0d/%0d", STATUS_EDGES_SHOWN, status_reads_set[STATUS_EDGES_SHOWN],
+                                  status_reads[STATUS_EDGES_SHOWN])};
+    return counts;
+  endfunction
+
+  // Back-to-back STATUS reads across rst_n at its minimum length. Each phase of pclk against
+  // clk gets two resets, driven at the same clk edge after a pclk edge of that phase, one with
+  // the reads going on from that pclk edge and one from the next. One of the two then has a
+  // setup phase that ends at the third pclk edge after the synchronized reset fell, wherever
+  // that edge lies.
+  task automatic test_status_reset_sweep();
+    bit [1:0] tried [STATUS_PHASES];
+    int third_edge [STATUS_PHASES];
+    logic [31:0] status;
+    realtime start;
+    int remaining;
+    int resets;
+    int reads;
+    int reads_before;
+    int reads_zero;
+    int phase;
+    int offset;
+    int searched;
+    int setup_edge;
+    string what;
+    tried = '{default: 2'b00};
+    third_edge = '{default: 0};
+    watchdog_cycles = cycle + 400000;
+    status_load_picture();
+    remaining = 2 * STATUS_PHASES;
+    resets = 0;
+    reads = 0;
+    reads_before = 0;
+    reads_zero = 0;
+
+    while (remaining > 0 && resets < 4 * STATUS_PHASES) begin
+      what = $sformatf("STATUS across core reset %0d", resets);
+      status_set_fields(what);
+
+      // reads until a phase with a reset still to do
+      searched = 0;
+      phase = status_phase();
+      while ((searched < STATUS_READS_BEFORE || tried[phase] == 2'b11) && searched < STATUS_SEARCH_LIMIT) begin
+        apb_read(ADDR_STATUS, status, 1'b0, 1'b1);
+        void'(status_check_read(status, $realtime, what));
+        searched++;
+        phase = status_phase();
+      end
+      reads += searched;
+      reads_before += searched;
+      if (tried[phase] == 2'b11) begin
+        fail($sformatf("%s: every phase of pclk against clk near here is done, after %0d reads", what, searched));
+        break;
+      end
+      offset = tried[phase][0] ? 1 : 0;
+      tried[phase][offset] = 1'b1;
+      remaining--;
+      what = $sformatf("%s (phase %0d of %0d, reads from the %0s pclk edge)", what, phase, STATUS_PHASES,
+                       offset != 0 ? "next" : "same");
+
+      start = $realtime;
+      fork
+        begin
+          repeat (phase % clk_edges_per_pclk()) @(posedge clk);
+          core_reset(CORE_RESET_CYCLES);
+        end
+        begin
+          int after;
+          after = 0;
+          if (offset != 0) @(posedge pclk);
+          while (after < STATUS_READS_AFTER) begin
+            apb_read(ADDR_STATUS, status, 1'b0, 1'b1);
+            setup_edge = status_check_read(status, start, what);
+            reads++;
+            if (setup_edge < 0) reads_before++;
+            if (setup_edge == STATUS_ZERO_EDGE) third_edge[phase]++;
+            if (setup_edge >= STATUS_ZERO_EDGE) reads_zero++;
+            if (rst_n_rise_time > start && status_setup_time > rst_n_rise_time) after++;
+          end
+        end
+      join
+      resets++;
+    end
+
+    for (int p = 0; p < STATUS_PHASES; p++)
+      if (third_edge[p] == 0)
+        fail($sformatf("no STATUS read set up at pclk edge %0d after the synchronized core reset fell at phase %0d",
+                       STATUS_ZERO_EDGE, p));
+    $display("STATUS across core resets: %0d resets of %0d clk cycles at %0d phases of pclk against clk, %0d reads, %0d before rst_n fell, %0d from pclk edge %0d on",
+             resets, CORE_RESET_CYCLES, STATUS_PHASES, reads, reads_before, reads_zero, STATUS_ZERO_EDGE);
+    $display("STATUS reads with SOF_ERROR or PICTURES set, by pclk edge after the synchronized core reset fell:%s",
+             status_edge_counts());
+  endtask
+
+  // One STATUS read whose setup phase ends at the first pclk edge after rst_n rises, with rst_n
+  // at its minimum length, once at each phase of pclk against clk.
+  task automatic test_status_first_read();
+    bit tried [STATUS_PHASES];
+    int at_edge [STATUS_EDGES_SHOWN + 1];
+    logic [31:0] status;
+    realtime start;
+    realtime release_time;
+    int remaining;
+    int resets;
+    int phase;
+    int searched;
+    int setup_edge;
+    string what;
+    string counts;
+    tried = '{default: 1'b0};
+    at_edge = '{default: 0};
+    watchdog_cycles = cycle + 300000;
+    status_load_picture();
+    remaining = STATUS_PHASES;
+    resets = 0;
+
+    while (remaining > 0 && resets < 2 * STATUS_PHASES) begin
+      what = $sformatf("first STATUS read after core reset %0d", resets);
+      status_set_fields(what);
+      searched = 0;
+      while (tried[status_phase()] && searched < 2 * STATUS_SEARCH_LIMIT) begin
+        @(posedge pclk);
+        searched++;
+      end
+      phase = status_phase();
+      if (tried[phase]) begin
+        fail($sformatf("%s: every phase of pclk against clk near here is done, after %0d pclk cycles", what,
+                       searched));
+        break;
+      end
+      tried[phase] = 1'b1;
+      remaining--;
+      what = $sformatf("%s (phase %0d of %0d)", what, phase, STATUS_PHASES);
+
+      // read set up at the last pclk edge before the release
+      start = $realtime;
+      fork
+        begin
+          repeat (phase % clk_edges_per_pclk()) @(posedge clk);
+          core_reset(CORE_RESET_CYCLES);
+        end
+        begin
+          do @(posedge pclk); while (rst_n_fall_time < start);
+          release_time = rst_n_fall_time + CORE_RESET_CYCLES * clk_period_seen;
+          while ($realtime + pclk_period_seen <= release_time) @(posedge pclk);
+          apb_read(ADDR_STATUS, status, 1'b0, 1'b1);
+          if (!(status_setup_time > rst_n_rise_time && status_setup_time - pclk_period_seen <= rst_n_rise_time))
+            fail($sformatf("%s: setup phase ends at %0.3f ns, not at the first pclk edge after rst_n rose at %0.3f ns",
+                           what, status_setup_time, rst_n_rise_time));
+          setup_edge = status_check_read(status, start, what);
+          at_edge[setup_edge < 0 ? 0 : setup_edge < STATUS_EDGES_SHOWN ? setup_edge : STATUS_EDGES_SHOWN]++;
+        end
+      join
+      resets++;
+    end
+
+    counts = "";
+    for (int e = 0; e <= STATUS_EDGES_SHOWN; e++)
+      if (at_edge[e] != 0) counts = {counts, $sformatf(" %0d:%0d", e, at_edge[e])};
+    $display("first STATUS read after rst_n: %0d resets of %0d clk cycles at %0d phases of pclk against clk, reads by pclk edge after the synchronized reset fell:%s",
+             resets, CORE_RESET_CYCLES, STATUS_PHASES, counts);
+    $display("STATUS reads with SOF_ERROR or PICTURES set, by pclk edge after the synchronized core reset fell:%s",
+             status_edge_counts());
+  endtask
+
   // run selection
   initial begin
     int seed;
@@ -2832,10 +3131,14 @@ module rmd_tb;
       "reset_core": begin
         test_reset_core();
         test_reset_traffic();
+        test_status_first_read();
       end
       "reset_traffic": test_reset_traffic();
       "reset_apb": test_reset_apb();
-      "reset_sweep": test_reset_sweep();
+      "reset_sweep": begin
+        test_reset_sweep();
+        test_status_reset_sweep();
+      end
       "apb": test_apb();
       "sof_clear": test_sof_clear();
       "sof_clear_resets": test_sof_clear_resets();
