@@ -157,7 +157,7 @@ only its SIGNOFF PASS signs the design off.
 | `make place` | floorplan and placement into build/rmd/flow |
 | `make report-place` | worst paths by unit, region fill, congestion and a picture |
 | `make final` | clock tree, routing with the hold and slew ECO, fill and GDS into build/rmd/flow |
-| `make signoff` | release 4.0 from synthesis to GDS, the feed-point check, the sign-off command on level rmd4-1100, and the project's own checks on the final layout (scan shift simulation, SLVT share, four-state run, utilization, clock trees and slews, exceptions on the ranker, the ranker loop, the scan enable paths and the spare groups); `SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make signoff` | release 4.0 from synthesis to GDS, the feed-point check, the sign-off command on level rmd4-1100, and the project's own checks on the final layout (scan shift simulation, SLVT share, four-state run, utilization, clock trees and slews, exceptions on the ranker, the ranker loop, the scan enable paths, the spare groups and the equivalence of the final netlist with the RTL); `SIGNOFF_ARGS=--record` records the figures, `SIGNOFF_ARGS=--release` applies the release bars |
 | `make power-baseline` | power tables of a signed-off layout by class, unit, clock tree level, clock source and threshold, and hold buffers by path class, from its sign-off power run (`POWER_BUILD=` another build folder) |
 | `make power-probe` | SRAM accesses against each SRAM gate's enable, and every clock gate's duty, on the workload run of the RTL (`POWER_PROBE_SOURCES=` another checkout) |
 | `make ingest-unit` | ingest alone on one-tile pictures back to back (tests/ingest), a case that the top-level bench does not reach |
