@@ -2986,7 +2986,7 @@ module rmd_tb;
       reads += searched;
       reads_before += searched;
       if (tried[phase] == 2'b11) begin
-        fail($sformatf("%s: every phase of pclk against clk near here is done, after %0d reads", what, searched));
+        fail($sformatf("%s: no phase of pclk against clk with a reset still to do after %0d reads", what, searched));
         break;
       end
       offset = tried[phase][0] ? 1 : 0;
@@ -3061,7 +3061,7 @@ module rmd_tb;
       end
       phase = status_phase();
       if (tried[phase]) begin
-        fail($sformatf("%s: every phase of pclk against clk near here is done, after %0d pclk cycles", what,
+        fail($sformatf("%s: no phase of pclk against clk with a reset still to do after %0d pclk cycles", what,
                        searched));
         break;
       end
