@@ -102,13 +102,12 @@ APB
 ===
 
 The APB3 slave has no wait states: ``pready`` is high in every access
-phase, except while the APB side is in reset, when it is low. pready
+phase, except while the APB side is in reset, when it is low. ``pready``
 falls after edge 1 of an APB reset, so the last access completes at edge
-1. Addresses
-are byte addresses of 32-bit registers, and ``paddr[1:0]`` is ignored. An
-access to an address that is not in the table, or a write to a read-only
-register, completes with ``pslverr`` high, has no effect and reads zero.
-Bits not listed read zero and ignore writes.
+1. Addresses are byte addresses of 32-bit registers, and ``paddr[1:0]`` is
+ignored. An access to an address that is not in the table, or a write to a
+read-only register, completes with ``pslverr`` high, has no effect and
+reads zero. Bits not listed read zero and ignore writes.
 
 From release 1.1 (release 1.0 with ECO 1) STATUS takes writes: every
 write to STATUS completes with ``pslverr`` low, whatever its data. Bit 2
@@ -238,9 +237,9 @@ Clear during a core reset
 Clear during an APB reset
   No access completes while ``pready`` is low, so no clear starts. A
   clear written just before the reset, up to an access that completes at
-  edge 1, still reaches the core, since its pulse is set at that edge. The APB reset never clears the core's
-  SOF_ERROR: STATUS reads zero until the first status transfer after the
-  reset and then the core's flag. That first transfer can carry a
+  edge 1, still reaches the core, since its pulse is set at that edge. The
+  APB reset never clears the core's SOF_ERROR: STATUS reads zero until the
+  first status transfer after the reset and then the core's flag. That first transfer can carry a
   snapshot taken before the reset, so a clear made just before it shows
   in STATUS from 11 pclk cycles after edge 2 of the release.
 
