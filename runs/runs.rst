@@ -45,6 +45,8 @@ Run Commit  Stage reached  WNS (ps)  TNS (ps) Hold (ps) Overflow DRC     Area (u
 034 fd228eb release (ab)   +29.3     0        +5.3      none (c) 0       16,816     034-release-3.0.rst
 035 b19a13d sign-off (ac)  +39.3     0        +6.0      none (c) 0       18,102     035-release-4.0-first-pass.rst
 036 895b9cd sign-off (ad)  +39.3     0        +6.0      none (c) 0       18,102     036-release-4.0-clean-clone.rst
+037 3b5e30b sign-off (ae)  +46.7     0        +6.8      none (c) 0       18,144     037-release-4.0-status-fix.rst
+038 910db2c sign-off (af)  +46.7     0        +6.8      none (c) 0       18,144     038-release-4.0-status-fix-clean-clone.rst
 === ======= ============== ========= ======== ========= ======== ======= ========== ============================
 
 Notes:
@@ -131,3 +133,10 @@ Notes:
 * (ad) run 035 repeated from a clean clone with the committed bench:
   SIGNOFF OPEN with the record check's miss listed, every own check
   passing, the same final DEF.
+* (ae) release 4.0 laid out again from synthesis for the STATUS fix, in
+  the working build with the bench before its new checks: every check
+  passing but the record check; the DRC count covers ten draws on that
+  layout.
+* (af) run 037 repeated from a clean clone with the committed bench and
+  configuration: SIGNOFF OPEN with the record and ``rtl`` checks' misses
+  listed, every own check passing, the same final DEF.
