@@ -155,7 +155,7 @@ signoff: $(RESULTS)/6_final.odb
 # and bus heights (flow/pins.tcl, scripts/check_floorplan.tcl), and was made
 # once from release 1.1's 6_final.def (README, "Earlier releases"). The
 # four-lane part's own view (signoff/release-4.0-pins.def) is made from its
-# final layout at its RTL freeze, for its later releases. PINS_VIEW_DEF names
+# final layout, for its later releases. PINS_VIEW_DEF names
 # the layout, PINS_VIEW_SOURCE the run and commit that made it, and
 # PINS_VIEW_OUT the view.
 PINS_VIEW_DEF    ?= $(RESULTS)/6_final.def

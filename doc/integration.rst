@@ -441,12 +441,21 @@ Release 4.0, the four-lane part
 
 Release 4.0 is release 3.0 with four prediction lanes, for cores that
 must take a 4K120 stream (68 cycles per block at 909 ps against the
-stream's 70.7). It is not yet signed off: its first full pass (run 035)
-passed every check of the sign-off but the record check, which needs a
-recorded run, and every own check. Release 3.0 stays the hand-off for
-4K60 cores. The register map, port budgets, reset lengths, clocks and
-function are release 3.0's, and ID reads 0x524d4004 (REVISION 0x40,
-LANES 4). What changes for the chip, from run 035:
+stream's 70.7). It is not yet signed off: its latest pass (run 038, from
+a clean clone) passed every check of the sign-off but two, both listed as
+open, and every own check. The record check needs a recorded run, and the
+``rtl`` check pairs the ranker's insert selects one bit apart, so the
+project's own equivalence proof of the final netlist stands in for it.
+Release 3.0 stays the hand-off for 4K60 cores. The register map, port
+budgets, reset lengths, clocks and function are release 3.0's, and ID
+reads 0x524d4004 (REVISION 0x40, LANES 4). What changes for the chip,
+from run 038:
+
+Status after a core reset. A STATUS read whose setup phase ends at the
+third pclk edge after the core's synchronized reset falls returns
+SOF_ERROR and PICTURES as zero (interface, "Clear during a core reset").
+In release 3.0 that read still returns the values from before the reset,
+and zeros come from the next read on.
 
 Outline. The die is 280.368 x 131.76 um (core 277.668 x 129.06 um from
 (1.35, 1.35)), 20.358 um wider than release 3.0 and as tall. Neighbours
@@ -456,25 +465,25 @@ Pins. Each interface keeps its edge, its layer and its pin order. The
 west bus pins keep their places, and the east bus pins stand on the new
 east edge at the same heights, so every bus bit still runs straight
 across on release 1.1's M6 track. The north and south pins have new x
-positions: the source pins stay over the tile buffers (x 18.2 to 30.7
+positions: the source pins stay over the tile buffers (x 18.1 to 30.6
 um), ``clk`` and ``rst_n`` move to the new centre (x 135.3 and 135.2 um),
-the APB pins stand over the APB registers (x 155.0 to 162.9 um), and the
-record pins (x 103.0 to 109.3 um) and scan pins (x 72.1 to 116.8 um) stay
+the APB pins stand over the APB registers (x 155.1 to 163.0 um), and the
+record pins (x 101.3 to 107.7 um) and scan pins (x 72.1 to 117.0 um) stay
 around the ranker. The part's pins view, ``signoff/release-4.0-pins.def``,
 holds every position.
 
-Clocks. The mean clock arrival at the registers is 285.6 ps at SS and
-182.7 ps at FF for ``clk`` (release 3.0: 256.1 and 160.8 ps), with
-insertion from 270.5 to 300.2 ps at SS and skew 29.6 ps. The chip
+Clocks. The mean clock arrival at the registers is 282.4 ps at SS and
+179.7 ps at FF for ``clk`` (release 3.0: 256.1 and 160.8 ps), with
+insertion from 264.5 to 303.7 ps at SS and skew 39.1 ps. The chip
 balances its own registers against the new mean.
 
 Scan. The 16 chains hold 16,280 flops, 1,017 or 1,018 each. Patterns must
 come from release 4.0's final netlist.
 
-Power. The block draws 56.2 mW on the sustained workload (estimate, SRAM
-views typical only): 22.8 mW in the SRAMs with the fixed 20.9 mW, 14.4 mW
-in registers, 12.7 mW in logic and 6.3 mW in the clock trees. The static
-drop is 2.50% on VDD, at the east end of the lane row, and 1.17% on VSS.
+Power. The block draws 55.9 mW on the sustained workload (estimate, SRAM
+views typical only): 22.8 mW in the SRAMs with the fixed 20.9 mW, 14.2 mW
+in registers, 13.1 mW in logic and 5.8 mW in the clock trees. The static
+drop is 2.53% on VDD, at the east end of the lane row, and 1.24% on VSS.
 The chip's VDD bump column at x 280 um lies over the die's east margin, so
 the block takes no feed from it; a lattice that put a VDD bump over the
 east 25 um of the core would lower the drop there.

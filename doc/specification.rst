@@ -1727,7 +1727,7 @@ West bus pins are where they were, and east bus pins are on the new east
 edge at the same heights. The floorplan check holds the rows, the pin
 order of every edge, the layers and the bus heights to release 1.1's pins
 view. The part's own pins view, ``signoff/release-4.0-pins.def``, is made
-from its first full pass at the freeze, for its later releases.
+from its final layout (run 038), for its later releases.
 
 The power grid keeps its straps and pitches. The bumps of the chip's
 lattice that lie over the core are the same 15 VDD and 18 VSS bumps as in

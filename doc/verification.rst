@@ -1010,6 +1010,75 @@ sustained`` and in the scratch runs above, not in the sign-off bench. The
 bad inputs were run in the four-state simulator only, and no target
 repeats them.
 
+STATUS after a core reset
+=========================
+
+A STATUS read whose setup phase ends at the third pclk edge after the
+core's synchronized reset falls, or later, must return SOF_ERROR and
+PICTURES as zero (interface, "Clear during a core reset"). The bench has
+no view of the synchronizers, so it times the fall from its own drive of
+``rst_n``: the core's synchronizer takes ``rst_n`` low at clk edge 0 and
+its output falls at edge 1. It also records the pclk edge that ends each
+read's setup phase. Before each reset a one-block picture and one
+discarded beat set STATUS to 0x00010006, and every read set up before
+``rst_n`` falls must return that value, so a design that always reads zero
+fails.
+
+* ``reset_sweep`` reads STATUS back to back across 64 resets of 32 clk
+  cycles at 909 ps, two at each of 32 phases of pclk against clk, one with
+  the reads starting at the pclk edge before the reset and one at the next
+  edge. Every phase must get a read set up exactly at the third edge.
+* ``reset_core`` makes one STATUS read whose setup phase ends at the first
+  pclk edge after ``rst_n`` rises, once at each of the 32 phases, with the
+  reset at its minimum of 32 cycles.
+
+On main's RTL the two runs gave these counts (reads with SOF_ERROR or
+PICTURES set, of all reads, by the pclk edge after the synchronized reset
+fell that ended the setup phase):
+
+=================== ==========================================================
+Run                 Reads
+=================== ==========================================================
+``reset_sweep``     538 reads over 64 resets, 190 set up before ``rst_n`` fell.
+                    Edge 0: 5 of 5 set, edges 1 and 2: 32 of 32 set, edges 3
+                    to 10: 0 of 32 each, edge 11: 0 of 23
+``reset_core``      32 reads over 32 resets, set up at edge 3 (8) or 4 (24),
+                    none set
+=================== ==========================================================
+
+On the RTL before the change to the configuration crossing (commit
+76bfbaf), both runs fail, for example ``STATUS read set up at pclk edge 3
+after the synchronized core reset fell gives 0x00010004, expected SOF_ERROR
+and PICTURES zero``. Each check was also seen to fail on a scratch copy of
+the bench or RTL, run in the sign-off's simulator outside the project:
+
+=============================================== ===========================
+Bad input                                       Run that failed
+=============================================== ===========================
+zero expected from pclk edge 2                  ``reset_sweep``
+PICTURES output taken from the held register    ``reset_sweep`` and
+alone (cleared one edge late)                   ``reset_core``
+PICTURES reading zero (gated with BUSY)         ``reset_sweep``, on the
+                                                reads before the reset
+the first read after ``rst_n`` set up one pclk  ``reset_core``
+edge early
+the sweep's reads always from the same pclk     ``reset_sweep``, no read at
+edge                                            edge 3 at 14 phases
+=============================================== ===========================
+
+With the new checks the 12 runs took 21.5 s of simulation in run 038
+(18.3 s in run 037 without them), and up to 26.4 s on a loaded machine. Bench 16 of 16, coverage 3 of 3 and
+mutants 2 of 2 passed with the same four survivors, each in its own
+sign-off run on main's RTL with ``--only``, and again in run 038.
+
+Weaknesses: each phase is paired with one clk edge of the reset's start
+(phase mod 11), so the start covers the pclk period at 32 points, not 32
+x 11. The sweep expects zero past the first status transfer after the
+release only because no beat is sent after the reset. The single read of
+``reset_core`` ends its setup phase at the first pclk edge after ``rst_n``
+rises, and a read one edge later is covered by the sweep alone. The
+simulator has no metastability, so the runs check edge counts.
+
 Release 2.1 and ECO 2
 =====================
 

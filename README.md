@@ -9,22 +9,25 @@ stream, records leave on a 64-bit stream, and a 544-bit bus for the motion
 search passes through with two register stages. The block is flat, on
 ASAP7, with four SRAM macros.
 
-![routed layout of release 4.0's first full pass](runs/img/final_035.png)
+![routed layout of release 4.0 (runs/037, 038)](runs/img/final_037.png)
 
 Main builds release 4.0, the four-lane part for encoder cores that must
 take a 4K120 stream: release 3.0's function and power measures with four
 prediction lanes (68 cycles per block against the stream's 70.7 at 909
 ps), REVISION 0x40 and an ID lanes field of 4, in an outline of its own
 (die 280.368 x 131.76 um, release 1.1's height and bus tracks, 20.358 um
-wider). Its first full pass (runs/035) ran `make signoff` on level
-`rmd4-1100` in the working build: every check of the sign-off passed
-but the record check, which fails until a run records the level's
-figures, and every own check passed. The same pass from a clean clone
-with the committed bench (runs/036) ended **SIGNOFF OPEN** with that miss
-listed in signoff/pending, every own check passing and the same final
-DEF. **Release 4.0 is not signed off.**
-Its RTL is frozen at this pass, and closure to SIGNOFF PASS, the record
-and release runs and the hand-off views are the next job.
+wider). STATUS reads SOF_ERROR and PICTURES as zero from the read set up
+at the third pclk edge after a core reset's synchronized fall, one read
+earlier than release 3.0, and for that one change the block was laid out
+again from synthesis. `make signoff` on level `rmd4-1100` from a clean
+clone (runs/038) ended **SIGNOFF OPEN** with every own check passing. Two
+checks fail, both listed in signoff/pending: the record check, until a run
+records the level's figures, and the `rtl` check, whose pairing of
+registers by name puts the ranker's insert-select copies one bit apart.
+The project's own equivalence proof of the final netlist with the RTL
+(`make equiv-final`, run in `make signoff`) stands in for that check.
+**Release 4.0 is not signed off.** Closure to SIGNOFF PASS, the record and
+release runs and the hand-off views are the next job.
 
 Release 3.0, the three-lane part, stays the hand-off for 4K60 cores. It
 signed off on level `rmd-1100-lp` (runs/033, recorded, and runs/034, the
@@ -33,34 +36,39 @@ it builds from commit 3699534 ("Earlier releases"). What each release
 changes for the chip is in the integration notes, and the tools that run
 each step are named in tools/README.rst.
 
-## Targets and results (release 4.0, first full pass)
+## Targets and results (release 4.0)
 
-| Target | Limit | Release 4.0 (runs/035) | Release 3.0 (runs/033) | Source |
+| Target | Limit | Release 4.0 (runs/038) | Release 3.0 (runs/033) | Source |
 |---|---|---|---|---|
-| Setup, both modes, SS, FF and TT | no violation at 909 ps | +39.3 ps worst (func, SS, lane 2's residual stage) | +29.3 ps | sign-off |
-| Hold, both modes, SS, FF and TT | no violation | +6.0 ps worst (FF, the source beat register into tile buffer 1) | +5.3 ps | sign-off |
-| Ranker insert loop | one cycle at 909 ps, no exception | +78.1 ps; no exception or case reaches the ranker | +56.3 ps | own checks |
+| Setup, both modes, SS, FF and TT | no violation at 909 ps | +46.7 ps worst (func, SS, lane 2's residual stage) | +29.3 ps | sign-off |
+| Hold, both modes, SS, FF and TT | no violation | +6.8 ps worst (FF, the source beat register into tile buffer 0) | +5.3 ps | sign-off |
+| Ranker insert loop | one cycle at 909 ps, no exception | +50.3 ps; no exception or case reaches the ranker | +56.3 ps | own checks |
 | Cycles per block, sustained | at most 68 (4.0), 88 (3.0) | 68 | 88 | sign-off bench |
 | Bus latency | exactly 2 cycles | 2 | 2 | sign-off bench |
 | ID | REVISION and lanes of the release | 0x40, 4 lanes | 0x30, 3 lanes | sign-off bench |
-| Power, sustained workload | at most 60.0 mW (4.0), 54.0 mW (3.0) | 56.17 mW (estimate: SRAM views are typical only) | 49.39 mW | sign-off |
+| Power, sustained workload | at most 60.0 mW (4.0), 54.0 mW (3.0) | 55.88 mW (estimate: SRAM views are typical only) | 49.39 mW | sign-off |
 | Outline | 47% starting utilization, about twice as wide as tall | 47.0%, core 277.668 x 129.06 um (2.15:1), rows and bus heights of release 1.1 | release 1.1's outline | own floorplan check |
-| Spare groups | every cell within 15 um | 117 groups, 1,638 cells; worst 11.65 um; REVISION ties read 0x40 | 109 groups; worst 11.53 um | own check |
-| Static IR drop per rail | 3% | VDD 2.50%, VSS 1.17% (estimate) | VDD 1.76%, VSS 1.20% | sign-off |
-| SLVT share of cells | at most 32% | 15.43% | 13.99% | own check |
-| Utilization | at most 60% final | 50.5% | 50.6% | own check |
-| Clock insertion and skew | at most 350 ps (SS) and 250 ps (FF), skew at most 80 ps | clk 270.5 to 300.2 ps (SS), skew 29.6 ps; 170.8 to 192.2 ps (FF), skew 21.3 ps; each SRAM clock pin within 15.8 ps of the registers within 50 um | clk 241.6 to 268.9 ps (SS), skew 27.3 ps | own check |
-| Clock-path slew | Liberty's and the SDC's limits | 19,453 tree pins in both modes at SS and FF, least margin 170.2 ps | least margin 180.6 ps | own check |
+| Spare groups | every cell within 15 um | 117 groups, 1,638 cells; worst 12.16 um; REVISION ties read 0x40 | 109 groups; worst 11.53 um | own check |
+| Static IR drop per rail | 3% | VDD 2.53%, VSS 1.24% (estimate) | VDD 1.76%, VSS 1.20% | sign-off |
+| SLVT share of cells | at most 32% | 16.11% | 13.99% | own check |
+| Utilization | at most 60% final | 50.6% | 50.6% | own check |
+| Clock insertion and skew | at most 350 ps (SS) and 250 ps (FF), skew at most 80 ps | clk 264.5 to 303.7 ps (SS), skew 39.1 ps; 168.1 to 191.6 ps (FF), skew 23.5 ps; each SRAM clock pin within 16.2 ps of the registers within 50 um | clk 241.6 to 268.9 ps (SS), skew 27.3 ps | own check |
+| Clock-path slew | Liberty's and the SDC's limits | 19,525 tree pins in both modes at SS and FF, least margin 180.6 ps | least margin 180.6 ps | own check |
 | Scan chains | 16, within one flop | 1,017 to 1,018 flops; shift simulation passed with every gate forced on | 950 to 951 | own checks |
-| Slew, capacitance, routing, DRC, LVS | clean | passed; 0 router violations; DRC clean on 196 of the die's 406 windows over three draws; LVS by tracing | DRC clean on 372 of 378 windows | sign-off |
-| Mutants caught | 85% and 70% | 96.7% and 85% (the four survivors of release 3.0) | 96.7% and 85% | sign-off, committed bench (runs/035) |
-| Coverage | 90% lines and branches | 100% and 99.8% (443 of 444) | 100% and 99.8% (443 of 444) | sign-off, committed bench (runs/035) |
+| Slew, capacitance, routing, DRC, LVS | clean | passed; 0 router violations; DRC clean on 336 of the die's 406 windows over ten draws (runs/037); LVS by tracing | DRC clean on 372 of 378 windows | sign-off |
+| Mutants caught | 85% and 70% | 96.7% and 85% (the four survivors of release 3.0) | 96.7% and 85% | sign-off, committed bench (runs/038) |
+| Coverage | 90% lines and branches | 100% and 99.8% (443 of 444) | 100% and 99.8% (443 of 444) | sign-off, committed bench (runs/038) |
+| STATUS after a core reset | SOF_ERROR and PICTURES zero from the read set up at pclk edge 3 after the synchronized fall | passed: 64 resets over 32 phases of pclk read back to back, and the first read after `rst_n` rises at each phase | returns the old values in that read | sign-off bench |
+| Final netlist against the RTL | equal | the sign-off's `rtl` check is open (its pairing of the ranker's insert selects, signoff/pending); `make equiv-final` proved the final netlist equal | `rtl` passed with the whole ranker listed under `[[retimed]]` | own check (runs/037, 038) |
 | Recorded figures | a recorded run | none yet: the record check fails | recorded (runs/033) | sign-off |
 
 ## How release 4.0 was made
 
-`LANES` is 4 at the top, and REVISION reads 0x40 from the revision ties;
-no other RTL changed. The outline comes from the 47% rule at the part's
+`LANES` is 4 at the top, and REVISION reads 0x40 from the revision ties.
+The configuration crossing gives STATUS's SOF_ERROR and PICTURES as its
+held registers ANDed with its core-reset synchronizer, so they read zero
+from the pclk edge at which the core is first seen in reset (runs/037).
+No other RTL changed. The outline comes from the 47% rule at the part's
 first synthesis (64,171 cells) with release 1.1's rows, so the growth is
 taken in width alone, and the scheduler stands between lanes 1 and 2 in
 the lane row. Pins are placed by query over their units, in release 1.1's
@@ -103,28 +111,35 @@ commit 2df5639.
 
 ## What is closed and open
 
-Closed for release 4.0's first step: the part's sources, testbench and
-first synthesis, its outline and floorplan (fixed at the RTL freeze, with
-its own pins view, signoff/release-4.0-pins.def), and a first full pass
-in which every sign-off check but the record check and every own check
-passed, with 56.17 mW against the goal of 60.0 mW. Review rows F1 to F5
+Closed for release 4.0: the part's sources, testbench and first
+synthesis, its outline and floorplan (with its own pins view,
+signoff/release-4.0-pins.def), the STATUS read after a core reset with
+the bench's checks of it, and a layout from synthesis on which every
+sign-off check but the two listed and every own check passed, with
+55.88 mW against the goal of 60.0 mW (runs/037 and 038). The sign-off
+configuration lists no register under `[[retimed]]`. Review rows F1 to F5
 are fixed in the plan and covered.
 
 Open: release 4.0 has no recorded sign-off, so the record check fails
 and it is not signed off; closure, the record and release runs and the
-hand-off views follow with this step's testbench locked and the outline
-in the level's limits. At placement the core reset's fanout missed by
-345.9 ps, because the placement repair left its tree weak; the repair
-after the clock tree buffered it (+24.7 ps before routing), but the tree
-should be built at placement (runs/035). The VDD drop rose to 2.50% at
-the east end of the lane row, which the chip's bump lattice feeds from
-x 230 um. The DRC deck checked 196 of the die's 406 windows clean over
-three draws, and the other 210 were not checked. ASAP7 has no LVS deck, so wires are traced to pins. Power and IR
-drop are estimates, since the SRAM views are typical only. Release 3.0's
-open items stand as its records give them (runs/033 and 034): six DRC
-windows over the macros unchecked, hold classes padded with delay cells
-rather than removed at their cause, the STATUS clear latency equal to its
-bound of 11 pclk cycles, and the ranker loop's margin for a metal fix.
+hand-off views follow with this testbench locked and the outline in the
+level's limits. The sign-off's `rtl` check fails on 216 registers of the
+ranker, because it reads each copy of `insert_shift`, declared `[7:1]`,
+as bits 0 to 6 while the netlist keeps 1 to 7. That is the command's
+fault, listed in signoff/pending with a `tool:` reason, and
+`make equiv-final` stands in. At placement the core reset's fanout missed
+by 366.5 ps, because the placement repair leaves its tree weak, and the
+repair after the clock tree buffers it; the tree should be built at
+placement (runs/035, 037). The VDD drop is 2.53% at the east end of the
+lane row, which the chip's bump lattice feeds from x 230 um. The DRC deck
+checked 336 of the die's 406 windows clean over ten draws, and the other
+70 were not checked. ASAP7 has no LVS deck, so wires are traced to pins.
+Power and IR drop are estimates, since the SRAM views are typical only.
+Release 3.0's open items stand as its records give them (runs/033 and
+034): six DRC windows over the macros unchecked, hold classes padded with
+delay cells rather than removed at their cause, the STATUS clear latency
+equal to its bound of 11 pclk cycles, and the ranker loop's margin for a
+metal fix.
 
 ## Layout of the repository
 
