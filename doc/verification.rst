@@ -397,8 +397,8 @@ configuration lists no register under ``[[retimed]]``. The sign-off's
 On release 4.0's final layout (run 037) ``make equiv-final`` proved
 equivalence in 3 min 44 s with the reference written, four threads,
 dropping the 129,363 fill, decap and tap cells. A copy of the job with one
-AND2 in the ranker made an OR2 ended inconclusive after 10 min 50 s, which
-fails the target.
+top-level AND2 (into block fetch) made an OR2 ended inconclusive after 10
+min 50 s, which fails the target.
 
 Continuous integration
 ======================
